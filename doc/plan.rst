@@ -1,0 +1,304 @@
+Oleander-MPS implementation plan
+================================
+
+Oleander-MPS is the memory-access profiling sampler of one four-core cluster
+of a 64-core server processor. It is built in ASAP7 with a core clock of
+850 MHz at SS, 0.63 V, 100 C. The design has two levels: four copies of the
+hardened partition ``mps_partition``, one for each core, and the cluster top
+``mps_cluster``, which holds the shared hot table, the spill engine and the
+AXI4-Lite slave. What is seen at the ports and registers is given in the
+Interface specification. This document gives the partitioning, clocking,
+floorplan, power grid and budgets, and derives their sizes.
+
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Cells (estimate)
+     - SRAMs
+   * - partition, hardened
+     - ``mps_partition``
+     - 4 (``u_partition0`` to ``u_partition3``)
+     - 26,000
+     - 9
+   * - top
+     - ``mps_cluster``
+     - 1
+     - 15,000 of its own
+     - 3
+
+The parameter ``NUM_BANKS`` sets the banks per table. It is 4, which gives 39
+SRAMs in the cluster. The value may be raised to 8 only if the placed cell
+count of a partition at 4 banks falls well short of the estimate; the
+placed count, not the synthesized one, decides, because placement adds port,
+hold and repair buffers. A column of three bank pairs is 185 um tall and does
+not fit the 150 um outline, so any other value redraws the partition
+floorplan.
+
+
+Throughput
+----------
+
+A partition takes two records a cycle. Each qualifying record makes one
+operation in each table, and each bank starts one operation a cycle. With the
+two lanes on distinct banks of each table, no queue grows and the partition
+processes 2.0 records a cycle. Two records with the same key are combined
+into one operation, so a hot PC on both lanes also keeps 2.0. The
+requirement is 1.5 records a cycle per partition and 6.0 for the cluster. Only
+two different keys on one bank in most cycles bring a partition below 1.5, and
+those records are dropped and counted.
+
+The reservoir's single-port SRAM stores one word a cycle, and a record takes
+two words, so at most one record every two cycles is written. After the first
+64 records of a hart, a record is written with probability ``64/n``, so the
+write rate falls quickly and records are rarely skipped.
+
+
+Clocking
+--------
+
+``core_clk`` is the only clock of a partition. At the top, ``axi_clk`` is a
+west-edge input at half the frequency of ``core_clk``, divided outside the
+cluster with its rising edges on rising edges of ``core_clk``. Data passes
+between the two domains on coincident edges without synchronizers, so each
+crossing is a timed path of one core period. A request from the AXI domain is
+held for at least one AXI cycle, so the core domain sees it for two of its
+cycles and takes it once by handshake; a response from the core domain is
+held as a level until the AXI domain has taken it, because a one-cycle pulse
+of the core domain can fall between AXI edges.
+
+The two clock trees grow from separate ports, so their skew at the registers
+that pass data across is balanced and measured. The skew between the two
+clock ports is bounded at 20 ps by the clock controller and added to the
+uncertainty between the clocks in both directions.
+
+In test mode a clock mux in a wrapper feeds the AXI domain from ``core_clk``,
+so scan shift has one clock. The modes are ``func`` and ``shift`` (scan shift
+at 100 MHz, ``scan_en`` and ``test_mode`` at 1 by case analysis).
+
+Resets
+~~~~~~
+
+``core_rst_n`` is synchronized to ``core_clk`` at the top (asynchronous
+assertion, synchronous release) and reaches each partition through one
+register at the top and one inside the partition. Every other register
+resets synchronously, so every flip-flop but the synchronizers' own stages is
+a scan flip-flop. ``axi_rst_n`` is synchronized in the AXI domain. The
+minimum lengths (8 core cycles, 4 AXI cycles) cover the two synchronizer
+stages, the two distribution registers and one clock edge at every register.
+
+
+Pipeline and latency
+--------------------
+
+Edges of ``core_clk`` are counted from the edge that registers a record at the
+partition's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - record at the partition's south edge
+   * - 2
+     - filter result, keys, hashes, bank and index
+   * - 3
+     - bank's SRAM read address, from an empty queue directly or from the
+       queue head
+   * - 4
+     - SRAM write of the updated entry, and the bank's event register
+   * - 5
+     - partition's event output register at its north edge
+   * - 6
+     - the top's merge buffer beside the partition's north pins
+   * - 7
+     - the top's north-edge event register
+
+The read-modify-write of a bank closes in one cycle from the SRAM's read data
+to its write port. The forwarding select is computed a cycle earlier from
+registered addresses, so the loop holds the counters, the threshold compare and
+a 2:1 mux. Of the 1,176.5 ps period, the SRAM's clock-to-output takes about
+240 ps with the 10% derate and its write setup 55 ps, which leaves about
+820 ps for the logic and wire of the loop, less 35 ps of uncertainty.
+
+Two records of one cycle that cross both thresholds make four events, which
+leave one a cycle at edges 7 to 10. The bound is 10, so no stage can be added
+on the event path between the south and north edges; the merge buffers stand
+beside the partitions' north pins for that reason.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit macro
+     - Size (um)
+     - Count
+     - Power for IR
+   * - histogram bank
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4 per partition
+     - 1.0 mW
+   * - latency bank
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 4 per partition
+     - 1.0 mW
+   * - reservoir
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1 per partition
+     - 1.2 mW
+   * - hot table
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2 at the top
+     - 2.0 mW
+   * - staging buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1 at the top
+     - 1.8 mW
+
+Each SRAM stands in a wrapper with its BIST mux. The project models the five
+macros itself, because the kit's models either have the wrong ports or merge
+write data into the old word. The macros have typical Liberty only, so their
+timing arcs carry a 10% derate and every figure that rests on them is an
+estimate. Their pins lie on the left edge on M4, they block M1 to M4, and
+their inputs need about 50 ps of hold at every corner, so room is left beside
+the pins for hold buffers. The write masks of the bank SRAMs are tied high,
+because every write is a whole entry.
+
+The kit's Liberty gives each SRAM clock pin 1.345 pJ per edge, about 2.3 mW
+at 850 MHz. Sign-off and the flow therefore read SRAM views built at run time
+from the kit's files with the internal power removed, and each SRAM's power is
+the figure in the table above.
+
+
+Partition floorplan
+-------------------
+
+The SRAMs of a partition cover
+
+``4 x 8.36 x 33.6 + 4 x 8.36 x 28.0 + 16.72 x 42.0 = 2,762 um2``.
+
+About 3,200 um2 of standard cells after scan and repair, with the SRAMs, give
+5,962 um2, which at 53% utilization asks for a core of about 11,250 um2. The
+partition is planned at 75 um wide and 150 um tall. The outline is fixed at
+RTL freeze from the synthesized and placed area.
+
+The eight bank SRAMs stand in two columns along the west and east edges, each
+histogram bank above its latency bank, with their pins facing the center (the
+west column mirrored). A column of two bank pairs is
+``2 x (33.6 + 28.0) = 123.2 um`` tall. Each bank's queue and read-modify-write
+logic is placed beside its SRAMs. Ingress, hashes and the bank arbiter lie
+along the south edge, and the event queue, the registers and the reservoir
+SRAM along the north edge. Record pins are on the south edge; event,
+``cfg_``, clock, reset and test pins on the north edge. The partition routes on
+M1 to M6.
+
+
+Top floorplan
+-------------
+
+The top is about 342 um wide and 250 um tall. The four partitions stand side
+by side along the south edge, 12 um apart, so
+``4 x 75 + 3 x 12 = 336 um`` of the width, above a 4 um strip of rows for the
+record port buffers. The strip above them, about 96 um tall, holds the shared
+logic and SRAMs. AXI, clock, reset and test logic lie at its west end next to
+the west-edge pins. The event merge and the hot table lie at its center, with
+the hot-table SRAMs beside the merge. The staging buffer and the spill engine
+lie against the north edge near the ``spill_`` and ``evt_`` pins. No standard
+cells are placed in the 12 um channels, whose row pieces are too short for
+taps. The top routes on M1 to M7.
+
+
+Power grid and IR drop
+----------------------
+
+Supply comes from VDD and VSS bumps on a 50 um array over the cluster,
+landing on M9. VDD and VSS alternate in a checkerboard, so a rail's nearest
+bumps are 70.7 um apart. The bump map is given to sign-off as several feed
+points on the M9 straps under each bump's footprint. M8 and M9 carry only
+power. The top's grid is M9 and M7 vertical and M8 horizontal, with M7 joined
+to the partitions' M6 straps. A partition's grid is M1 rails, M5 vertical and
+M6 horizontal straps, with its block pins on M6. The M5 and M6 straps over the
+bank datapaths are spaced to leave the tracks that the SRAM buses need.
+
+The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
+scales with current, so the limit is ``3% / 1.25 = 2.4%`` at the workload's
+own power, which is what sign-off measures. The drops of the two levels add.
+Most of the resistance lies between the bumps and the partitions, so the
+partition gets 0.6% and the top 1.8%. At the top's analysis each partition's
+M6 pins draw that partition's signed-off power, SRAMs included.
+
+The peak workload is the testbench's workload run: all four cores send two
+qualifying misses per cycle to distinct banks while the aging sweep and a
+spill burst run. Each SRAM draws the power in the memory table.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - period
+     - 1,176.5 ps, less 35 ps setup uncertainty, with 5% OCV on cells and
+       nets and 10% on the SRAMs
+   * - hold
+     - 10 ps uncertainty, met at SS and FF
+   * - between ``core_clk`` and ``axi_clk``
+     - uncertainty raised by the 20 ps port skew: 55 ps setup, 30 ps hold
+   * - top record inputs
+     - 470 ps input delay
+   * - partition record inputs
+     - 500 ps input delay: the top's 470 ps plus about 30 ps of the top's port
+       buffer and wire
+   * - top north-edge ports (``evt_``, ``spill_``)
+     - 590 ps output delay, and 590 ps input delay on ``spill_credit``
+   * - partition north-edge ports
+     - 590 ps output delay on ``evt_``, ``cfg_`` outputs and ``mbist_``
+       outputs, and 590 ps input delay on ``evt_ready``, ``cfg_`` inputs and
+       ``mbist_start``, so each side of the boundary has about half a cycle
+   * - AXI4-Lite
+     - 1,060 ps input and output delay against ``axi_clk`` at its port
+   * - shift
+     - 10 ns period; scan ports have their own budgets in ``shift``
+
+Port budgets count from the mean clock arrival at the registers. Ports are
+driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. SLVT cells are at most
+28% of the cluster's cells; LVT is unrestricted.
+
+
+Test
+----
+
+Scan is full, with muxed scan flip-flops. They replace the plain flip-flops by
+script after the floorplan and are stitched by location after global
+placement: eight chains in each partition and four of the top's own, the AXI
+domain's registers on chains apart from the core domain's. The clock gates
+are the kit's ICG cells behind a wrapper, with their test enable on
+``scan_en``. Memory BIST runs a March C- test over every SRAM of its level at
+speed, started by ``mbist_start`` and reported on ``mbist_done`` and
+``mbist_fail``.
+
+
+Status
+------
+
+The RTL is not frozen. The outline above is the planned one; it is fixed at
+RTL freeze from the placed area.
