@@ -1,0 +1,25 @@
+module mps_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic first_stage_n;
+  logic second_stage_n;
+
+  // asynchronous assertion, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      first_stage_n <= 1'b0;
+      second_stage_n <= 1'b0;
+    end else begin
+      first_stage_n <= 1'b1;
+      second_stage_n <= first_stage_n;
+    end
+  end
+
+  // test bypass
+  assign rst_out_n = test_mode ? rst_in_n : second_stage_n;
+
+endmodule
