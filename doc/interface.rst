@@ -880,3 +880,10 @@ SRAM of the level, at speed, all SRAMs together. ``mbist_done`` rises when all
 have finished and ``mbist_fail`` is high with it if any read returned a wrong
 value. While BIST runs, records are ignored and not counted. When it ends,
 the tables, reservoir and hot table are initialized again as after reset.
+
+A run takes 2,562 cycles from the edge that samples the rising edge of
+``mbist_start``: 2,560 cycles of reads and writes over 256 addresses (an SRAM
+with fewer words skips the addresses above its size), then two idle cycles.
+A rising edge of ``mbist_start`` during a run is ignored, and so is a
+``mbist_start`` that is already high when reset ends. A core-domain reset
+during a run ends it.
