@@ -755,10 +755,36 @@ one and wraps to 0 at ``SPILL_LINES`` (0 means 65,536 lines).
 Credits
 ~~~~~~~
 
-The credit count is 0 after reset and increases by one in each cycle in which
-``spill_credit`` is high, up to 15. A credit that arrives at 15 sets
-``CL_STATUS.credit_overflow``. While ``spill_link_reset`` is high the mesh stop
-drops any partial write; after it falls the mesh stop returns all its credits.
+The credit count is 0 after reset and increases by one for each cycle in
+which ``spill_credit`` is high, up to 15; ``spill_credit`` is registered once
+before it is counted. A credit that arrives at 15 while no batch takes a
+credit in the same cycle sets ``CL_STATUS.credit_overflow``, which wins over a
+write that clears it in the same cycle. While ``spill_link_reset`` is high the
+mesh stop drops any partial write; after it falls the mesh stop returns all
+its credits. ``spill_link_reset`` follows the synchronized core-domain reset
+one cycle later at both edges.
+
+A batch takes its credit when the read of its first beat starts.
+``SPILL_WRPTR`` advances with the second beat. It wraps to 0 when the
+incremented value equals ``SPILL_LINES``, so a pointer already past
+``SPILL_LINES`` runs on to 65,535 and then wraps. Writing ``SPILL_BASE`` or
+``SPILL_LINES`` leaves ``SPILL_WRPTR`` unchanged, and ``spill_addr`` is
+computed modulo 2\ :sup:`42`. ``evt_*`` and ``spill_data`` fields hold their
+last value while their valid is low.
+
+Details of the sweep:
+
+- A write of ``AGE_INTERVAL`` loads its countdown, so the first periodic sweep
+  starts that many cycles later. Sweeps that fall due while one runs, and
+  writes of ``CL_CTRL.sweep``, merge into one pending sweep.
+- ``CL_STATUS.sweep_busy`` falls and ``SWEEPS`` counts at the last write-back of
+  a sweep; the padded last batch may be sent after that.
+- The sweep also waits for staging room while ``spill_enable`` is 0.
+- The hot-table queue is full with 8 events at the start of a cycle; a pop in
+  that cycle makes no room for the same cycle. Events that arrive while the
+  hot table initializes wait in the queue or are counted in ``HOT_DROPPED``.
+- Each SRAM does one read-modify-write at a time, three cycles long, so the
+  hot table takes at most two events every three cycles.
 
 
 Cluster registers
@@ -854,8 +880,9 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
      - 0
      - sweeps completed
 
-A write to a counter clears it. A read of an offset that is not listed returns
-0 with OKAY.
+A write to a counter clears it; an increment in the same cycle as the
+clearing write is lost. A read of an offset that is not listed returns 0 with
+OKAY.
 
 
 AXI4-Lite transfers
@@ -871,6 +898,27 @@ response, or with SLVERR when a core-domain reset begins before the core
 domain answers. A transfer of the old epoch is never answered after an
 AXI-domain reset.
 
+A write waits only when ``axi_awvalid`` and ``axi_wvalid`` are both high.
+Each ready output is high for one cycle for each accepted transfer and low
+while the slave is idle or busy. Address bits 1:0 are ignored. DECERR takes
+precedence over a ``wstrb`` SLVERR; both are answered by the slave itself
+and keep their code through a core-domain reset. Read data is 0 with an
+error response.
+
+The slave's ready outputs fall with the synchronized AXI-domain reset at
+once. The AXI domain sees a core-domain reset through a register, so the
+readies fall within two ``axi_clk`` edges of it; a transfer accepted in that
+window is answered SLVERR.
+
+The epoch is not cleared by the AXI-domain reset. During that reset the AXI
+side's epoch loads the inverse of the epoch of the last request that the core
+domain accepted, and only a core-domain reset clears the core side's copy.
+The core side drops a response when its request falls or when a request of
+the other epoch is raised, so a stale answer never blocks a new request.
+
+A partition request (``cfg_valid``) is a one-cycle pulse. The top waits for
+its response without a time-out.
+
 
 Memory BIST
 -----------
@@ -880,6 +928,11 @@ SRAM of the level, at speed, all SRAMs together. ``mbist_done`` rises when all
 have finished and ``mbist_fail`` is high with it if any read returned a wrong
 value. While BIST runs, records are ignored and not counted. When it ends,
 the tables, reservoir and hot table are initialized again as after reset.
+
+Memory BIST is started only while the cluster is idle: no records, no sweep
+and no spill. A sweep that runs when BIST starts is dropped without padding,
+the staging buffer is emptied, and the credit count and ``SPILL_WRPTR`` are
+kept.
 
 A run takes 2,562 cycles from the edge that samples the rising edge of
 ``mbist_start``: 2,560 cycles of reads and writes over 256 addresses (an SRAM
