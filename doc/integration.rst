@@ -69,7 +69,12 @@ it has consumed, and never returns more than 15 credits in all. While
 ``spill_link_reset`` is high it drops any write that it has only half
 received, and after ``spill_link_reset`` falls it returns all its credits
 again. A write is two beats in consecutive cycles, the second with
-``spill_last``.
+``spill_last``. The mesh stop has at most 15 write slots. When
+``spill_link_reset`` rises it drops the open write and stops returning
+credits, and still delivers its complete writes in order. After the fall it
+returns one credit for each free slot, and one for each held write as that
+write is delivered. The round trip of the link, from ``spill_link_reset`` to a
+returned credit, must be shorter than the 8-cycle minimum core reset.
 
 
 Trace fabric

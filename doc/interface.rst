@@ -432,7 +432,12 @@ admitted makes no operation in either table, is counted once in
 ``RECORDS_DROPPED``, and is still offered to its reservoir.
 
 Operations of one bank are started in the order in which they were admitted,
-lane 0 before lane 1 in one cycle.
+lane 0 before lane 1 in one cycle. The direct path is used only when the
+queue is empty at the start of the cycle. Because a bank starts one operation
+every cycle, lane 0's record always fits, and only records of lane 1 are ever
+dropped. A combined operation is one operation at the threshold compare, so
+its event can carry a count one above the threshold. A core-domain reset
+discards queued operations and the one being modified, without its write.
 
 Table entries
 ~~~~~~~~~~~~~
@@ -488,6 +493,12 @@ which the bank starts operations:
 
 Back-to-back operations on one entry, and operations two or three cycles
 apart, see every earlier operation's result; the bank never stalls for them.
+The entry is written at the edge that ends its modify cycle, so only the
+operation in the next cycle needs the forwarded entry. Its select is
+registered and compares the starting operation's address with the address
+being modified. The initialization sweep clears the entries in ascending
+index order, and no operation starts before the cycle after the last sweep
+write.
 
 Events in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,7 +772,10 @@ before it is counted. A credit that arrives at 15 while no batch takes a
 credit in the same cycle sets ``CL_STATUS.credit_overflow``, which wins over a
 write that clears it in the same cycle. While ``spill_link_reset`` is high the
 mesh stop drops any partial write; after it falls the mesh stop returns all
-its credits. ``spill_link_reset`` follows the synchronized core-domain reset
+its credits. ``spill_valid`` is low whenever ``spill_link_reset`` is high, and
+the credit count is held at 0 and ``spill_credit`` ignored until the cycle
+after ``spill_link_reset`` falls. The first write after a reset goes to
+``SPILL_BASE``. ``spill_link_reset`` follows the synchronized core-domain reset
 one cycle later at both edges.
 
 A batch takes its credit when the read of its first beat starts.
