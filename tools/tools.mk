@@ -1,0 +1,17 @@
+THREADS := 8
+
+SYNTH := gatesyn
+SYNTH_EFFORT := medium
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) --run-record $(1)/synth.record.json --no-guess $(SYNTH_SCRIPT)
+
+PNR := laypnr
+PNR_HOOKS := tools/pnr_hooks.tcl
+# --no-guess stops a run at a constraint that matches nothing, and at
+# anything else that the tool would drop or guess
+PNR_RUN = $(PNR) --no-guess -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+LAYOUT_VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
+
+SIGNOFF := signoff
