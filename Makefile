@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+include tools/tools.mk
+include flow/common/platform.mk
+-include model/model.mk
+-include flow/cluster.mk
+
+BUILD := build
+VIEWS := $(BUILD)/views
+PARTITION ?= $(BUILD)/mps_partition
+STAMP := scripts/stamp
+
+export THREADS PLATFORM_DIR TECH_LEF DONT_USE_CELLS PNR_DONT_USE_CELLS
+
+.PHONY: all synth-partition place-partition early-partition image-partition check-partition clean-partition FORCE
+
+all: place-partition
+
+# sram views without internal power
+
+$(VIEWS)/%.lib.key: FORCE
+	@$(STAMP) $@ scripts/sram_liberty.py $(LIB_DIR)/$*.lib
+
+$(VIEWS)/%.lib: $(VIEWS)/%.lib.key
+	python3 scripts/sram_liberty.py $(LIB_DIR)/$*.lib $@
+
+# partition
+
+PARTITION_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PARTITION_SRAM_LIBS := $(PARTITION_SRAMS:%=$(VIEWS)/%.lib)
+PARTITION_SRAM_LEFS := $(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef)
+PARTITION_SDC := constraints/mps_partition_func.sdc constraints/mps_partition_shift.sdc constraints/mps_partition_clock.sdc
+PARTITION_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
+
+partition_env = DESIGN=mps_partition RESULTS=$(PARTITION) \
+	SLOW_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)" \
+	FUNC_SDC=constraints/mps_partition_func.sdc \
+	SIGNAL_LAYERS=M2-M6 PNR_HOOKS=$(PNR_HOOKS)
+
+$(PARTITION)/synth.key: $(PARTITION_SRAM_LIBS) FORCE
+	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS)' \
+		$(STAMP) $@ $(PARTITION_RTL) $(SYNTH_SCRIPT) $(PARTITION_SDC) $(PARTITION_SRAM_LIBS)
+
+$(PARTITION)/synth.v: $(PARTITION)/synth.key
+	@echo "synthesis: mps_partition"
+	@DESIGN=mps_partition RESULTS=$(PARTITION) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" RTL_FILES="$(PARTITION_RTL)" \
+	SYNTH_SDC=constraints/mps_partition_func.sdc \
+		$(call SYNTH_RUN,$(PARTITION)) > $(PARTITION)/synth.log 2>&1 \
+		|| { tail -20 $(PARTITION)/synth.log; exit 1; }
+	@grep -h -A5 '^cells ' $(PARTITION)/synth.log
+
+# each layout stage reruns when the content of its inputs changes
+define partition_stage
+$(PARTITION)/$(1).key: $(PARTITION)/$(2) FORCE
+	@STAMP_TEXT='$$(value PNR_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS)' \
+		$(STAMP) $$@ $(PARTITION)/$(2) flow/partition/$(1).tcl $(PARTITION_FLOW) $(PARTITION_SDC) \
+		$(PARTITION_SRAM_LIBS) $(PARTITION_SRAM_LEFS) $(3)
+
+$(PARTITION)/$(1).odb: $(PARTITION)/$(1).key
+	@echo "layout: mps_partition $(1)"
+	@$(partition_env) STAGE=$(1) INPUT=$(PARTITION)/$(2) \
+		$$(call PNR_RUN,flow/partition/$(1).tcl,$(PARTITION)/$(1).log) > /dev/null \
+		|| { tail -20 $(PARTITION)/$(1).log; exit 1; }
+endef
+
+$(eval $(call partition_stage,floorplan,synth.v,))
+$(eval $(call partition_stage,grid,floorplan.odb,))
+$(eval $(call partition_stage,scan,grid.odb,flow/common/scan_swap.tcl))
+$(eval $(call partition_stage,place,scan.odb,flow/common/scan_stitch.tcl))
+
+synth-partition: $(PARTITION)/synth.v
+
+place-partition: $(PARTITION)/place.odb
+
+SIGNOFF_PARTITION := signoff/mps_partition.toml
+
+early-partition: $(PARTITION)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(THREADS) --early $(PARTITION)/place.def --out $(BUILD)/signoff/mps_partition.early
+
+image-partition: $(PARTITION)/place.png
+
+$(PARTITION)/%.png: $(PARTITION)/%.odb flow/common/image.tcl
+	@echo "picture: $@"
+	@$(partition_env) DEF=$(PARTITION)/$*.def IMAGE=$@ \
+		$(call VIEWER_RUN,flow/common/image.tcl,$(PARTITION)/$*.image.log) > /dev/null
+
+check-partition: $(PARTITION)/place.odb scripts/check_floorplan.tcl scripts/cell_report.py
+	python3 scripts/cell_report.py $(PARTITION)/synth.v
+	python3 scripts/cell_report.py $(PARTITION)/place.def
+	@$(partition_env) DEF=$(PARTITION)/place.def \
+		$(call VIEWER_RUN,scripts/check_floorplan.tcl,$(PARTITION)/check.log) | grep -v '^\[INFO'
+
+clean-partition:
+	rm -rf $(PARTITION)
+
+FORCE:

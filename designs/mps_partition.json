@@ -1,0 +1,24 @@
+{
+  "top": "mps_partition",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 1.1765, "target_ns": 1.1765}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mps_cluster_tb",
+    "files": ["rtl/cluster/*.sv", "tb/mps_tb_pkg.sv", "tb/mps_cluster_tb.sv"],
+    "instance": "dut.u_partition0",
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic", "+test=reset_minimum",
+                 "+test=registers", "+test=drops", "+test=spill", "+test=mbist", "+test=reservoir",
+                 "+test=hazards", "+test=random"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mps_tb_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/mps_partition_func.sdc", "constraints/mps_partition_shift.sdc"]},
+  "goal": {"figure": "bench_partition_records_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,173 @@
+source flow/common/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+proc snap {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# area to plan for
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavor]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_$flavor]
+        set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+    }
+}
+
+# repair, hold buffers, ties and taps come on top of the scan netlist
+set repair_share 0.10
+set utilization 0.53
+set aspect 2.0
+set planned_cells [expr {($cell_area + $scan_area) * (1 + $repair_share)}]
+set core_area [expr {($planned_cells + $macro_area) / $utilization}]
+set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+set core_height [snap [expr {$core_width * $aspect}] $row_height]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, planned cells %.0f um2, srams %.0f um2" \
+    $cell_area $scan_area $planned_cells $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+
+set margin 1.08
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
+# srams by kind, each bank's by its index
+proc srams_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            set index 0
+            regexp {\[(\d+)} [$inst getName] -> index
+            lappend found [list $index [$inst getName]]
+        }
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+set hist_banks [srams_of fakeregfile_128x64]
+set lat_banks [srams_of fakeregfile_64x64]
+set reservoir [lindex [srams_of fakeram_256x64] 0]
+set bank_count [llength $hist_banks]
+if {$bank_count != [llength $lat_banks] || $bank_count % 2 != 0 || $reservoir eq ""} {
+    error "floorplan: expected pairs of bank srams and one reservoir, found $bank_count and [llength $lat_banks]"
+}
+
+proc size_of {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# bank columns on the west and east edges, pins facing the middle, each
+# histogram bank above its latency bank; the west column is mirrored
+set stack_gap 1.08
+set column_height 0.0
+foreach hist [lrange $hist_banks 0 [expr {$bank_count / 2 - 1}]] lat [lrange $lat_banks 0 [expr {$bank_count / 2 - 1}]] {
+    set column_height [expr {$column_height + [lindex [size_of $hist] 1] + [lindex [size_of $lat] 1] + 2 * $stack_gap}]
+}
+set column_top [expr {$core_y0 + [snap [expr {($core_height + $column_height) / 2}] $row_height]}]
+
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+    set west [expr {$bank < $bank_count / 2}]
+    set hist [lindex $hist_banks $bank]
+    set lat [lindex $lat_banks $bank]
+    if {$bank == 0 || $bank == $bank_count / 2} {
+        set y $column_top
+    }
+    foreach sram [list $hist $lat] {
+        lassign [size_of $sram] width height
+        set y [expr {$y - $height}]
+        if {$west} {
+            place_macro -macro_name $sram -location [list $core_x0 $y] -orientation MY
+        } else {
+            place_macro -macro_name $sram -location [list [expr {$core_x1 - $width}] $y] -orientation R0
+        }
+        set y [expr {$y - $stack_gap}]
+    }
+}
+
+# reservoir against the north edge, in the middle; its pins go on the M4
+# tracks, whose pitch it keeps to, so it is set just below the core edge
+set m4_pitch 0.048
+lassign [size_of $reservoir] reservoir_width reservoir_height
+set reservoir_x [snap [expr {($core_x0 + $core_x1 - $reservoir_width) / 2}] $site_width]
+set reservoir_y [expr {floor(($core_y1 - $reservoir_height) / $m4_pitch) * $m4_pitch}]
+place_macro -macro_name $reservoir -location [list $reservoir_x $reservoir_y] -orientation R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# rows, end caps and taps; the macros stand flush with the core edges, so
+# no row piece is left beside them that would miss its tap
+set halo_x 1.08
+set halo_y 0.54
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+# room beside the sram pins for the hold buffers that every input needs
+set hold_room 5.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "MY"} {
+        create_blockage -region [list [expr {$x1 + $halo_x}] $y0 [expr {$x1 + $halo_x + $hold_room}] $y1] -max_density 40
+    } else {
+        create_blockage -region [list [expr {$x0 - $halo_x - $hold_room}] $y0 [expr {$x0 - $halo_x}] $y1] -max_density 40
+    }
+}
+
+# pins: records on the south edge, everything else on the north edge
+set south {}
+set north {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match {rec[01]_*} $name]} {
+        lappend south $name
+    } elseif {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend north $name
+    }
+}
+set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $north -region top:*
+set reservoir_box [[$block findInst $reservoir] getBBox]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
+    -exclude left:* -exclude right:* \
+    -exclude top:[expr {double([$reservoir_box xMin]) / $dbu - 1}]-[expr {double([$reservoir_box xMax]) / $dbu + 1}]
+
+# one tie cell beside each tied pin
+set tie_separation 0.5
+foreach tie [get_lib_pins {*/TIEHIx1_ASAP7_75t_L/H */TIELOx1_ASAP7_75t_L/L}] {
+    repair_tie_fanout -separation $tie_separation $tie
+}
+
+report_design_area
+save_stage

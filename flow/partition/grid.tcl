@@ -1,0 +1,68 @@
+source flow/common/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+
+# channels beside the bank sram pins, where their buses turn from M4 to
+# M5, are kept free of M5 straps; the same room holds their hold buffers
+set channel 6.08
+set west_edge $core_x0
+set east_edge $core_x1
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set west_edge [expr {max($west_edge, double([$box xMax]) / $dbu)}]
+    } else {
+        set east_edge [expr {min($east_edge, double([$box xMin]) / $dbu)}]
+    }
+}
+
+define_pdn_grid -name core -pins M6 -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+
+# M5 over the sram columns at a narrow pitch for their M4 supply rails;
+# over the bank datapaths and the middle at a wide one, which leaves about
+# 96% of the M5 tracks to the sram buses and the record crossbar
+set strap_width 0.12
+set strap_spacing 0.072
+set column_pitch 4.0
+set datapath_pitch 10.8
+set pair [expr {2 * $strap_width + $strap_spacing}]
+proc m5_band {x0 x1 pitch} {
+    global core_x0 strap_width strap_spacing pair
+    set count [expr {int(floor(($x1 - $x0 - $pair) / $pitch)) + 1}]
+    set used [expr {($count - 1) * $pitch + $pair}]
+    set offset [expr {$x0 - $core_x0 + ($x1 - $x0 - $used) / 2}]
+    add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+        -pitch $pitch -offset $offset -number_of_straps $count -snap_to_grid
+}
+m5_band [expr {$core_x0 + 0.5}] [expr {$west_edge - 0.5}] $column_pitch
+m5_band [expr {$west_edge + $channel}] [expr {$east_edge - $channel}] $datapath_pitch
+m5_band [expr {$east_edge + 0.5}] [expr {$core_x1 - 0.5}] $column_pitch
+
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $datapath_pitch -offset 2.7 -snap_to_grid
+
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# srams: their M4 supply rails meet the M5 straps above them
+define_pdn_grid -name srams -macro -default -halo 0
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -floorplanning -net $net
+}
+
+save_stage
