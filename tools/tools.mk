@@ -15,3 +15,7 @@ LAYOUT_VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
 SIGNOFF := signoff
+
+-include tools/backend.mk
+-include tools/cluster.mk
+-include tools/checks.mk
