@@ -7,7 +7,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/common/platform.mk
 -include model/model.mk
+-include flow/partition/backend.mk
 -include flow/cluster.mk
+-include ci.mk
 
 BUILD := build
 VIEWS := $(BUILD)/views
