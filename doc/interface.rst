@@ -511,7 +511,14 @@ latency banks. The output register holds an event until ``evt_ready``.
 ``EVENTS_SENT`` counts events that leave the partition.
 
 ``evt_wait`` counts the cycles that the record's operation waited in its
-conflict queue and that the event waited in its bank and at the output.
+conflict queue (its position in the queue, which is exact because a bank
+never stalls) and that the event waited in its bank and at the output. It
+keeps counting while ``evt_valid`` waits for ``evt_ready``, so the top takes
+it at the transfer; the other event fields stay stable. A bank's slot frees at
+the edge that passes its event to the output, so an event made in that cycle
+is kept. ``evt_count`` saturates at 1,023, while the threshold compare uses
+the full total. Event data fields are not reset; ``evt_valid`` and
+``evt_wait`` are.
 
 Latency
 ~~~~~~~
@@ -672,8 +679,35 @@ listed returns 0. A write to a counter clears it, whatever the data.
      -
      - readout window
 
-``RECORDS_OFFERED`` equals ``RECORDS_FILTERED + RECORDS_PROCESSED +
-RECORDS_DROPPED`` whenever no record is in the ingress pipeline (two cycles).
+``RECORDS_OFFERED``, ``RECORDS_FILTERED``, ``RECORDS_PROCESSED``,
+``RECORDS_DROPPED`` and the skip counters update together, three cycles after
+the record is sampled, so ``RECORDS_OFFERED`` equals ``RECORDS_FILTERED +
+RECORDS_PROCESSED + RECORDS_DROPPED`` in every cycle apart from clears.
+``EVENTS_SENT`` and ``EVENTS_DROPPED`` follow one cycle later. In the
+partition a clearing write keeps the increment of the same cycle. Writes to
+read-only registers are ignored. ``STATUS.drained`` is 0 while its hart is
+not frozen. The filter registers are read when a record is filtered and the
+thresholds when its operation modifies the entry.
+
+``cfg_resp_valid`` follows ``cfg_valid`` by 2 cycles for a register and by 3
+for a reservoir readout. A readout during initialization or BIST is answered
+after they end.
+
+The reservoir's single port serves the initialization sweep first, then a
+readout, then queued writes, so a readout returns the word as it was before
+any write still queued for it. A record is offered at the third edge after it
+is sampled and decided two edges later; it is offered only if the queued
+words plus two for each record being decided are at most 6. Lane 1 is
+offered only when lane 0 is not a candidate; when the room test fails, the
+candidate is skipped. A ``RES_SEED`` write in the same cycle as an offer wins,
+and the offered record takes its step from the old state.
+
+After a BIST run the tables and reservoir words are cleared, ``RES_SEEN`` and
+the LFSRs return to their reset values, and configuration and counters keep
+their values. Operations queued or in flight when BIST starts are discarded,
+though they were counted; events already held are delivered.
+``STATUS.init_busy`` falls 257 edges after ``core_rst_n`` rises at the
+partition's port.
 
 
 Cluster top
