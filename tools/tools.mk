@@ -19,3 +19,14 @@ SIGNOFF := signoff
 -include tools/backend.mk
 -include tools/cluster.mk
 -include tools/checks.mk
+
+SIM := poppy
+EQUIV := eqcheck
+
+# every tool that a step calls must be on the path, or the step cannot run
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(LAYOUT_VIEWER) $(SIGNOFF); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(LAYOUT_VIEWER) $(SIGNOFF)"
