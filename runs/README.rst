@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the SS corner
+with scan, OCV and uncertainty in. Each record beside this file gives the
+reports, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first RTL
+     - partition
+     - placement
+     - +50.9
+     - 0
+     - +17.3
+     - 0
+     - not run
+     - 8,359
+     - partition_first_placement
+   * - reworked RTL
+     - partition
+     - placement
+     - 0 (met)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 7,677
+     - partition_first_placement
