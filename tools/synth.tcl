@@ -22,7 +22,9 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the stages guide the equivalence check and leave the netlist as it is
+file delete -force $results/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/stages
 
 report_results
 report_cell_usage

@@ -19,6 +19,7 @@ SIGNOFF := signoff
 -include tools/backend.mk
 -include tools/cluster.mk
 -include tools/checks.mk
+-include tools/equiv.mk
 
 SIM := poppy
 EQUIV := eqcheck
