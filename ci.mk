@@ -1,4 +1,4 @@
-CI_OUT := $(BUILD)/ci
+CI_OUT = $(BUILD)/ci
 CI_STEPS := tools-present function-partition function-cluster place-partition check-partition \
 	equiv-partition early-partition early-cluster
 
