@@ -4,12 +4,15 @@ SHELL := /bin/bash
 .SECONDARY:
 .SUFFIXES:
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/common/platform.mk
 -include model/model.mk
 -include flow/partition/backend.mk
 -include flow/cluster.mk
 -include ci.mk
+-include scripts/checks.mk
 
 BUILD := build
 VIEWS := $(BUILD)/views

@@ -1,0 +1,148 @@
+# the including makefile keeps its own default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECKS := build/checks
+
+.PHONY: checks flat-timing clock-tree cell-share ir-drop check-models
+
+checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures
+
+# final layouts, as the sign-off run of each level writes them; a placed
+# layout can stand in with CHECK_STAGE=placed and these paths overridden
+CHECK_STAGE := final
+CHECK_PARTITION_RUN := build/signoff/mps_partition
+CHECK_CLUSTER_RUN := build/signoff/mps_cluster
+CHECK_PARTITION_NETLIST := $(CHECK_PARTITION_RUN)/layout/final.v
+CHECK_CLUSTER_NETLIST := $(CHECK_CLUSTER_RUN)/layout/final.v
+CHECK_PARTITION_DEF := $(CHECK_PARTITION_RUN)/layout/final.def
+CHECK_CLUSTER_DEF := $(CHECK_CLUSTER_RUN)/layout/final.def
+CHECK_PARTITION_SPEF_slow := $(CHECK_PARTITION_RUN)/parasitics/SS.spef
+CHECK_PARTITION_SPEF_fast := $(CHECK_PARTITION_RUN)/parasitics/FF.spef
+CHECK_CLUSTER_SPEF_slow := $(CHECK_CLUSTER_RUN)/parasitics/SS.spef
+CHECK_CLUSTER_SPEF_fast := $(CHECK_CLUSTER_RUN)/parasitics/FF.spef
+
+# every threshold voltage that the budget allows, so that no cell of a
+# layout is left without a view
+CHECK_SRAM_VIEWS := $(PARTITION_SRAMS:%=build/views/%.lib) $(CLUSTER_SRAMS:%=build/views/%.lib)
+CHECK_LIBS_slow := $(sort $(foreach lib,$(SLOW_LIBS),$(lib) $(subst _RVT_,_SLVT_,$(lib)))) $(CHECK_SRAM_VIEWS)
+CHECK_LIBS_fast := $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
+CHECK_LEFS := $(sort $(CELL_LEFS) $(subst _R_1x,_SL_1x,$(CELL_LEFS))) \
+	$(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef) $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef)
+
+CHECK_TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+
+# flat timing of the cluster, every partition copy read with the partition's parasitics
+
+define flat_timing_run
+$(CHECKS)/flat_timing/$(1)_$(2).summary: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
+		$(CHECK_PARTITION_SPEF_$(2)) $(CHECK_CLUSTER_SPEF_$(2)) $(CHECK_SRAM_VIEWS) \
+		constraints/mps_cluster_$(1).sdc constraints/mps_cluster_clock.sdc \
+		scripts/flat_timing.tcl scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@echo "flat timing: $(1) at $(2)"
+	@MODE=$(1) CORNER=$(2) STAGE=$(CHECK_STAGE) REPORT=$$(basename $$@) \
+	TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
+	LIBS="$(CHECK_LIBS_$(2))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
+	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(2)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=constraints/mps_cluster_$(1).sdc \
+		$(CHECK_TIMER) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 \
+		|| { tail -3 $$(basename $$@).log; exit 1; }
+endef
+
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_timing_run,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timing/$(mode)_%.summary))
+	@cat $^
+
+# clock trees of each level: the partition alone, and the top with every
+# partition copy read flat
+
+CHECK_PARTITION_MAX_SKEW_PS :=
+CHECK_PARTITION_MAX_INSERTION_PS :=
+CHECK_CLUSTER_MAX_SKEW_PS :=
+CHECK_CLUSTER_MAX_INSERTION_PS :=
+
+define clock_tree_run
+$(CHECKS)/clock_tree/mps_partition_$(1).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(1)) \
+		$(CHECK_SRAM_VIEWS) constraints/mps_partition_func.sdc constraints/mps_partition_clock.sdc \
+		scripts/clock_tree.tcl scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=mps_partition CORNER=$(1) STAGE=$(CHECK_STAGE) REPORT=$$@ \
+	TOP=mps_partition PARTITION=mps_partition PARTITION_COPIES=0 \
+	LIBS="$(CHECK_LIBS_$(1))" NETLISTS=$(CHECK_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
+	SDC=constraints/mps_partition_func.sdc \
+	MAX_SKEW_PS=$(CHECK_PARTITION_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_PARTITION_MAX_INSERTION_PS) \
+		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
+		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
+
+$(CHECKS)/clock_tree/mps_cluster_$(1).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
+		$(CHECK_PARTITION_SPEF_$(1)) $(CHECK_CLUSTER_SPEF_$(1)) $(CHECK_SRAM_VIEWS) \
+		constraints/mps_cluster_func.sdc constraints/mps_cluster_clock.sdc \
+		scripts/clock_tree.tcl scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=mps_cluster CORNER=$(1) STAGE=$(CHECK_STAGE) REPORT=$$@ \
+	TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
+	LIBS="$(CHECK_LIBS_$(1))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
+	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(1)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=constraints/mps_cluster_func.sdc \
+	MAX_SKEW_PS=$(CHECK_CLUSTER_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_CLUSTER_MAX_INSERTION_PS) \
+		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
+		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_tree_run,$(corner))))
+
+clock-tree: $(foreach level,mps_partition mps_cluster,$(CHECK_CORNERS:%=$(CHECKS)/clock_tree/$(level)_%.rpt))
+	@cat $^
+
+# utilization and threshold voltages
+
+CHECK_UTILIZATION := 53
+CHECK_UTILIZATION_TOLERANCE := 2.5
+CHECK_MAX_SLVT := 28
+
+$(CHECKS)/cell_share.txt: $(CHECK_PARTITION_DEF) $(CHECK_CLUSTER_DEF) scripts/cell_share.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_share.py --partition $(CHECK_PARTITION_DEF) --top $(CHECK_CLUSTER_DEF) \
+		--lef $(CHECK_LEFS) --utilization $(CHECK_UTILIZATION) \
+		--tolerance $(CHECK_UTILIZATION_TOLERANCE) --max-slvt $(CHECK_MAX_SLVT) | tee $@
+
+cell-share: $(CHECKS)/cell_share.txt
+
+# static drop at peak power; the workload's run is scaled, since static
+# drop follows the current
+
+CHECK_PEAK_SCALE := 1.25
+CHECK_MAX_DROP_PCT := 3.0
+
+$(CHECKS)/ir_drop.txt: $(CHECK_PARTITION_RUN)/report.json $(CHECK_CLUSTER_RUN)/report.json scripts/ir_margin.py
+	@mkdir -p $(@D)
+	@python3 scripts/ir_margin.py --level signoff/mps_partition.toml=$(CHECK_PARTITION_RUN) \
+		signoff/mps_cluster.toml=$(CHECK_CLUSTER_RUN) \
+		--scale $(CHECK_PEAK_SCALE) --limit $(CHECK_MAX_DROP_PCT) | tee $@
+
+ir-drop: $(CHECKS)/ir_drop.txt
+
+# simulation models: the kit's cell models name only the RVT cells, so a
+# copy is made for each flavor
+
+CHECK_CELL_MODELS := $(CHECKS)/models/asap7_cells.v
+CHECK_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+CHECK_MODELS = $(CHECK_CELL_MODELS) $(sort $(wildcard models/*.v))
+
+$(CHECK_CELL_MODELS): $(CHECK_KIT_MODELS)
+	@mkdir -p $(@D)
+	@for flavor in L R SL; do \
+		for model in $^; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model; done; \
+	done > $@
+
+check-models: $(CHECK_CELL_MODELS) $(CHECK_SRAM_VIEWS)
+
+# outputs that must be known once reset ends
+CHECK_PARTITION_CONTROLS := evt_valid cfg_resp_valid mbist_done mbist_fail
+CHECK_CLUSTER_CONTROLS := evt_valid spill_valid spill_link_reset axi_awready axi_wready axi_bvalid \
+	axi_arready axi_rvalid mbist_done mbist_fail
+
+.DEFAULT_GOAL := $(checks_default_goal)
