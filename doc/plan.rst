@@ -279,6 +279,17 @@ Timing budgets
    * - shift
      - 10 ns period; scan ports have their own budgets in ``shift``
 
+Clock trees
+~~~~~~~~~~~
+
+The partition's tree reaches its registers and SRAM clock pins with at most
+40 ps of skew and at most 350 ps of insertion delay at SS. The top's trees
+reach its own registers with at most 60 ps of skew and at most 650 ps of
+insertion at SS; the top's tree to each partition's clock pin is shorter by
+the partition's own insertion, so that the registers on both sides of the
+boundary are clocked together. The first routed partition had 28.7 ps of
+skew and 266 to 294 ps of insertion at SS.
+
 Port budgets count from the mean clock arrival at the registers. Ports are
 driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. SLVT cells are at most
 28% of the cluster's cells; LVT is unrestricted.

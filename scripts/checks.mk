@@ -59,10 +59,10 @@ flat-timing: $(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timi
 # clock trees of each level: the partition alone, and the top with every
 # partition copy read flat
 
-CHECK_PARTITION_MAX_SKEW_PS :=
-CHECK_PARTITION_MAX_INSERTION_PS :=
-CHECK_CLUSTER_MAX_SKEW_PS :=
-CHECK_CLUSTER_MAX_INSERTION_PS :=
+CHECK_PARTITION_MAX_SKEW_PS := 40
+CHECK_PARTITION_MAX_INSERTION_PS := 350
+CHECK_CLUSTER_MAX_SKEW_PS := 60
+CHECK_CLUSTER_MAX_INSERTION_PS := 650
 
 define clock_tree_run
 $(CHECKS)/clock_tree/mps_partition_$(1).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(1)) \
@@ -100,7 +100,7 @@ clock-tree: $(foreach level,mps_partition mps_cluster,$(CHECK_CORNERS:%=$(CHECKS
 # utilization and threshold voltages
 
 CHECK_UTILIZATION := 53
-CHECK_UTILIZATION_TOLERANCE := 2.5
+CHECK_UTILIZATION_TOLERANCE := 1.5
 CHECK_MAX_SLVT := 28
 
 $(CHECKS)/cell_share.txt: $(CHECK_PARTITION_DEF) $(CHECK_CLUSTER_DEF) scripts/cell_share.py
