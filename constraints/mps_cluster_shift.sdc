@@ -54,3 +54,6 @@ set_input_delay {*}$core 0 $resets
 set_max_delay -ignore_clock_latency 1176.5 -from $resets
 # an asynchronous reset has no hold relation to the clock
 set_false_path -hold -from $resets
+# the bypassed resets also gate the axi ready outputs, but the tester holds
+# both resets through the shift and samples no axi output
+set_false_path -from $resets -to [get_ports {axi_awready axi_wready axi_arready}]

@@ -19,7 +19,21 @@ module mps_reset_sync (
     end
   end
 
-  // test bypass
-  assign rst_out_n = test_mode ? rst_in_n : second_stage_n;
+  logic test_mode_n;
+
+  // test bypass in fixed cells, so that the case value of test_mode reaches
+  // the timer and synthesis cannot fold the raw reset into later gates
+  INVx1_ASAP7_75t_R u_test_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (second_stage_n),
+    .A2 (test_mode_n),
+    .B1 (rst_in_n),
+    .B2 (test_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule

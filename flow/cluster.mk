@@ -1,0 +1,140 @@
+# read ahead of the main rules, so the folders are named here as well
+BUILD ?= build
+VIEWS ?= $(BUILD)/views
+PARTITION ?= $(BUILD)/mps_partition
+CLUSTER ?= $(BUILD)/mps_cluster
+
+.PHONY: views-partition-placed synth-cluster place-cluster bumps-cluster early-cluster image-cluster check-cluster clean-cluster
+
+# partition views
+
+PARTITION_VIEWS ?= $(PARTITION)/views
+PARTITION_LEF := $(PARTITION_VIEWS)/mps_partition.lef
+
+# until the partition is routed, the top reads views of its placed design
+# with estimated wires; the back end points PARTITION_VIEWS_BUILT at its own
+# target once it writes them from the routed layout
+PARTITION_VIEWS_BUILT ?= $(PARTITION_VIEWS)/placed.done
+
+placed_view_libs_slow = $(SLOW_LIBS)
+placed_view_libs_typical = $(subst _SS_,_TT_,$(SLOW_LIBS))
+placed_view_libs_fast = $(subst _SS_,_FF_,$(SLOW_LIBS))
+
+$(PARTITION_VIEWS)/placed.key: $(PARTITION)/place.odb FORCE
+	@STAMP_TEXT='$(value CLUSTER_PNR_RUN) $(SLOW_LIBS)' \
+		$(STAMP) $@ $(PARTITION)/place.odb flow/cluster/partition_lef.tcl flow/cluster/partition_liberty.tcl \
+		$(PARTITION_SDC) $(PARTITION_SRAM_LIBS)
+
+# one corner a session, or every view takes the slow clock-to-output
+define placed_view
+	@echo "timing model: $(PARTITION_VIEWS)/mps_partition_$(1).lib"
+	@INPUT=$(PARTITION)/place.odb VIEW=$(PARTITION_VIEWS)/mps_partition_$(1).lib LIBRARY=mps_partition_$(1) \
+	THREADS=$(CLUSTER_THREADS) CORNER_LIBS="$(placed_view_libs_$(1)) $(PARTITION_SRAM_LIBS)" \
+	FUNC_SDC=constraints/mps_partition_func.sdc \
+		$(call CLUSTER_PNR_RUN,flow/cluster/partition_liberty.tcl,$(PARTITION_VIEWS)/placed.$(1).log) > /dev/null \
+		|| { tail -20 $(PARTITION_VIEWS)/placed.$(1).log; exit 1; }
+endef
+
+$(PARTITION_VIEWS)/placed.done: $(PARTITION_VIEWS)/placed.key
+	@echo "abstract: $(PARTITION_LEF)"
+	@INPUT=$(PARTITION)/place.odb VIEW=$(PARTITION_LEF) THREADS=$(CLUSTER_THREADS) \
+		$(call CLUSTER_PNR_RUN,flow/cluster/partition_lef.tcl,$(PARTITION_VIEWS)/placed.lef.log) > /dev/null \
+		|| { tail -20 $(PARTITION_VIEWS)/placed.lef.log; exit 1; }
+	$(call placed_view,slow)
+	$(call placed_view,typical)
+	$(call placed_view,fast)
+	@touch $@
+
+views-partition-placed: $(PARTITION_VIEWS)/placed.done
+
+# top
+
+CLUSTER_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
+CLUSTER_SRAM_LIBS := $(CLUSTER_SRAMS:%=$(VIEWS)/%.lib)
+CLUSTER_SRAM_LEFS := $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef)
+CLUSTER_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
+CLUSTER_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
+
+# the partitions are black boxes with their slow view, read last because
+# the first library sets the units
+CLUSTER_LIBS = $(SLOW_LIBS) $(CLUSTER_SRAM_LIBS) $(PARTITION_VIEWS)/mps_partition_slow.lib
+
+# package bumps over the cluster, VDD and VSS in a checkerboard
+BUMP_PITCH := 50
+BUMP_SIZE := 25
+
+cluster_env = DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) \
+	SLOW_LIBS="$(CLUSTER_LIBS)" \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)" \
+	FUNC_SDC=constraints/mps_cluster_func.sdc \
+	SIGNAL_LAYERS=M2-M7 PNR_HOOKS=$(PNR_HOOKS) BUMP_PITCH=$(BUMP_PITCH) BUMP_SIZE=$(BUMP_SIZE)
+
+$(CLUSTER)/synth.key: $(CLUSTER_SRAM_LIBS) $(PARTITION_VIEWS_BUILT) FORCE
+	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS)' \
+		$(STAMP) $@ $(CLUSTER_RTL) $(SYNTH_SCRIPT) $(CLUSTER_SDC) $(CLUSTER_SRAM_LIBS) \
+		$(PARTITION_VIEWS)/mps_partition_slow.lib
+
+$(CLUSTER)/synth.v: $(CLUSTER)/synth.key
+	@echo "synthesis: mps_cluster"
+	@DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(CLUSTER_LIBS)" RTL_FILES="$(CLUSTER_RTL)" \
+	SYNTH_SDC=constraints/mps_cluster_func.sdc \
+		$(call SYNTH_RUN,$(CLUSTER)) > $(CLUSTER)/synth.log 2>&1 \
+		|| { tail -20 $(CLUSTER)/synth.log; exit 1; }
+	@grep -h -A5 '^cells ' $(CLUSTER)/synth.log
+
+# each layout stage reruns when the content of its inputs changes
+define cluster_stage
+$(CLUSTER)/$(1).key: $(CLUSTER)/$(2) FORCE
+	@STAMP_TEXT='$$(value CLUSTER_PNR_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(BUMP_PITCH) $(BUMP_SIZE)' \
+		$$(STAMP) $$@ $(CLUSTER)/$(2) flow/cluster/$(1).tcl $(CLUSTER_FLOW) $(CLUSTER_SDC) \
+		$$(CLUSTER_SRAM_LIBS) $$(CLUSTER_SRAM_LEFS) $$(PARTITION_LEF) $$(PARTITION_VIEWS)/mps_partition_slow.lib $(3)
+
+$(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).key
+	@echo "layout: mps_cluster $(1)"
+	@$$(cluster_env) STAGE=$(1) INPUT=$(CLUSTER)/$(2) \
+		$$(call CLUSTER_PNR_RUN,flow/cluster/$(1).tcl,$(CLUSTER)/$(1).log) > /dev/null \
+		|| { tail -20 $(CLUSTER)/$(1).log; exit 1; }
+endef
+
+$(eval $(call cluster_stage,floorplan,synth.v,))
+$(eval $(call cluster_stage,grid,floorplan.odb,))
+$(eval $(call cluster_stage,scan,grid.odb,flow/common/scan_swap.tcl))
+$(eval $(call cluster_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/cluster/scan_chains.tcl))
+
+synth-cluster: $(CLUSTER)/synth.v
+
+place-cluster: $(CLUSTER)/place.odb
+
+# the bump map gives sign-off its feed points, a few on the M9 strap under
+# each bump
+CLUSTER_BUMP_MAP ?= $(CLUSTER)/mps_cluster.bumps.toml
+
+$(CLUSTER_BUMP_MAP): $(CLUSTER)/grid.odb scripts/bump_map.tcl
+	@echo "bump map: $@"
+	@$(cluster_env) DEF=$(CLUSTER)/grid.def BUMP_MAP=$@ \
+		$(call CLUSTER_VIEWER_RUN,scripts/bump_map.tcl,$(CLUSTER)/bumps.log) > /dev/null \
+		|| { tail -20 $(CLUSTER)/bumps.log; exit 1; }
+
+bumps-cluster: $(CLUSTER_BUMP_MAP)
+
+SIGNOFF_CLUSTER := signoff/mps_cluster.toml
+
+early-cluster: $(CLUSTER)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/mps_cluster.early
+
+image-cluster: $(CLUSTER)/place.png
+
+$(CLUSTER)/%.png: $(CLUSTER)/%.odb flow/cluster/image.tcl
+	@echo "picture: $@"
+	@$(cluster_env) DEF=$(CLUSTER)/$*.def IMAGE=$@ \
+		$(call CLUSTER_VIEWER_RUN,flow/cluster/image.tcl,$(CLUSTER)/$*.image.log) > /dev/null
+
+check-cluster: $(CLUSTER)/place.odb $(CLUSTER_BUMP_MAP) scripts/check_cluster.tcl scripts/cell_report.py
+	python3 scripts/cell_report.py $(CLUSTER)/synth.v
+	python3 scripts/cell_report.py $(CLUSTER)/place.def
+	@$(cluster_env) DEF=$(CLUSTER)/place.def \
+		$(call CLUSTER_VIEWER_RUN,scripts/check_cluster.tcl,$(CLUSTER)/check.log) | grep -v '^\[INFO'
+
+clean-cluster:
+	rm -rf $(CLUSTER)
