@@ -1,4 +1,4 @@
-include = "signoff/mps_cluster.limits.toml"
+include = ["signoff/mps_cluster.limits.toml", "signoff/mps_cluster.bumps.toml"]
 design = "designs/mps_cluster.json"
 
 # the two clocks come from one controller with coincident rising edges, and
@@ -108,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# the bump map is generated from the grid by scripts/bump_map.tcl
+[[rebuilt]]
+committed = "signoff/mps_cluster.bumps.toml"
+built = "build/mps_cluster/mps_cluster.bumps.toml"
