@@ -8,7 +8,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mps_cluster_tb",
-    "files": ["tb/mps_tb_pkg.sv", "tb/mps_cluster_tb.sv"],
+    "files": ["tb/mps_tb_pkg.sv", "tb/mps_bench_pkg.sv", "tb/mps_cluster_tb.sv"],
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic", "+test=reset_minimum",

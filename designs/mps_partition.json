@@ -6,7 +6,7 @@
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "mps_cluster_tb",
-    "files": ["rtl/cluster/*.sv", "tb/mps_tb_pkg.sv", "tb/mps_cluster_tb.sv"],
+    "files": ["rtl/cluster/*.sv", "tb/mps_tb_pkg.sv", "tb/mps_bench_pkg.sv", "tb/mps_cluster_tb.sv"],
     "instance": "dut.u_partition0",
     "inc": [],
     "seconds": 40,
