@@ -16,7 +16,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/mps_tb_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"],
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/mps_partition_func.sdc", "constraints/mps_partition_shift.sdc"]},
   "goal": {"figure": "bench_partition_records_per_cycle", "claimed": null},

@@ -31,6 +31,15 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 lib = { typical = "build/views/fakeram_256x64.lib" }
 
+# the top's own srams, which the bench around the partition needs
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
 # records from the core, south edge: the top's 470 ps and about 30 ps of its
 # port buffer and wire
 [[timing.port]]
