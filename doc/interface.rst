@@ -489,6 +489,9 @@ which the bank starts operations:
    threshold, the entry has crossed its threshold: an event is made with
    ``evt_count`` equal to the total and ``evt_detail`` from the updated entry,
    and the entry is written with its tag and all counts and the sum set to 0.
+   The event carries the PC (and page) of the record whose operation crossed
+   the threshold, also when other keys with the same entry and tag were
+   counted in it.
 3. Otherwise the updated entry is written.
 
 Back-to-back operations on one entry, and operations two or three cycles
@@ -790,7 +793,8 @@ staging buffer lacks room for two entries; event updates go on meanwhile.
 Copied entries are packed four to a batch, in sweep order. A batch is one
 64-byte write: beat 0 carries entries 0 and 1 and beat 1 entries 2 and 3,
 with ``spill_last`` high on beat 1. At the end of a sweep an incomplete batch
-is filled with all-zero entries and sent. The staging buffer holds 32 batches.
+is filled with all-zero entries and sent. A sweep that copies no entry sends
+no batch. The staging buffer holds 32 batches.
 
 A batch is sent when the credit count is above 0. It takes one credit, and its
 two beats go out in two consecutive cycles. Batches go to
@@ -871,7 +875,7 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
      - AGE_INTERVAL
      - RW
      - 0x0
-     - cycles between sweep starts; 0 stops periodic sweeps
+     - cycles between sweep starts, 32 bits; 0 stops periodic sweeps
    * - 0x010
      - SPILL_THRESHOLD
      - RW
@@ -929,7 +933,8 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
      - sweeps completed
 
 A write to a counter clears it; an increment in the same cycle as the
-clearing write is lost. A read of an offset that is not listed returns 0 with
+clearing write is lost. Writes to read-only or unlisted offsets answer OKAY
+and change nothing. A read of an offset that is not listed returns 0 with
 OKAY.
 
 
@@ -954,7 +959,8 @@ and keep their code through a core-domain reset. Read data is 0 with an
 error response.
 
 The slave's ready outputs fall with the synchronized AXI-domain reset at
-once. The AXI domain sees a core-domain reset through a register, so the
+once, and stay low for at least two ``axi_clk`` cycles after ``axi_rst_n``
+rises, because the release passes the two synchronizer stages. The AXI domain sees a core-domain reset through a register, so the
 readies fall within two ``axi_clk`` edges of it; a transfer accepted in that
 window is answered SLVERR.
 
