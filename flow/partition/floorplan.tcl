@@ -31,25 +31,27 @@ foreach inst [$block getInsts] {
     }
 }
 
-# repair, hold buffers, ties and taps come on top of the scan netlist
+# the core tiles beside the cluster fix the die width; the height follows
+# from the utilization, with repair, hold buffers, ties and taps on top of
+# the scan netlist
+set die_width 75.0
+set margin 1.08
 set repair_share 0.10
 set utilization 0.53
-set aspect 2.0
 set planned_cells [expr {($cell_area + $scan_area) * (1 + $repair_share)}]
 set core_area [expr {($planned_cells + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap [expr {$core_width * $aspect}] $row_height]
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-9) * $site_width}]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, planned cells %.0f um2, srams %.0f um2" \
     $cell_area $scan_area $planned_cells $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 
-set margin 1.08
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+    -die_area [list 0 0 $die_width [expr {$core_y1 + $margin}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)

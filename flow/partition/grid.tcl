@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# M2 rails over the M1 rails give every rail via an M2 end cap; bare
+# vias from M1 straight to the M5 straps break the V1 corner spacing rule
+# beside the router's vias
 define_pdn_grid -name core -pins M6 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 over the sram columns at a narrow pitch for their M4 supply rails;
 # over the bank datapaths and the middle at a wide one, which leaves about
@@ -50,9 +54,14 @@ m5_band [expr {$core_x0 + 0.5}] [expr {$west_edge - 0.5}] $column_pitch
 m5_band [expr {$west_edge + $channel}] [expr {$east_edge - $channel}] $datapath_pitch
 m5_band [expr {$east_edge + 0.5}] [expr {$core_x1 - 0.5}] $column_pitch
 
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $datapath_pitch -offset 2.7 -snap_to_grid
+# M6 at half the wide M5 pitch: the M5 straps of the middle band carry
+# the ingress current over at most a quarter of that pitch, which keeps
+# the partition's drop inside its 0.6%
+set m6_pitch [expr {$datapath_pitch / 2}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.7 -snap_to_grid
 
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # srams: their M4 supply rails meet the M5 straps above them

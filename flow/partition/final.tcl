@@ -1,0 +1,22 @@
+set ::clock_tree_built 1
+source flow/common/corners.tcl
+
+# fill every gap in the rows, each with fill of its own threshold voltage;
+# taps stay where they are
+filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# the database and its DEF are written before extraction
+write_verilog $results/$stage.v
+save_stage
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+source flow/common/report.tcl
+report_corners
