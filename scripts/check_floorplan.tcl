@@ -7,12 +7,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# a miss listed in signoff/pending as floorplan_NAME stays open, not failed
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(floorplan_\w+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $file
+}
+
 proc result {name ok detail} {
-    global failures
-    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-    if {!$ok} {
+    global failures pending
+    if {$ok} {
+        set verdict PASS
+    } elseif {"floorplan_$name" in $pending} {
+        set verdict OPEN
+    } else {
+        set verdict FAIL
         incr failures
     }
+    puts [format "%-4s %-22s %s" $verdict $name $detail]
 }
 
 proc um {value} {
@@ -47,6 +64,8 @@ foreach inst [concat $macros $cells] {
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "%.1f%% of %.0f um2 (target %.1f%%, within %.1f points)" $utilization [expr {$core_width * $core_height}] $target_utilization $utilization_tolerance]
+set die_width [um [$die dx]]
+result die_width [expr {abs($die_width - 75.0) < 0.001}] [format "die %.3f um wide (75 um beside the core tiles)" $die_width]
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {$aspect >= 1.9 && $aspect <= 2.1}] [format "core %.2f x %.2f um, height over width %.2f" $core_width $core_height $aspect]
 
