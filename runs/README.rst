@@ -38,3 +38,23 @@ reports, the diagnosis and what followed.
      - not run
      - 7,677
      - partition_first_placement
+   * - routed, run 1
+     - partition
+     - sign-off
+     - +36.4
+     - 0
+     - +6.7
+     - 0
+     - 24
+     - 15,329 (die)
+     - partition_signoff
+   * - routed, run 4
+     - partition
+     - sign-off
+     - +28.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 15,329 (die)
+     - partition_signoff
