@@ -13,3 +13,9 @@ function-cluster:
 
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)
+
+# every level to GDS, the sign-off of the partition and then of the top, and
+# the project's own checks; a failing step does not stop the later ones
+.PHONY: signoff
+signoff:
+	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks
