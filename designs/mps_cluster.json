@@ -11,9 +11,11 @@
     "files": ["tb/mps_tb_pkg.sv", "tb/mps_bench_pkg.sv", "tb/mps_cluster_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic", "+test=reset_minimum",
-                 "+test=registers", "+test=drops", "+test=spill", "+test=mbist", "+test=reservoir",
-                 "+test=hazards", "+test=random"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic",
+                 "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=registers", "+test=drops", "+test=spill", "+test=mbist",
+                 "+test=mbist_fault +sram_fault=u_partition3.g_bank[3].u_lat_bank", "+test=reservoir",
+                 "+test=hazards", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mps_tb_pkg.sv",

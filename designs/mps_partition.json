@@ -10,9 +10,11 @@
     "instance": "dut.u_partition0",
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic", "+test=reset_minimum",
-                 "+test=registers", "+test=drops", "+test=spill", "+test=mbist", "+test=reservoir",
-                 "+test=hazards", "+test=random"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic",
+                 "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=registers", "+test=drops", "+test=spill", "+test=mbist",
+                 "+test=mbist_fault +sram_fault=g_bank[0].u_hist_bank", "+test=reservoir",
+                 "+test=hazards", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mps_tb_pkg.sv",

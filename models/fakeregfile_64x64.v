@@ -13,6 +13,31 @@ module fakeregfile_64x64 (
   reg [63:0] memory [0:63];
   integer word;
 
+  // fault injection for memory test runs: +sram_fault=TEXT holds bit 0 of
+  // the last word at 1 on reads, in every instance when TEXT is the macro's
+  // name, else in each instance whose path contains TEXT
+  reg          faulty;
+  reg [2047:0] fault_text;
+  reg [2047:0] fault_path;
+  integer      text_bytes;
+  integer      position;
+
+  initial begin
+    faulty = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_text)) begin
+      $sformat(fault_path, "%m");
+      text_bytes = 0;
+      for (position = 0; position < 256; position = position + 1)
+        if (fault_text[8*position +: 8] != 8'd0)
+          text_bytes = position + 1;
+      if (fault_text == "fakeregfile_64x64")
+        faulty = 1'b1;
+      for (position = 0; position + text_bytes <= 256; position = position + 1)
+        if (text_bytes > 0 && ((fault_path >> (8*position)) & ~({2048{1'b1}} << (8*text_bytes))) == fault_text)
+          faulty = 1'b1;
+    end
+  end
+
   // write port
   always @(posedge wclk) begin
     if (wen_in === 1'b1 && ^waddr_in !== 1'bx)
@@ -25,7 +50,7 @@ module fakeregfile_64x64 (
   // read port, unknown after a cycle without a read
   always @(posedge rclk) begin
     if (ren_in === 1'b1)
-      rdata_out <= memory[raddr_in];
+      rdata_out <= memory[raddr_in] | {63'd0, faulty && raddr_in == 6'd63};
     else
       rdata_out <= 64'bx;
   end
