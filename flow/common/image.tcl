@@ -3,8 +3,13 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
+set width 900
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+
 # cells and srams over the grid, without the rails that would hide them
-save_image -width 900 \
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M1 false} \
