@@ -58,3 +58,23 @@ reports, the diagnosis and what followed.
      - 0
      - 15,329 (die)
      - partition_signoff
+   * - first placement
+     - top
+     - placement
+     - +6.7
+     - 0
+     - +27
+     - 0
+     - not run
+     - 104,897 (die)
+     - top_first_placement
+   * - fifth run
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +28.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 15,329 (die)
+     - partition_signoff
