@@ -4,7 +4,8 @@ VIEWS ?= $(BUILD)/views
 PARTITION ?= $(BUILD)/mps_partition
 CLUSTER ?= $(BUILD)/mps_cluster
 
-.PHONY: views-partition-placed synth-cluster place-cluster bumps-cluster early-cluster image-cluster check-cluster clean-cluster
+.PHONY: views-partition-placed synth-cluster place-cluster bumps-cluster early-cluster image-cluster check-cluster clean-cluster \
+	cts-cluster route-cluster final-cluster gds-cluster signoff-cluster
 
 # partition views
 
@@ -106,6 +107,64 @@ synth-cluster: $(CLUSTER)/synth.v
 
 place-cluster: $(CLUSTER)/place.odb
 
+# back end: setup at the slow corner, hold at the slow and the fast one,
+# each corner with the partition's view of its own
+
+CLUSTER_BACKEND_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_clock.sdc
+CLUSTER_BACKEND_FLOW := flow/common/corners.tcl flow/cluster/clock_tree.tcl flow/cluster/report.tcl $(CLUSTER_BACKEND_HOOKS)
+CLUSTER_PARTITION_VIEWS = $(PARTITION_LEF) $(PARTITION_VIEWS)/mps_partition_slow.lib $(PARTITION_VIEWS)/mps_partition_fast.lib
+
+cluster_backend_env = $(cluster_env) THREADS=$(CLUSTER_BACKEND_THREADS) PNR_HOOKS=$(CLUSTER_BACKEND_HOOKS) \
+	CORNERS="slow fast" LIBS_slow="$(SLOW_LIBS) $(PARTITION_VIEWS)/mps_partition_slow.lib" \
+	LIBS_fast="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(PARTITION_VIEWS)/mps_partition_fast.lib" \
+	MACRO_LIBS="$(CLUSTER_SRAM_LIBS)"
+
+define cluster_backend_stage
+$(CLUSTER)/$(1).key: $(CLUSTER)/$(2) FORCE
+	@STAMP_TEXT='$$(value CLUSTER_BACKEND_RUN) $$(PNR_DONT_USE_CELLS) $$(SLOW_LIBS) $$(CELL_LEFS)' \
+		$$(STAMP) $$@ $(CLUSTER)/$(2) flow/cluster/$(1).tcl $$(CLUSTER_BACKEND_FLOW) $$(CLUSTER_BACKEND_SDC) \
+		$$(CLUSTER_SRAM_LIBS) $$(CLUSTER_SRAM_LEFS) $$(CLUSTER_PARTITION_VIEWS)
+
+$(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).key
+	@echo "layout: mps_cluster $(1)"
+	@start=$$$$(date +%s); \
+	$$(cluster_backend_env) STAGE=$(1) INPUT=$(CLUSTER)/$(2) \
+		$$(call CLUSTER_BACKEND_RUN,flow/cluster/$(1).tcl,$(CLUSTER)/$(1).log) > /dev/null \
+		|| { tail -20 $(CLUSTER)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(CLUSTER)/$(1).time
+endef
+
+$(eval $(call cluster_backend_stage,cts,place.odb))
+$(eval $(call cluster_backend_stage,route,cts.odb))
+$(eval $(call cluster_backend_stage,final,route.odb))
+
+$(CLUSTER)/final.def $(CLUSTER)/final.v: $(CLUSTER)/final.odb
+
+# layout with the kit's cells, then each partition's own layout in place
+# of its abstract; the kit has no layout of the srams, which stay empty
+CLUSTER_CELL_GDS = $(VT_TAGS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+
+$(CLUSTER)/final.gds: $(CLUSTER)/final.odb $(PARTITION)/final.gds flow/common/stream.py flow/cluster/merge_blocks.py
+	@echo "gds: mps_cluster"
+	@DEF=$(CLUSTER)/final.def GDS=$(CLUSTER)/final.top.gds LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)" CELL_GDS="$(CLUSTER_CELL_GDS)" \
+	ALLOW_EMPTY='fake.*|mps_partition' \
+		$(call CLUSTER_GDS_RUN,flow/common/stream.py,$(CLUSTER)/final.gds.log) \
+		|| { tail -20 $(CLUSTER)/final.gds.log; exit 1; }
+	@TOP=mps_cluster TOP_GDS=$(CLUSTER)/final.top.gds BLOCK_GDS=$(PARTITION)/final.gds GDS=$(CLUSTER)/final.merged.gds \
+		$(call CLUSTER_GDS_RUN,flow/cluster/merge_blocks.py,$(CLUSTER)/final.merge.log) \
+		|| { tail -20 $(CLUSTER)/final.merge.log; exit 1; }
+	@mv $(CLUSTER)/final.merged.gds $@
+	@cat $(CLUSTER)/final.gds.log $(CLUSTER)/final.merge.log
+
+cts-cluster: $(CLUSTER)/cts.odb
+
+route-cluster: $(CLUSTER)/route.odb
+
+final-cluster: $(CLUSTER)/final.odb $(CLUSTER)/final.gds $(CLUSTER)/final.png
+
+gds-cluster: $(CLUSTER)/final.gds
+
 # the bump map gives sign-off its feed points, a few on the M9 strap under
 # each bump
 CLUSTER_BUMP_MAP ?= $(CLUSTER)/mps_cluster.bumps.toml
@@ -119,6 +178,12 @@ $(CLUSTER_BUMP_MAP): $(CLUSTER)/grid.odb scripts/bump_map.tcl
 bumps-cluster: $(CLUSTER_BUMP_MAP)
 
 SIGNOFF_CLUSTER := signoff/mps_cluster.toml
+
+# the top's check of its levels reads the partition's own sign-off run
+signoff-cluster: final-cluster $(CLUSTER_BUMP_MAP)
+	@test -f $(BUILD)/signoff/mps_partition/report.json \
+		|| { echo "signoff-cluster: the partition has no sign-off run; make signoff-partition first"; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_BACKEND_THREADS)
 
 early-cluster: $(CLUSTER)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/mps_cluster.early

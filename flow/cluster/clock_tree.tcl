@@ -1,0 +1,152 @@
+# latency of the rising edge of a clock at a pin, midway between early and
+# late, at one corner
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
+    }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# insertion from a block's clock pin to its registers, as its timing view
+# states it: midway between the shortest and longest clock tree path, at
+# the sharpest input slew of the table
+proc block_insertion {view} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\("([-0-9.eE+]+)}]
+        if {![regexp $pattern $text -> $kind]} {
+            error "$view states no $kind clock tree path"
+        }
+    }
+    expr {($min + $max) / 2}
+}
+
+# arrivals at the registers of a clock at one corner, srams and blocks
+# left out
+proc register_arrivals {clock corner} {
+    set values {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+        set value [clock_arrival $pin $clock $corner]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    return $values
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# arrival at each group of sinks of the clocks at one corner: the top's
+# registers by clock, its srams, and each partition's registers, taken as
+# the arrival at its clock pin and the insertion that its view states
+proc clock_groups {corner partition_view} {
+    set groups {}
+    foreach clock {core_clk axi_clk} {
+        dict set groups $clock [register_arrivals $clock $corner]
+    }
+    foreach cell [get_cells -filter is_memory *] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            set value [clock_arrival $pin core_clk $corner]
+            if {$value ne ""} {
+                dict lappend groups srams $value
+            }
+        }
+    }
+    set insertion [block_insertion $partition_view]
+    foreach cell [get_cells -filter "is_macro && !is_memory" *] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            set value [clock_arrival $pin core_clk $corner]
+            if {$value ne ""} {
+                dict lappend groups [get_full_name $cell] [expr {$value + $insertion}]
+            }
+        }
+    }
+    return $groups
+}
+
+# one line for each group at each corner, then the top's own registers
+# together, and those with the partitions' registers
+proc report_clock_groups {label} {
+    foreach corner $::env(CORNERS) {
+        set groups [clock_groups $corner [lindex [lsearch -all -inline $::env(LIBS_$corner) *mps_partition_*] 0]]
+        set own [concat [dict get $groups core_clk] [dict get $groups axi_clk]]
+        set all $own
+        dict for {name values} $groups {
+            if {$name ni {core_clk axi_clk srams}} {
+                lappend all {*}$values
+            }
+        }
+        dict set groups own $own
+        dict set groups "registers and blocks" $all
+        puts [format "%s: %-5s %-22s %6s %8s %8s %8s %8s" $label $corner sinks count min mean max spread]
+        dict for {name values} $groups {
+            set sorted [lsort -real $values]
+            puts [format "%s: %-5s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $label $corner $name [llength $values] \
+                [lindex $sorted 0] [mean $values] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+        }
+    }
+}
+
+# buffers one after another ahead of a clock pin until its arrival at the
+# slow corner comes within half a buffer of the target; returns them
+proc delay_pin {pin clock target name location} {
+    set buffers {}
+    set step 0.0
+    while {1} {
+        set gap [expr {$target - [clock_arrival $pin $clock slow]}]
+        if {$gap < $step / 2} break
+        lappend buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+            -location $location -buffer_name $name -net_name $name]
+        estimate_parasitics -placement
+        set step [expr {$gap - $target + [clock_arrival $pin $clock slow]}]
+        if {$step <= 0} {
+            error "delay_pin: a buffer ahead of [get_full_name $pin] does not delay it"
+        }
+    }
+    return $buffers
+}
+
+# x of the M5 ground strap nearest to a point, among those that pass it
+# over a row of cells, where the strap meets the rails; in database units
+proc nearest_strap {x y} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y <= [$box yMax]} {
+            lappend rows [list [$box xMin] [$box xMax]]
+        }
+    }
+    set best ""
+    foreach swire [[$block findNet VSS] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || $y < [$box yMin] || $y > [$box yMax]} continue
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            set over_row 0
+            foreach row $rows {
+                if {$middle > [lindex $row 0] && $middle < [lindex $row 1]} {
+                    set over_row 1
+                }
+            }
+            if {$over_row && ($best eq "" || abs($middle - $x) < abs($best - $x))} {
+                set best $middle
+            }
+        }
+    }
+    if {$best eq ""} {
+        set dbu [$block getDbUnitsPerMicron]
+        error "nearest_strap: no M5 ground strap passes [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] over a row"
+    }
+    return $best
+}
