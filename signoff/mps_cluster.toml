@@ -113,3 +113,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[rebuilt]]
 committed = "signoff/mps_cluster.bumps.toml"
 built = "build/mps_cluster/mps_cluster.bumps.toml"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words, and the specification ignores the byte offset"
