@@ -135,7 +135,9 @@ Second review
        power at the top's IR analysis. The sign-off command takes a hardened
        block's power from the block's own run by default; the top run must
        show the four partitions in power/instances.tsv.
-     - ``power`` and ``ir`` at the top (not yet run).
+     - ``power`` and ``ir`` at the top: the first run's macro power is
+       82.1 mW, the four partitions' 19.05 mW each and the top's SRAMs'
+       5.8 mW, and the drop is 1.18% (runs, top_signoff).
    * - S2
      - Data passes between ``axi_clk`` and ``core_clk`` on coincident edges,
        but skew between the two clock ports was covered only by the 10 ps

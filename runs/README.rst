@@ -78,3 +78,13 @@ reports, the diagnosis and what followed.
      - 0
      - 15,329 (die)
      - partition_signoff
+   * - first sign-off run
+     - top
+     - sign-off, SIGNOFF FAIL
+     - +48.6 (func), -163.5 (shift)
+     - -8,499 (shift)
+     - +4.2
+     - 0
+     - 52
+     - 104,898 (die)
+     - top_signoff
