@@ -95,10 +95,14 @@ $(PARTITION)/%.png: $(PARTITION)/%.odb flow/common/image.tcl
 	@$(partition_env) DEF=$(PARTITION)/$*.def IMAGE=$@ \
 		$(call VIEWER_RUN,flow/common/image.tcl,$(PARTITION)/$*.image.log) > /dev/null
 
-check-partition: $(PARTITION)/place.odb scripts/check_floorplan.tcl scripts/cell_report.py
+# the floorplan's planned figures come from its log; another log may be
+# given to see the check fail
+CHECK_FLOORPLAN_LOG ?= $(PARTITION)/floorplan.log
+
+check-partition: $(PARTITION)/place.odb $(PARTITION)/floorplan.odb scripts/check_floorplan.tcl scripts/cell_report.py
 	python3 scripts/cell_report.py $(PARTITION)/synth.v
 	python3 scripts/cell_report.py $(PARTITION)/place.def
-	@$(partition_env) DEF=$(PARTITION)/place.def \
+	@$(partition_env) DEF=$(PARTITION)/place.def FLOORPLAN_LOG=$(CHECK_FLOORPLAN_LOG) \
 		$(call VIEWER_RUN,scripts/check_floorplan.tcl,$(PARTITION)/check.log) | grep -v '^\[INFO'
 
 clean-partition:

@@ -38,8 +38,9 @@ SRAMs in the cluster. The value may be raised to 8 only if the placed cell
 count of a partition at 4 banks falls well short of the estimate; the
 placed count, not the synthesized one, decides, because placement adds port,
 hold and repair buffers. A column of three bank pairs is 185 um tall and does
-not fit the 150 um outline, so any other value redraws the partition
-floorplan.
+not fit the first plan's 150 um outline; the outline fixed at RTL freeze
+(Partition floorplan) is taller, and any other value still redraws the
+partition floorplan.
 
 
 Throughput
@@ -193,10 +194,20 @@ The SRAMs of a partition cover
 
 ``4 x 8.36 x 33.6 + 4 x 8.36 x 28.0 + 16.72 x 42.0 = 2,762 um2``.
 
-About 3,200 um2 of standard cells after scan and repair, with the SRAMs, give
-5,962 um2, which at 53% utilization asks for a core of about 11,250 um2. The
-partition is planned at 75 um wide and 150 um tall. The outline is fixed at
-RTL freeze from the synthesized and placed area.
+The first plan took about 3,200 um2 of standard cells after scan and
+repair, which with the SRAMs gives 5,962 um2 and, at 53% utilization, a core
+of about 11,250 um2 (75 um wide, 150 um tall). The RTL as built has 4,054 um2
+of cells after synthesis and 525 um2 more for scan; the routed layouts needed
+18% of that again for repair, hold and port buffers, ties and taps. The
+outline fixed at RTL freeze is therefore:
+
+- die 75.000 x 213.840 um (16,038 um2),
+- core 72.792 x 211.680 um (15,409 um2), 1.08 um from each die edge,
+- 5,404 um2 of cells planned with 2,762 um2 of SRAM, 53% of the core.
+
+The width is fixed by the core tiles beside the cluster, so the core is 2.9
+times as tall as wide rather than about twice. The sign-off configuration
+holds the die area to this outline as a goal.
 
 The eight bank SRAMs stand in two columns along the west and east edges, each
 histogram bank above its latency bank, with their pins facing the center (the
@@ -212,7 +223,8 @@ M1 to M6.
 Top floorplan
 -------------
 
-The top is about 342 um wide and 250 um tall. The four partitions stand side
+The top is 342 um wide. It was planned 250 um tall; with the partition
+outline fixed at RTL freeze it is 316.17 um tall. The four partitions stand side
 by side along the south edge, 12 um apart, so
 ``4 x 75 + 3 x 12 = 336 um`` of the width, above a 4 um strip of rows for the
 record port buffers. The strip above them, about 96 um tall, holds the shared
@@ -231,9 +243,14 @@ Supply comes from VDD and VSS bumps on a 50 um array over the cluster,
 landing on M9. VDD and VSS alternate in a checkerboard, so a rail's nearest
 bumps are 70.7 um apart. The bump map is given to sign-off as several feed
 points on the M9 straps under each bump's footprint. M8 and M9 carry only
-power. The top's grid is M9 and M7 vertical and M8 horizontal, with M7 joined
-to the partitions' M6 straps. A partition's grid is M1 rails, M5 vertical and
-M6 horizontal straps, with its block pins on M6. The M5 and M6 straps over the
+power. The top's grid is M1 and M2 rails, M5, M7 and M9 vertical and M6 and
+M8 horizontal, with M7 joined to the partitions' M6 straps. The deck allows
+M8 and M9 wires of at most 2 um, so M9 carries 2 um straps, VDD and VSS
+alternating every 3 um over the whole core, and each bump feeds the four
+straps of its net under its footprint. A partition's grid is M1 and M2
+rails, M5 vertical and M6 horizontal straps, with its block pins on M6. The
+M2 rails give each rail via an M2 cap, since bare M1-to-M5 stacks break the
+deck's V1 spacing beside the cells' own cuts. The M5 and M6 straps over the
 bank datapaths are spaced to leave the tracks that the SRAM buses need.
 
 The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
@@ -311,5 +328,7 @@ speed, started by ``mbist_start`` and reported on ``mbist_done`` and
 Status
 ------
 
-The RTL is not frozen. The outline above is the planned one; it is fixed at
-RTL freeze from the placed area.
+The RTL is frozen. The partition's outline is fixed (Partition floorplan):
+die 75.000 x 213.840 um, core 72.792 x 211.680 um, 53% utilization. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+listed here with it.

@@ -53,17 +53,40 @@ foreach inst [$block getInsts] {
     }
 }
 
-# utilization and outline
+# utilization and outline: the target holds for the routed layout, so the
+# floorplan plans it with an allowance for the repair, hold and port buffers
+# that come after placement. The floorplan's own figures (its log) must give
+# the target, and the placed layout must hold at least the scan netlist and
+# its srams, and leave the target's room for what follows
 set target_utilization 53.0
-set utilization_tolerance 2.5
+set plan_tolerance 0.1
 set used 0.0
 foreach inst [concat $macros $cells] {
     set box [$inst getBBox]
     set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
 }
-set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% of %.0f um2 (target %.1f%%, within %.1f points)" $utilization [expr {$core_width * $core_height}] $target_utilization $utilization_tolerance]
+set core_um2 [expr {$core_width * $core_height}]
+set utilization [expr {100.0 * $used / $core_um2}]
+set plan {}
+set file [open $::env(FLOORPLAN_LOG)]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^floorplan: cells ([\d.]+) um2, scan ([\d.]+) um2, planned cells ([\d.]+) um2, srams ([\d.]+) um2$} $line -> plan_cells plan_scan plan_planned plan_srams]} {
+        set plan [list $plan_cells $plan_scan $plan_planned $plan_srams]
+    }
+}
+close $file
+if {$plan eq {}} {
+    error "floorplan check: no line of planned figures in $::env(FLOORPLAN_LOG)"
+}
+lassign $plan plan_cells plan_scan plan_planned plan_srams
+set planned [expr {100.0 * ($plan_planned + $plan_srams) / $core_um2}]
+set netlist_share [expr {100.0 * ($plan_cells + $plan_scan + $plan_srams) / $core_um2}]
+result utilization_plan [expr {abs($planned - $target_utilization) <= $plan_tolerance}] \
+    [format "floorplan plans %.1f%% of %.0f um2 with %.0f um2 of cells after repair (target %.1f%%)" \
+        $planned $core_um2 $plan_planned $target_utilization]
+result utilization [expr {$utilization >= $netlist_share && $utilization <= $target_utilization}] \
+    [format "%.1f%% placed, between the scan netlist's %.1f%% and the target %.1f%%" \
+        $utilization $netlist_share $target_utilization]
 set die_width [um [$die dx]]
 result die_width [expr {abs($die_width - 75.0) < 0.001}] [format "die %.3f um wide (75 um beside the core tiles)" $die_width]
 set aspect [expr {$core_height / $core_width}]

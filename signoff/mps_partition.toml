@@ -81,3 +81,10 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's ports match the plan's test interface; its only test-mode logic, the clock mux and reset bypass, stands at the top"
+
+# the outline fixed at RTL freeze (Implementation plan, Partition floorplan):
+# 75.0 x 213.84 um, the core 72.792 x 211.68 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 16037
+max = 16039

@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 
 # the core tiles beside the cluster fix the die width; the height follows
 # from the utilization, with repair, hold buffers, ties and taps on top of
-# the scan netlist
+# the scan netlist: the routed layout of the fifth sign-off run needed 18%
+# of the scan netlist's area for them (55.6% on a core planned with 10%),
+# and this outline is the one fixed at RTL freeze
 set die_width 75.0
 set margin 1.08
-set repair_share 0.10
+set repair_share 0.18
 set utilization 0.53
 set planned_cells [expr {($cell_area + $scan_area) * (1 + $repair_share)}]
 set core_area [expr {($planned_cells + $macro_area) / $utilization}]
