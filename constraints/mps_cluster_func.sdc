@@ -47,9 +47,11 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 200 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
 
-# resets, west edge
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$axi 0 [get_ports axi_rst_n]
+# resets, west edge; their input delay is taken at the clock's edge
+# itself, since the max_delay below ignores clock latency and an arrival
+# referred to the registers' clock would be counted against it
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 # both resets are asynchronous and enter through synchronizers, so their
 # paths are bounded to one core clock period instead of timed to a clock
 set_max_delay -ignore_clock_latency 1176.5 -from [get_ports {core_rst_n axi_rst_n}]

@@ -48,7 +48,10 @@ set_output_delay {*}$core -min 0 [get_ports {mbist_done mbist_fail}]
 
 # resets, west edge
 set resets [get_ports {core_rst_n axi_rst_n}]
-set_input_delay {*}$core 0 $resets
+# taken at the clock's edge itself, since the max_delay below ignores
+# clock latency and an arrival referred to the registers' clock would be
+# counted against it
+set_input_delay -clock core_clk 0 $resets
 # the resets are asynchronous and, with the synchronizers bypassed, reach
 # the logic straight; their paths are bounded to one functional period
 set_max_delay -ignore_clock_latency 1176.5 -from $resets

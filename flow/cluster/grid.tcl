@@ -8,24 +8,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set die_width [expr {double([$die dx]) / $dbu}]
-
-# the bump array is centred on the die; under each column of bumps a VDD and
-# a VSS strap on M9 share the bump's footprint, since the checkerboard puts
-# both nets in every column
-set bump_pitch $::env(BUMP_PITCH)
-set bump_size $::env(BUMP_SIZE)
-set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
-set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+# M9 straps may be at most 2 um wide (M9.W.5), so VDD and VSS alternate
+# on M9 at a 6 um pitch over the whole core; a 25 um bump then stands over
+# four straps of its own net wherever the array puts it, and the bump map
+# feeds each of those
+set m9_width 2.0
 set m9_spacing 1.0
-set m9_width [expr {($bump_size - $m9_spacing) / 2}]
-puts [format "grid: %d bump columns from x = %.3f um, M9 straps %.3f um wide" $columns $first_column $m9_width]
+set m9_pitch [expr {2 * ($m9_width + $m9_spacing)}]
+puts [format "grid: M9 straps %.3f um wide, a pair every %.3f um" $m9_width $m9_pitch]
 
 define_pdn_grid -name core -pins M9 -starts_with POWER
+# M2 rails over the M1 rails give every rail via an M2 end cap; bare
+# vias from M1 straight to the M5 straps break the V1 corner spacing rule
+# (V1.S.3) beside the router's and the cells' V1 cuts
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 and M6 feed the top's own rows; the partitions block both, so these
 # straps stop at their edges, and the first M6 pair lies in the record strip
@@ -36,13 +33,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 # alone, M8 at the widest that the rules allow
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 4.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 3.0
-# the offset places the middle of the first strap, VDD west of the column
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
-    -offset [expr {$first_column - ($m9_width + $m9_spacing) / 2 - $core_x0}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 1.0
 
 # pdngen stacks the cuts at the least pitch of the LEF, which the kit's deck
 # rejects on V6 and V8, so both get a wider cut pitch
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
