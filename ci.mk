@@ -4,12 +4,13 @@ CI_STEPS := tools-present function-partition function-cluster place-partition ch
 
 .PHONY: ci function-partition function-cluster
 
-# testbench, mutants and the specification's lock, at both levels
+# testbench, coverage of lines and branches, mutants and the
+# specification's lock, at both levels
 function-partition:
-	$(SIGNOFF) run signoff/mps_partition.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/mps_partition.function
+	$(SIGNOFF) run signoff/mps_partition.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mps_partition.function
 
 function-cluster:
-	$(SIGNOFF) run signoff/mps_cluster.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/mps_cluster.function
+	$(SIGNOFF) run signoff/mps_cluster.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mps_cluster.function
 
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)

@@ -180,10 +180,11 @@ bumps-cluster: $(CLUSTER_BUMP_MAP)
 SIGNOFF_CLUSTER := signoff/mps_cluster.toml
 
 # the top's check of its levels reads the partition's own sign-off run
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-cluster: final-cluster $(CLUSTER_BUMP_MAP)
 	@test -f $(BUILD)/signoff/mps_partition/report.json \
 		|| { echo "signoff-cluster: the partition has no sign-off run; make signoff-partition first"; exit 1; }
-	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_BACKEND_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_BACKEND_THREADS) $(SIGNOFF_FLAGS)
 
 early-cluster: $(CLUSTER)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/mps_cluster.early

@@ -92,5 +92,6 @@ gds-partition: $(PARTITION)/final.gds
 
 views-partition: $(PARTITION_VIEWS_BUILT)
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-partition: final-partition
-	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(BACKEND_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS)
