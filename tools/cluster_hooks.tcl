@@ -32,6 +32,13 @@ proc pnr_hook {step} {
                 route - final {
                     check_run {placement power_grid clocked routed route_violations}
                 }
+                shift_hold {
+                    # shift holds scan_en at 1 by case analysis, which
+                    # reaches the partitions' timing views at their pins;
+                    # the repair here is of the top's own paths
+                    check_run -allow STA-3793
+                    check_run {placement clocked}
+                }
                 default {
                     check_run {}
                 }
