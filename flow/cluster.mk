@@ -108,9 +108,10 @@ synth-cluster: $(CLUSTER)/synth.v
 place-cluster: $(CLUSTER)/place.odb
 
 # back end: setup at the slow corner, hold at the slow and the fast one,
-# each corner with the partition's view of its own
+# each corner with the partition's view of its own; hold in shift is
+# repaired in a stage of its own between the tree and the route
 
-CLUSTER_BACKEND_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_clock.sdc
+CLUSTER_BACKEND_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
 CLUSTER_BACKEND_FLOW := flow/common/corners.tcl flow/cluster/clock_tree.tcl flow/cluster/report.tcl $(CLUSTER_BACKEND_HOOKS)
 CLUSTER_PARTITION_VIEWS = $(PARTITION_LEF) $(PARTITION_VIEWS)/mps_partition_slow.lib $(PARTITION_VIEWS)/mps_partition_fast.lib
 
@@ -128,14 +129,15 @@ $(CLUSTER)/$(1).key: $(CLUSTER)/$(2) FORCE
 $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).key
 	@echo "layout: mps_cluster $(1)"
 	@start=$$$$(date +%s); \
-	$$(cluster_backend_env) STAGE=$(1) INPUT=$(CLUSTER)/$(2) \
+	$$(cluster_backend_env) $(3) STAGE=$(1) INPUT=$(CLUSTER)/$(2) \
 		$$(call CLUSTER_BACKEND_RUN,flow/cluster/$(1).tcl,$(CLUSTER)/$(1).log) > /dev/null \
 		|| { tail -20 $(CLUSTER)/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(CLUSTER)/$(1).time
 endef
 
 $(eval $(call cluster_backend_stage,cts,place.odb))
-$(eval $(call cluster_backend_stage,route,cts.odb))
+$(eval $(call cluster_backend_stage,shift_hold,cts.odb,FUNC_SDC=constraints/mps_cluster_shift.sdc))
+$(eval $(call cluster_backend_stage,route,shift_hold.odb))
 $(eval $(call cluster_backend_stage,final,route.odb))
 
 $(CLUSTER)/final.def $(CLUSTER)/final.v: $(CLUSTER)/final.odb
