@@ -187,3 +187,70 @@ Second review
        room for two entries, while event updates go on. The last batch of a
        sweep is padded with all-zero (not valid) entries.
      - The spill run (credits withheld during a sweep; padding at the end).
+
+Review of the outline and grid change
+-------------------------------------
+
+At RTL freeze the partition outline grew from the planned 75 x 150 um, the
+top's M9 straps were narrowed to the deck's 2 um, M2 rails were added to the
+top's grid, and the top's reset inputs took their delay at the clock's edge.
+The change was read against the requirements alone, with the same rule of
+reporting only faults that a case shows. The change as read had the partition
+75 um wide with 12 um channels (core 72.792 x 211.680 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The core was 2.91 times as tall as wide against about twice. The
+       core tiles fix the cluster's width, not the partition's, and 12 um is
+       the largest channel allowed. Four partitions with 12 um channels took
+       more of the width than they had to.
+     - medium
+     - Channels of 3.96 um and partitions 81 um wide: core 78.84 x 195.48
+       um, 2.48 times as tall as wide. About twice needs a core near 88 um
+       wide, which four partitions can't have in 342 um, so the remaining
+       miss stays open in the sign-off's pending list.
+     - The floorplan checks of both levels (die width, outline, channels)
+       and the sixth and seventh sign-off runs of the partition and top.
+   * - C2
+     - Utilization is meant for the routed core, but the CI check held the
+       placed layout to 53% within 2.5 points. Before repair the placed
+       partition is near 47.6% (scan netlist and SRAMs), so that check
+       fails or, loosened, tests nothing.
+     - low
+     - The placed check now judges the floorplan's planned figures (53.0%
+       within 0.1 points) and holds the placed layout between the scan
+       netlist's share and 53%. The routed core is judged by the own
+       cell-share check at 53% within 1.5 points.
+     - ``make check-partition`` in CI (seen to fail on a wrong plan, too
+       large a netlist and a log without the figures) and ``make
+       cell-share`` on the final layout.
+   * - C3
+     - The core margin was stated as 1.08 um on each side, but a 75 um die
+       and a 72.792 um core leave 2.208 um across the width, since the core
+       snaps to 0.054 um sites.
+     - low
+     - The 81 um die holds exactly 1,460 sites inside 1.08 um margins; the
+       plan gives the core box as coordinates.
+     - The floorplan check's outline items.
+   * - C4
+     - The change said each bump feeds four M9 straps of its net; at some
+       bumps the footprint cuts five pieces, one of them 0.08 um wide, and
+       at others three whole straps and two part straps.
+     - low
+     - The plan describes the feed as every piece of the bump's own-net M9
+       under its footprint, 8 um or more of strap width at each bump.
+     - The ``ir`` check of the top's sign-off runs with the regenerated bump
+       map.
+
+The reading found no fault in the top's outline beyond C1, in the M8 and M9
+width and spacing, the M2 rails, or the reset constraints (the full
+1,176.5 ps from port to synchronizer, hold already false). It did not judge
+the top's IR drop, which the sign-off's ``ir`` check covers.

@@ -197,17 +197,30 @@ The SRAMs of a partition cover
 The first plan took about 3,200 um2 of standard cells after scan and
 repair, which with the SRAMs gives 5,962 um2 and, at 53% utilization, a core
 of about 11,250 um2 (75 um wide, 150 um tall). The RTL as built has 4,054 um2
-of cells after synthesis and 525 um2 more for scan; the routed layouts needed
-18% of that again for repair, hold and port buffers, ties and taps. The
-outline fixed at RTL freeze is therefore:
+of cells after synthesis and 525 um2 more for scan, and the routed layouts
+needed 18% of that again for repair, hold and port buffers, ties and taps.
+The core tiles fix the cluster's width at 342 um, which four partitions and
+three channels share (Top floorplan). With 4 um channels each partition can
+be 81 um wide. The outline fixed at RTL freeze is:
 
-- die 75.000 x 213.840 um (16,038 um2),
-- core 72.792 x 211.680 um (15,409 um2), 1.08 um from each die edge,
-- 5,404 um2 of cells planned with 2,762 um2 of SRAM, 53% of the core.
+.. list-table::
+   :header-rows: 1
 
-The width is fixed by the core tiles beside the cluster, so the core is 2.9
-times as tall as wide rather than about twice. The sign-off configuration
-holds the die area to this outline as a goal.
+   * - Item
+     - Size
+   * - die
+     - 81.000 x 197.640 um (16,009 um2)
+   * - core
+     - 1.080 to 79.920 um by 1.080 to 196.560 um, 78.840 x 195.480 um
+       (1,460 sites by 724 rows, 15,412 um2)
+   * - planned use
+     - 5,404 um2 of cells and 2,762 um2 of SRAM, 53.0% of the core
+
+The routed partition uses 53.1% of the core (8,189 um2). The core is 2.48
+times as tall as wide. About twice would need a core near 88 um wide, and
+four such partitions do not fit in the cluster's width, so the aspect ratio
+stays an open item. The sign-off configuration holds the die area to this
+outline as a goal.
 
 The eight bank SRAMs stand in two columns along the west and east edges, each
 histogram bank above its latency bank, with their pins facing the center (the
@@ -224,15 +237,19 @@ Top floorplan
 -------------
 
 The top is 342 um wide. It was planned 250 um tall; with the partition
-outline fixed at RTL freeze it is 316.17 um tall. The four partitions stand side
-by side along the south edge, 12 um apart, so
-``4 x 75 + 3 x 12 = 336 um`` of the width, above a 4 um strip of rows for the
-record port buffers. The strip above them, about 96 um tall, holds the shared
+outline fixed at RTL freeze it is 299.97 um tall. The four partitions stand
+side by side along the south edge at a pitch of 84.96 um (on the M5 track
+grid), so ``4 x 81 + 3 x 3.96 = 335.88 um`` of the width, above a 4 um strip
+of rows for the record port buffers. Channels of up to 12 um are allowed.
+The first layouts used 12 um, and narrowing them to 3.96 um gave each
+partition 6 um more width and brought it nearer the required shape. The
+channels carry only the top's wires between the record strip and the strip
+above. The strip above them, about 96 um tall, holds the shared
 logic and SRAMs. AXI, clock, reset and test logic lie at its west end next to
 the west-edge pins. The event merge and the hot table lie at its center, with
 the hot-table SRAMs beside the merge. The staging buffer and the spill engine
 lie against the north edge near the ``spill_`` and ``evt_`` pins. No standard
-cells are placed in the 12 um channels, whose row pieces are too short for
+cells are placed in the channels, whose row pieces are too short for
 taps. The top routes on M1 to M7.
 
 
@@ -246,8 +263,9 @@ points on the M9 straps under each bump's footprint. M8 and M9 carry only
 power. The top's grid is M1 and M2 rails, M5, M7 and M9 vertical and M6 and
 M8 horizontal, with M7 joined to the partitions' M6 straps. The deck allows
 M8 and M9 wires of at most 2 um, so M9 carries 2 um straps, VDD and VSS
-alternating every 3 um over the whole core, and each bump feeds the four
-straps of its net under its footprint. A partition's grid is M1 and M2
+alternating every 3 um over the whole core. Each bump feeds every piece of
+its own net's M9 under its 25 um footprint, four or five pieces with 8 to 9
+um of strap width in all. A partition's grid is M1 and M2
 rails, M5 vertical and M6 horizontal straps, with its block pins on M6. The
 M2 rails give each rail via an M2 cap, since bare M1-to-M5 stacks break the
 deck's V1 spacing beside the cells' own cuts. The M5 and M6 straps over the
@@ -329,6 +347,6 @@ Status
 ------
 
 The RTL is frozen. The partition's outline is fixed (Partition floorplan):
-die 75.000 x 213.840 um, core 72.792 x 211.680 um, 53% utilization. A later
+die 81.000 x 197.640 um, core 78.840 x 195.480 um, 53% utilization. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 listed here with it.

@@ -88,7 +88,7 @@ result utilization [expr {$utilization >= $netlist_share && $utilization <= $tar
     [format "%.1f%% placed, between the scan netlist's %.1f%% and the target %.1f%%" \
         $utilization $netlist_share $target_utilization]
 set die_width [um [$die dx]]
-result die_width [expr {abs($die_width - 75.0) < 0.001}] [format "die %.3f um wide (75 um beside the core tiles)" $die_width]
+result die_width [expr {abs($die_width - 81.0) < 0.001}] [format "die %.3f um wide (81 um, four to the cluster's width)" $die_width]
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {$aspect >= 1.9 && $aspect <= 2.1}] [format "core %.2f x %.2f um, height over width %.2f" $core_width $core_height $aspect]
 

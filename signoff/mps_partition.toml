@@ -83,8 +83,8 @@ names = ["test_mode"]
 reason = "the partition's ports match the plan's test interface; its only test-mode logic, the clock mux and reset bypass, stands at the top"
 
 # the outline fixed at RTL freeze (Implementation plan, Partition floorplan):
-# 75.0 x 213.84 um, the core 72.792 x 211.68 um at 53% utilization
+# 81.0 x 197.64 um, the core 78.84 x 195.48 um at 53% utilization
 [[goal]]
 figure = "die_area_um2"
-min = 16037
-max = 16039
+min = 16008
+max = 16010

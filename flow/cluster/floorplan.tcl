@@ -46,9 +46,10 @@ set record_strip 4.0
 set shared_strip 96.0
 
 # the partitions stand on the M5 track grid, so that their pins meet the
-# top's tracks; the channels between them stay within 12 um
-set channel_limit 12.0
-set partition_pitch [snap_down [expr {$partition_width + $channel_limit}] $m5_pitch]
+# top's tracks; channels of 4 um, well inside the 12 um allowed, leave the
+# partitions the width that brings them nearest twice as tall as wide
+set channel 4.0
+set partition_pitch [snap_down [expr {$partition_width + $channel}] $m5_pitch]
 set row_span [expr {3 * $partition_pitch + $partition_width}]
 set partition_x0 [snap_down [expr {($die_width - $row_span) / 2}] $m5_pitch]
 

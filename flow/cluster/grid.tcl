@@ -10,8 +10,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # M9 straps may be at most 2 um wide (M9.W.5), so VDD and VSS alternate
 # on M9 at a 6 um pitch over the whole core; a 25 um bump then stands over
-# four straps of its own net wherever the array puts it, and the bump map
-# feeds each of those
+# 8 to 9 um of its own net's straps wherever the array puts it, and the
+# bump map feeds each piece
 set m9_width 2.0
 set m9_spacing 1.0
 set m9_pitch [expr {2 * ($m9_width + $m9_spacing)}]

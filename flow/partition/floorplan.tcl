@@ -31,12 +31,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the core tiles beside the cluster fix the die width; the height follows
-# from the utilization, with repair, hold buffers, ties and taps on top of
-# the scan netlist: the routed layout of the fifth sign-off run needed 18%
-# of the scan netlist's area for them (55.6% on a core planned with 10%),
-# and this outline is the one fixed at RTL freeze
-set die_width 75.0
+# the core tiles beside the cluster fix its width, so four partitions and
+# three 4 um channels share the top's rows, which leaves 81 um for each;
+# the height follows from the utilization, with repair, hold buffers, ties
+# and taps on top of the scan netlist, for which the routed layouts needed
+# 18% of the scan netlist's area (55.6% on a core planned with 10%)
+set die_width 81.0
 set margin 1.08
 set repair_share 0.18
 set utilization 0.53
