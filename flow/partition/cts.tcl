@@ -1,4 +1,5 @@
 source flow/common/corners.tcl
+source flow/common/straps.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -72,7 +73,9 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 puts "cts: [llength $tree_nets] nets in the ungated tree, [llength $leaf_drivers] of them drive registers"
 
 # each sram hangs on the tree beside the registers: a buffer of the leaf
-# level, fed by the net that feeds the nearest leaf buffer
+# level, fed by the net that feeds the nearest leaf buffer. The buffer
+# stands under the nearest M5 strap, since the rows beside the sram pins
+# have none and a leaf buffer there raised the static drop to 0.64%
 set hung 0
 foreach sram $srams {
     lassign $sram inst clock_pins
@@ -98,6 +101,7 @@ foreach sram $srams {
         $iterm connect $feed
     }
     set load_pins [lmap iterm $clock_pins { sta::db_to_sta_pin $iterm }]
+    set x [nearest_strap $x $y]
     insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $load_pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock

@@ -36,19 +36,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 over the sram columns at a narrow pitch for their M4 supply rails;
 # over the bank datapaths and the middle at a wide one, which leaves about
-# 96% of the M5 tracks to the sram buses and the record crossbar
+# 96% of the M5 tracks to the sram buses and the record crossbar; each
+# pitch is the largest that a band may have
 set strap_width 0.12
 set strap_spacing 0.072
 set column_pitch 4.0
 set datapath_pitch 10.8
 set pair [expr {2 * $strap_width + $strap_spacing}]
-proc m5_band {x0 x1 pitch} {
+# the outer pairs of a band stand at its edges, since the rows beside the
+# sram pins have no strap of their own and draw their current along the
+# rails from there (0.81% on a band centred 3.2 um in from its edges)
+proc m5_band {x0 x1 max_pitch} {
     global core_x0 strap_width strap_spacing pair
-    set count [expr {int(floor(($x1 - $x0 - $pair) / $pitch)) + 1}]
-    set used [expr {($count - 1) * $pitch + $pair}]
-    set offset [expr {$x0 - $core_x0 + ($x1 - $x0 - $used) / 2}]
+    set count [expr {int(ceil(($x1 - $x0 - $pair) / $max_pitch - 1e-9)) + 1}]
+    set pitch [expr {floor(($x1 - $x0 - $pair) / ($count - 1) / 0.048) * 0.048}]
     add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
-        -pitch $pitch -offset $offset -number_of_straps $count -snap_to_grid
+        -pitch $pitch -offset [expr {$x0 - $core_x0}] -number_of_straps $count -snap_to_grid
 }
 m5_band [expr {$core_x0 + 0.5}] [expr {$west_edge - 0.5}] $column_pitch
 m5_band [expr {$west_edge + $channel}] [expr {$east_edge - $channel}] $datapath_pitch
