@@ -88,3 +88,53 @@ reports, the diagnosis and what followed.
      - 52
      - 104,898 (die)
      - top_signoff
+   * - sixth run, 75 x 213.84 um
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +42.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 16,038 (die)
+     - partition_signoff
+   * - seventh run, 81 x 197.64 um
+     - partition
+     - sign-off, SIGNOFF FAIL (IR 0.84%)
+     - +32.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 16,009 (die)
+     - partition_signoff
+   * - eighth run, straps at the band edges
+     - partition
+     - sign-off, SIGNOFF FAIL (IR 0.64%)
+     - +23.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 16,009 (die)
+     - partition_signoff
+   * - ninth run, SRAM clock buffers under straps
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +25.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 16,009 (die)
+     - partition_signoff
+   * - second sign-off run
+     - top
+     - sign-off, SIGNOFF FAIL (hold in shift)
+     - +70.7 (func)
+     - 0
+     - -4.8 (shift, FF)
+     - 0
+     - 0
+     - 108,130 (die)
+     - top_signoff

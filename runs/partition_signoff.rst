@@ -66,3 +66,84 @@ the scan hops. Utilization is 55.6%, against the planned 53%, because the
 floorplan's allowance for repair and hold buffers (10%) was below what the
 routed layout needed (18%). DRC is judged on 36 of the die's 168 windows in
 each draw; three draws were clean, the whole die was not checked.
+
+Sixth to ninth runs: the outline at RTL freeze
+----------------------------------------------
+
+Each of these runs is ``signoff run signoff/mps_partition.toml --record`` on
+six cores, after the flow from the floorplan to GDS and views.
+
+The sixth run kept the 75 um width and raised the floorplan's allowance for
+repair, hold and port buffers from 10% to the 18% that the fifth layout
+needed: 75.0 x 213.84 um, 53.2% of the routed core. It ended SIGNOFF PASS
+(setup +42.4 ps at SS, hold +5.3 ps at FF, IR 0.516%). A review of the
+outline then showed that the top's channels, not the core tiles, held the
+partition to 75 um, and the channels were narrowed to 3.96 um so that each
+partition is 81 um wide.
+
+The seventh run, at 81.0 x 197.64 um, failed one check::
+
+    FAIL  ir           drop/VDD: 0.81157 % (at most 0.6), 5.68 mV at sram_clock_buffer4279 (14.31, 126.09)
+                       drop/VSS: 0.84171 % (at most 0.6), 5.89 mV at sram_clock_buffer4285 (66.69, 62.1)
+
+The drop map peaked in the rows beside the SRAM pins, between the SRAM
+columns and the middle band of M5 straps. Those rows have no strap of their
+own (the SRAM buses turn from M4 to M5 there), and the middle band, centred,
+now began 3.2 um further in than at 75 um. The band's outer pairs were set
+at its edges. The eighth run still failed, at 0.635% (VDD) and 0.612%
+(VSS), at ``sram_clock_buffer4281`` (10.96, 62.37), the leaf buffer that
+drives one SRAM's clock pin and stands beside it. The SRAM clock buffers now
+stand under the nearest M5 strap, as at the top.
+
+The ninth run ends SIGNOFF PASS, 28 checks passed. Items of its report,
+shortened::
+
+    PASS  slack        setup/func/SS: 0.025063 ns, a histogram bank's rdata_out[0] to its wdata_in
+    PASS  slack        hold/func/FF: 0.004743 ns, a queue slot's data[95] to another slot's data[93]
+    PASS  clocks       port_skew/func/SS/core_clk: 0.01503 ns (at most 0.058825); latency 279 ps, skew 25 ps
+    PASS  clocks       slew/func/TT: 40.409 ps (at most 60)
+    PASS  ir           drop/VDD: 0.426 % (at most 0.6), 2.98 mV at input3492 (30.564, 1.35)
+    PASS  power        total: 18.98 mW on the run test=workload, mode func, corner TT
+    PASS  drc          deck: ran 258 rules; 0 judged markers in 36 of the die's 180 windows
+    PASS  coverage     lines: 99.78 %, 453 of 454; branches: 98.953 %, 189 of 191
+    PASS  mutants      all: 29 of 30 caught; control: 19 of 20 caught
+    PASS  goals        die_area_um2: 16009 (at least 16008, at most 16010)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run
+     - Sixth run
+     - Ninth run
+   * - die
+     - 75.0 x 204.39 um
+     - 75.0 x 213.84 um
+     - 81.0 x 197.64 um
+   * - utilization of the routed core
+     - 55.6%
+     - 53.2%
+     - 52.9% (8,158 of 15,412 um2)
+   * - placed cells, fill and taps aside
+     - 34,372
+     - 34,539
+     - 34,195
+   * - setup WNS at SS, func
+     - +28.9 ps
+     - +42.4 ps
+     - +25.1 ps
+   * - hold WNS at FF
+     - +6.2 ps
+     - +5.3 ps
+     - +4.7 ps
+   * - IR drop, VDD
+     - 0.519%
+     - 0.516%
+     - 0.426%
+   * - power, workload at TT
+     - 19.05 mW
+     - 19.18 mW
+     - 18.98 mW
+
+DRC is judged on 36 of the die's windows in each run; the whole die was not
+checked.

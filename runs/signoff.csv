@@ -1,18 +1,36 @@
 name,figure,value
+mps_cluster,bench_cluster_records_per_cycle,8
+mps_cluster,bench_event_latency_cycles,10
+mps_cluster,bench_partition_records_per_cycle,2
+mps_cluster,bench_workload_window_end_ns,4888.93
+mps_cluster,bench_workload_window_start_ns,1360.93
+mps_cluster,cell_area_um2,3058.97
+mps_cluster,core_area_um2,101202
+mps_cluster,die_area_um2,102590
+mps_cluster,excepted_endpoints,1151
+mps_cluster,exceptions,9
+mps_cluster,hold_slack_ns,0.005606
+mps_cluster,max_delays_ns,1.1765
+mps_cluster,period_ns,1.1765
+mps_cluster,power_mw,84.8239
+mps_cluster,setup_slack_ns,0.063697
+mps_cluster,synth_cells,12765
+mps_cluster,timed_endpoints,26513
+mps_cluster,wire_length_um,282253
 mps_partition,bench_cluster_records_per_cycle,8
 mps_partition,bench_event_latency_cycles,10
 mps_partition,bench_partition_records_per_cycle,2
 mps_partition,bench_workload_window_end_ns,4888.93
 mps_partition,bench_workload_window_start_ns,1360.93
-mps_partition,cell_area_um2,5343.18
-mps_partition,core_area_um2,14720.7
-mps_partition,die_area_um2,15329.2
+mps_partition,cell_area_um2,5321.83
+mps_partition,core_area_um2,15411.6
+mps_partition,die_area_um2,16008.8
 mps_partition,excepted_endpoints,0
 mps_partition,exceptions,2
-mps_partition,hold_slack_ns,0.006153
+mps_partition,hold_slack_ns,0.004743
 mps_partition,period_ns,1.1765
-mps_partition,power_mw,19.0459
-mps_partition,setup_slack_ns,0.028866
+mps_partition,power_mw,18.9834
+mps_partition,setup_slack_ns,0.025063
 mps_partition,synth_cells,25911
 mps_partition,timed_endpoints,37968
-mps_partition,wire_length_um,280450
+mps_partition,wire_length_um,279211

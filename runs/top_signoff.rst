@@ -70,3 +70,90 @@ Failing items
      - 52, in 217 of 1,085 windows
    * - global route overflow
      - 0
+
+Second run: the grid and the reset inputs
+-----------------------------------------
+
+For the second run the top's M9 became 2 um straps, VDD and VSS alternating
+every 3 um over the core, with the bump map regenerated. M2 rails now cap
+the rail vias, and the reset inputs take their delay at the clock's edge.
+The partition had meanwhile been redrawn to 75 x 213.84 um (its sixth run),
+so the top was 342 x 316.17 um. ``signoff run signoff/mps_cluster.toml
+--record`` ended SIGNOFF FAIL with 29 checks passed and one failed::
+
+    PASS  drc          deck: ran 258 rules; 0 judged markers in 224 of the die's 1120 windows
+    PASS  ir           drop/VDD: 0.67186 % (at most 1.8); drop/VSS: 0.83086 %
+    PASS  slack        setup/shift/SS: 0.34354 ns, core_rst_n to mbist_fail$_SDFF_PP0_/D
+    PASS  slack        hold/func/FF: 0.003008 ns, axi_wdata[0] to u_axi_slave.request_wdata[0]$_DFFE_PP_/D
+    FAIL  slack        hold/shift/FF: -0.004822 ns, axi_wdata[0] to u_axi_slave.request_wdata[0]$_DFFE_PP_/D;
+                       15 of 10497 endpoints miss, by 0.02621 ns in all
+
+The M9 and V1 markers are gone and the drop fell from 1.18% to 0.83%, since
+the narrow straps now cover the whole core rather than two columns a bump.
+The reset paths pass in both modes.
+
+In ``shift`` the AXI registers run on ``core_clk`` behind the test clock
+mux, and their clock arrives about 40 ps after the mean of the core
+registers, to which the shift constraints refer the AXI inputs. The flow
+repaired hold in ``func`` only, where both ends are on ``axi_clk``, so 15
+AXI data inputs missed hold in shift at FF. A stage between the tree and the
+route now reads the shift constraints alone and repairs hold with a 10 ps
+margin before the route stage repairs ``func``.
+
+This run's row in ``runs/signoff.csv`` was not kept, because the partition
+and the top were redrawn before the next run.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The partitions were then widened to 81 um with 3.96 um channels, so the top
+is 342 x 299.97 um, and a stage between the tree and the route repairs hold
+in ``shift`` (82 buffers on 48 ends). The partition's ninth run, which
+passes, stood at the configured report path. ``signoff run
+signoff/mps_cluster.toml --record`` (six cores) ends SIGNOFF PASS, 30 checks
+passed, and its figures are the top's rows in ``runs/signoff.csv``. Items of
+its report, shortened::
+
+    PASS  slack        setup/func/SS: 0.063697 ns, scan_en to u_partition1/scan_en
+    PASS  slack        hold/func/FF: 0.007806 ns, within the hot table's scan chain
+    PASS  slack        hold/shift/FF: 0.005606 ns, axi_wdata[14] to u_axi_slave.request_wdata[14]$_DFFE_PP_/D
+    PASS  slack        setup/shift/SS: 0.32873 ns, core_rst_n to mbist_fail$_SDFF_PP0_/D
+    PASS  ir           drop/VDD: 0.76357 % (at most 1.8), 5.34 mV at u_partition0; drop/VSS: 0.74614 %
+    PASS  power        total: 84.82 mW on the run test=workload, mode func, corner TT
+    PASS  drc          deck: ran 258 rules; 0 judged markers in 210 of the die's 1050 windows
+    PASS  levels       mps_partition: build/signoff/mps_partition/report.json says PASS
+    PASS  coverage     lines: 99.64 %, 831 of 834; branches: 98.454 %, 382 of 388
+    PASS  mutants      all: 28 of 30 caught; control: 20 of 20 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Third run
+   * - die
+     - 342 x 306.72 um
+     - 342 x 299.97 um
+   * - setup at SS, func / shift
+     - +48.6 ps / -163.5 ps
+     - +63.7 ps / +328.7 ps
+   * - hold at FF, func / shift
+     - +4.2 ps / +4.6 ps
+     - +7.8 ps / +5.6 ps
+   * - IR drop, VDD / VSS
+     - 1.18% / 1.18%
+     - 0.76% / 0.75%
+   * - clock skew / insertion at SS
+     - 27.7 ps / 484 ps
+     - 17.9 ps / 464 ps
+   * - placed cells (top's own, fill and taps aside)
+     - 18,106
+     - 20,365
+   * - DRC markers judged
+     - 52, in 217 of 1,085 windows
+     - 0, in 210 of 1,050 windows
+
+The picture ``top_routed.png`` beside this record is the third run's layout,
+drawn by the flow's picture step (``make final-cluster``) and reduced to 800
+pixels wide with ImageMagick's ``convert``. DRC is judged on a sample of
+windows in each run; the whole die was not checked.
