@@ -138,3 +138,23 @@ reports, the diagnosis and what followed.
      - 0
      - 108,130 (die)
      - top_signoff
+   * - third sign-off run
+     - top
+     - sign-off, SIGNOFF PASS
+     - +63.7
+     - 0
+     - +5.6 (shift, FF)
+     - 0
+     - 0
+     - 102,587 (die)
+     - top_signoff
+   * - own checks on the signed-off layouts
+     - both
+     - ``make checks``, all passed
+     - +25.1 (flat)
+     - 0
+     - +4.7 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - own_checks
