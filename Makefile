@@ -6,6 +6,12 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := all
 
+# the sign-off configurations and the checks name paths under build/, so a
+# larger disk is reached by making build/ a link, not by moving it here
+ifneq ($(filter command line environment,$(origin BUILD)),)
+$(error BUILD is fixed at build/; make build/ a link to move the results)
+endif
+
 include tools/tools.mk
 include flow/common/platform.mk
 -include model/model.mk
