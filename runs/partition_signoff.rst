@@ -145,5 +145,7 @@ shortened::
      - 19.18 mW
      - 18.98 mW
 
-DRC is judged on 36 of the die's windows in each run; the whole die was not
-checked.
+DRC is judged on 36 of the die's 180 windows in each run. On the ninth
+run's layout, ``signoff run signoff/mps_partition.toml --only drc --seed 1``
+and ``--seed 2`` drew other windows and found no judged marker; the whole
+die was not checked.

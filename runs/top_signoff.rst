@@ -156,4 +156,6 @@ its report, shortened::
 The picture ``top_routed.png`` beside this record is the third run's layout,
 drawn by the flow's picture step (``make final-cluster``) and reduced to 800
 pixels wide with ImageMagick's ``convert``. DRC is judged on a sample of
-windows in each run; the whole die was not checked.
+windows in each run; ``--only drc --seed 1`` drew 210 other windows of the
+third run's layout and found no judged marker. The whole die was not
+checked.
