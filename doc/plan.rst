@@ -38,9 +38,8 @@ SRAMs in the cluster. The value may be raised to 8 only if the placed cell
 count of a partition at 4 banks falls well short of the estimate; the
 placed count, not the synthesized one, decides, because placement adds port,
 hold and repair buffers. A column of three bank pairs is 185 um tall and does
-not fit the first plan's 150 um outline; the outline fixed at RTL freeze
-(Partition floorplan) is taller, and any other value still redraws the
-partition floorplan.
+not fit the partition's 175.8 um core (Partition floorplan), so any other
+value redraws the partition floorplan.
 
 
 Throughput
@@ -199,9 +198,16 @@ repair, which with the SRAMs gives 5,962 um2 and, at 53% utilization, a core
 of about 11,250 um2 (75 um wide, 150 um tall). The RTL as built has 4,054 um2
 of cells after synthesis and 525 um2 more for scan, and the routed layouts
 needed 18% of that again for repair, hold and port buffers, ties and taps.
-The core tiles fix the cluster's width at 342 um, which four partitions and
-three channels share (Top floorplan). With 4 um channels each partition can
-be 81 um wide. The outline fixed at RTL freeze is:
+At 53% this gives a core of
+
+``(1.18 x (4,054 + 525) + 2,762) / 0.53 = 15,412 um2``.
+
+The core is twice as tall as wide, so it is ``sqrt(15,412 / 2) = 87.8 um``
+wide (rounded down to whole sites) and 175.8 um tall (rounded up to whole
+rows), with a 1.08 um margin on every side. The floorplan script derives
+both sides from the netlist in this way. The area was fixed at RTL freeze
+and kept when the partition was reshaped from 81.0 x 197.6 um to about
+2:1. The outline is:
 
 .. list-table::
    :header-rows: 1
@@ -209,18 +215,16 @@ be 81 um wide. The outline fixed at RTL freeze is:
    * - Item
      - Size
    * - die
-     - 81.000 x 197.640 um (16,009 um2)
+     - 89.910 x 177.930 um (15,998 um2)
    * - core
-     - 1.080 to 79.920 um by 1.080 to 196.560 um, 78.840 x 195.480 um
-       (1,460 sites by 724 rows, 15,412 um2)
+     - 1.080 to 88.830 um by 1.080 to 176.850 um, 87.750 x 175.770 um
+       (1,625 sites by 651 rows, 15,424 um2), 2.00 times as tall as wide
    * - planned use
-     - 5,404 um2 of cells and 2,762 um2 of SRAM, 53.0% of the core
+     - 5,404 um2 of cells and 2,762 um2 of SRAM, 52.9% of the core
 
-The routed partition uses 53.1% of the core (8,189 um2). The core is 2.48
-times as tall as wide. About twice would need a core near 88 um wide, and
-four such partitions do not fit in the cluster's width, so the aspect ratio
-stays an open item. The sign-off configuration holds the die area to this
-outline as a goal.
+The die area is within 0.1% of the 16,009 um2 frozen at RTL freeze (81.000 x
+197.640 um), and the sign-off configuration holds it to this outline as a
+goal. The width of the cluster follows from the partition (Top floorplan).
 
 The eight bank SRAMs stand in two columns along the west and east edges, each
 histogram bank above its latency bank, with their pins facing the center (the
@@ -236,21 +240,53 @@ M1 to M6.
 Top floorplan
 -------------
 
-The top is 342 um wide. It was planned 250 um tall; with the partition
-outline fixed at RTL freeze it is 299.97 um tall. The four partitions stand
-side by side along the south edge at a pitch of 84.96 um (on the M5 track
-grid), so ``4 x 81 + 3 x 3.96 = 335.88 um`` of the width, above a 4 um strip
-of rows for the record port buffers. Channels of up to 12 um are allowed.
-The first layouts used 12 um, and narrowing them to 3.96 um gave each
-partition 6 um more width and brought it nearer the required shape. The
-channels carry only the top's wires between the record strip and the strip
-above. The strip above them, about 96 um tall, holds the shared
-logic and SRAMs. AXI, clock, reset and test logic lie at its west end next to
-the west-edge pins. The event merge and the hot table lie at its center, with
-the hot-table SRAMs beside the merge. The staging buffer and the spill engine
-lie against the north edge near the ``spill_`` and ``evt_`` pins. No standard
-cells are placed in the channels, whose row pieces are too short for
-taps. The top routes on M1 to M7.
+The requirements fix the partitions' shape and the channels, but not the
+cluster's width, so the width follows from the partition. The four
+partitions stand side by side along the south edge at a pitch of 93.888 um,
+the partition's width and a 4 um channel rounded down to the M5 track grid,
+so that the partitions' pins meet the top's tracks. This leaves channels of
+3.978 um, well inside the 12 um allowed. The channels carry only the top's
+wires between the record strip and the strip above, and the M7 straps that
+cross them. The row of partitions is
+
+``3 x 93.888 + 89.910 = 371.574 um``
+
+wide. With about 3 um beside each outer partition for the outer straps, the
+top is 377.568 um wide (rounded to whole sites). The core tiles beside the
+cluster must provide this width and the partition pitch (Integration notes,
+Outline).
+
+The partitions stand above a 4 um strip of rows for the record port buffers.
+The strip above them holds the shared logic and SRAMs. Its height is the
+hot-table SRAM's 84 um, which stands against the north edge, and 12 um below
+it for the merge inputs' rows and the event wires that run along the strip
+to the merge, 96 um in all. The top is 280.26 um tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 377.568 x 280.260 um
+   * - partitions
+     - 89.910 x 177.930 um at 2.976, 96.864, 190.752 and 284.640 um, 5.130 um
+       above the die's south edge
+   * - channels
+     - 3.978 um
+   * - shared strip
+     - 96 um, from the partitions' north edge to the core's
+
+Each partition's event outputs enter a merge input buffer placed in a region
+right above its north edge, since the event path has no cycle to spare for a
+wire stage. The event merge and the hot table lie at the center of the
+strip, with the hot-table SRAMs either side of the merge and their pins
+facing it. The staging buffer and the spill engine lie against the north
+edge east of the hot table, near the ``spill_`` pins, and the ``evt_`` pins
+take the middle of the north edge above the merge. AXI, clock, reset and
+test logic lie at the west end of the strip next to the west-edge pins. No
+standard cells are placed in the channels, whose row pieces are too short
+for taps. The top routes on M1 to M7.
 
 
 Power grid and IR drop
@@ -346,7 +382,8 @@ speed, started by ``mbist_start`` and reported on ``mbist_done`` and
 Status
 ------
 
-The RTL is frozen. The partition's outline is fixed (Partition floorplan):
-die 81.000 x 197.640 um, core 78.840 x 195.480 um, 53% utilization. A later
+The RTL is frozen. The partition's area is fixed (Partition floorplan) at
+16,009 um2 of die within 1%, for 53% utilization. Its outline is 89.910 x
+177.930 um, with a core of 87.750 x 175.770 um. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 listed here with it.

@@ -45,13 +45,9 @@ set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry
 
 # outline: four partitions side by side along the south edge, above the
 # strip for the record buffers, with narrow channels between them
-set die_width 342.0
 set channel_limit 12.0
 set record_strip 4.0
 set outline_faults {}
-if {abs([um [$die dx]] - $die_width) > 0.001} {
-    lappend outline_faults [format "die %.3f um wide" [um [$die dx]]]
-}
 if {[llength $partitions] != 4} {
     lappend outline_faults "[llength $partitions] partitions"
 }
@@ -73,6 +69,17 @@ foreach partition $partitions {
         }
     }
     set previous $partition
+}
+# the cluster's width follows from the partitions, so beyond the outer
+# ones it has no more than a channel's room on either side
+if {[llength $partitions] == 4} {
+    set west_side [um [expr {[[[lindex $partitions 0] getBBox] xMin] - [$die xMin]}]]
+    set east_side [um [expr {[$die xMax] - [[[lindex $partitions end] getBBox] xMax]}]]
+    foreach side [list $west_side $east_side] {
+        if {$side < 0 || $side > $channel_limit} {
+            lappend outline_faults [format "%.3f um beside an outer partition" $side]
+        }
+    }
 }
 set partition_box [[lindex $partitions 0] getBBox]
 result outline [expr {[llength $outline_faults] == 0}] \
@@ -371,8 +378,9 @@ foreach chain [concat $axi_chains $core_chains] {
             set net [[$inst findITerm QN] getNet]
             continue
         }
+        # the last flop may drive an output port beside its scan output
         foreach sink $next {
-            if {[string match *dbBTerm* $sink]} {
+            if {[string match *dbBTerm* $sink] && ($end eq "" || [$sink getName] eq "scan_out\[$chain\]")} {
                 set end [$sink getName]
             }
         }

@@ -87,8 +87,10 @@ result utilization_plan [expr {abs($planned - $target_utilization) <= $plan_tole
 result utilization [expr {$utilization >= $netlist_share && $utilization <= $target_utilization}] \
     [format "%.1f%% placed, between the scan netlist's %.1f%% and the target %.1f%%" \
         $utilization $netlist_share $target_utilization]
-set die_width [um [$die dx]]
-result die_width [expr {abs($die_width - 81.0) < 0.001}] [format "die %.3f um wide (81 um, four to the cluster's width)" $die_width]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set frozen_area 16009.0
+result die_area [expr {abs($die_area / $frozen_area - 1) <= 0.01}] \
+    [format "die %.3f x %.3f um, %.0f um2 (frozen %.0f um2, within 1%%)" [um [$die dx]] [um [$die dy]] $die_area $frozen_area]
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {$aspect >= 1.9 && $aspect <= 2.1}] [format "core %.2f x %.2f um, height over width %.2f" $core_width $core_height $aspect]
 

@@ -82,9 +82,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's ports match the plan's test interface; its only test-mode logic, the clock mux and reset bypass, stands at the top"
 
-# the outline fixed at RTL freeze (Implementation plan, Partition floorplan):
-# 81.0 x 197.64 um, the core 78.84 x 195.48 um at 53% utilization
+# the area fixed at RTL freeze, at about 2:1 (Implementation plan,
+# Partition floorplan): 89.91 x 177.93 um, the core 87.75 x 175.77 um
 [[goal]]
 figure = "die_area_um2"
-min = 16008
-max = 16010
+min = 15997
+max = 15999

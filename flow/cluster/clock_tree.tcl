@@ -101,7 +101,12 @@ proc report_clock_groups {label} {
 }
 
 # buffers one after another ahead of a clock pin until its arrival at the
-# slow corner comes within half a buffer of the target; returns them
+# slow corner comes within half a buffer of the target; the last one then
+# takes the size that brings the arrival nearest the target, since a whole
+# buffer is too coarse a step for the skew between partitions
+set ::delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 proc delay_pin {pin clock target name location} {
     set buffers {}
     set step 0.0
@@ -116,5 +121,22 @@ proc delay_pin {pin clock target name location} {
             error "delay_pin: a buffer ahead of [get_full_name $pin] does not delay it"
         }
     }
+    if {[llength $buffers] == 0} {
+        return {}
+    }
+
+    set last [lindex $buffers end]
+    set best ""
+    foreach size $::delay_sizes {
+        replace_cell $last $size
+        estimate_parasitics -placement
+        set miss [expr {abs($target - [clock_arrival $pin $clock slow])}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $size
+            set best_miss $miss
+        }
+    }
+    replace_cell $last $best
+    estimate_parasitics -placement
     return $buffers
 }

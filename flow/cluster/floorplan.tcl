@@ -40,18 +40,24 @@ if {[llength $partitions] != 4} {
 }
 lassign [size_of [lindex $partitions 0]] partition_width partition_height
 
-set die_width 342.0
 set margin 1.08
 set record_strip 4.0
-set shared_strip 96.0
+
+# the shared strip holds the hot-table srams against the north edge, and
+# below them the merge inputs' rows and the event wires to the merge
+set event_room 12.0
+set shared_strip [expr {[lindex [size_of [lindex [instances_of fakeram_256x128] 0]] 1] + $event_room}]
 
 # the partitions stand on the M5 track grid, so that their pins meet the
-# top's tracks; channels of 4 um, well inside the 12 um allowed, leave the
-# partitions the width that brings them nearest twice as tall as wide
+# top's tracks; channels of 4 um, well inside the 12 um allowed, leave
+# room for the top's straps and the wires that pass between partitions,
+# and the cluster's width follows from the partitions
 set channel 4.0
+set side 3.0
 set partition_pitch [snap_down [expr {$partition_width + $channel}] $m5_pitch]
 set row_span [expr {3 * $partition_pitch + $partition_width}]
-set partition_x0 [snap_down [expr {($die_width - $row_span) / 2}] $m5_pitch]
+set partition_x0 [snap_down $side $m5_pitch]
+set die_width [snap [expr {$row_span + 2 * $partition_x0}] $site_width]
 
 set core_x0 $margin
 set core_y0 $margin

@@ -31,19 +31,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the core tiles beside the cluster fix its width, so four partitions and
-# three 4 um channels share the top's rows, which leaves 81 um for each;
-# the height follows from the utilization, with repair, hold buffers, ties
-# and taps on top of the scan netlist, for which the routed layouts needed
-# 18% of the scan netlist's area (55.6% on a core planned with 10%)
-set die_width 81.0
+# the core area follows from the utilization, with repair, hold buffers,
+# ties and taps on top of the scan netlist, for which the routed layouts
+# needed 18% of the scan netlist's area (55.6% on a core planned with 10%);
+# the core is twice as tall as wide, and the cluster's width follows
 set margin 1.08
 set repair_share 0.18
 set utilization 0.53
+set aspect 2.0
 set planned_cells [expr {($cell_area + $scan_area) * (1 + $repair_share)}]
 set core_area [expr {($planned_cells + $macro_area) / $utilization}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-9) * $site_width}]
+set core_width [expr {floor(sqrt($core_area / $aspect) / $site_width + 1e-9) * $site_width}]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, planned cells %.0f um2, srams %.0f um2" \
     $cell_area $scan_area $planned_cells $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
