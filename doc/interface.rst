@@ -956,7 +956,9 @@ Each ready output is high for one cycle for each accepted transfer and low
 while the slave is idle or busy. Address bits 1:0 are ignored. DECERR takes
 precedence over a ``wstrb`` SLVERR; both are answered by the slave itself
 and keep their code through a core-domain reset. Read data is 0 with an
-error response.
+error response. While ``axi_rvalid`` is low, ``axi_rdata`` holds the data of
+the last read response, whatever the address inputs show and through a
+core-domain reset. An AXI-domain reset sets it to 0.
 
 The slave's ready outputs fall with the synchronized AXI-domain reset at
 once, and stay low for at least two ``axi_clk`` cycles after ``axi_rst_n``
