@@ -80,7 +80,7 @@ $(PARTITION)/$(1).odb: $(PARTITION)/$(1).key
 		|| { tail -20 $(PARTITION)/$(1).log; exit 1; }
 endef
 
-$(eval $(call partition_stage,floorplan,synth.v,))
+$(eval $(call partition_stage,floorplan,synth.v,flow/common/ties.tcl))
 $(eval $(call partition_stage,grid,floorplan.odb,))
 $(eval $(call partition_stage,scan,grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call partition_stage,place,scan.odb,flow/common/scan_stitch.tcl))

@@ -98,7 +98,7 @@ $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).key
 		|| { tail -20 $(CLUSTER)/$(1).log; exit 1; }
 endef
 
-$(eval $(call cluster_stage,floorplan,synth.v,))
+$(eval $(call cluster_stage,floorplan,synth.v,flow/common/ties.tcl))
 $(eval $(call cluster_stage,grid,floorplan.odb,))
 $(eval $(call cluster_stage,scan,grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call cluster_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/cluster/scan_chains.tcl))

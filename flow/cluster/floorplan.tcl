@@ -219,11 +219,13 @@ set_io_pin_constraint -pin_names $west -region left:[expr {$partition_y1 + 2}]-[
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance $pin_spacing \
     -exclude bottom:* -exclude right:*
 
-# one tie cell beside each tied pin
+# one tie cell beside each tied pin, but one for all tied pins of a macro
 set tie_separation 0.5
 foreach tie [get_lib_pins {*/TIEHIx1_ASAP7_75t_L/H */TIELOx1_ASAP7_75t_L/L}] {
     repair_tie_fanout -separation $tie_separation $tie
 }
+source flow/common/ties.tcl
+share_macro_ties
 
 report_design_area
 save_stage
