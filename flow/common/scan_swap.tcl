@@ -8,7 +8,13 @@ proc scan_swap {enable_port excluded} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavor]} continue
-        if {[lsearch -glob $excluded $name] >= 0} continue
+        set kept 0
+        foreach pattern $excluded {
+            if {[string match $pattern $name]} {
+                set kept 1
+            }
+        }
+        if {$kept} continue
         set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_$flavor] ${name}.scan]
         foreach pin {D CLK QN} {
             set net [[$inst findITerm $pin] getNet]
