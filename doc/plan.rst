@@ -200,11 +200,11 @@ of cells after synthesis and 525 um2 more for scan, and the routed layouts
 needed 18% of that again for repair, hold and port buffers, ties and taps.
 At 53% this gives a core of
 
-``(1.18 x (4,054 + 525) + 2,762) / 0.53 = 15,412 um2``.
+``(1.18 x (4,054 + 525) + 2,762) / 0.53 = 15,406 um2``.
 
-The core is twice as tall as wide, so it is ``sqrt(15,412 / 2) = 87.8 um``
+The core is twice as tall as wide, so it is ``sqrt(15,406 / 2) = 87.8 um``
 wide (rounded down to whole sites) and 175.8 um tall (rounded up to whole
-rows), with a 1.08 um margin on every side. The floorplan script derives
+rows), 15,424 um2, with a 1.08 um margin on every side. The floorplan script derives
 both sides from the netlist in this way. The area was fixed at RTL freeze
 and kept when the partition was reshaped from 81.0 x 197.6 um to about
 2:1. The outline is:
@@ -305,7 +305,9 @@ um of strap width in all. A partition's grid is M1 and M2
 rails, M5 vertical and M6 horizontal straps, with its block pins on M6. The
 M2 rails give each rail via an M2 cap, since bare M1-to-M5 stacks break the
 deck's V1 spacing beside the cells' own cuts. The M5 and M6 straps over the
-bank datapaths are spaced to leave the tracks that the SRAM buses need.
+bank datapaths are spaced to leave the tracks that the SRAM buses need. The
+widths, pitches, offsets and vias of both grids, as built, and the bump feed
+are given in the Oleander-MPS power grid description.
 
 The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
 scales with current, so the limit is ``3% / 1.25 = 2.4%`` at the workload's

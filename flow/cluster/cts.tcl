@@ -154,8 +154,11 @@ set mux_location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $d
 
 set delay_buffers [delay_pin $axi_input axi_clk [clock_arrival $core_input core_clk slow] axi_clock_delay $mux_location]
 foreach corner $::env(CORNERS) {
-    puts [format "cts: %d delay buffers ahead of %s, %.1f ps behind %s at %s" [llength $delay_buffers] \
-        [get_full_name $axi_input] [expr {[clock_arrival $axi_input axi_clk $corner] - [clock_arrival $core_input core_clk $corner]}] \
+    set line_input [get_pins -of_objects [lindex $delay_buffers 0] -filter "direction == input"]
+    puts [format "cts: %d delay buffers ahead of %s, arrival %.1f ps, %.1f ps of it in the buffers, %.1f ps behind %s at %s" \
+        [llength $delay_buffers] [get_full_name $axi_input] [clock_arrival $axi_input axi_clk $corner] \
+        [expr {[clock_arrival $axi_input axi_clk $corner] - [clock_arrival $line_input axi_clk $corner]}] \
+        [expr {[clock_arrival $axi_input axi_clk $corner] - [clock_arrival $core_input core_clk $corner]}] \
         [get_full_name $core_input] $corner]
 }
 
