@@ -22,15 +22,15 @@ mps_partition,bench_event_latency_cycles,10
 mps_partition,bench_partition_records_per_cycle,2
 mps_partition,bench_workload_window_end_ns,4888.93
 mps_partition,bench_workload_window_start_ns,1360.93
-mps_partition,cell_area_um2,5321.83
-mps_partition,core_area_um2,15411.6
-mps_partition,die_area_um2,16008.8
+mps_partition,cell_area_um2,5313.99
+mps_partition,core_area_um2,15423.8
+mps_partition,die_area_um2,15997.7
 mps_partition,excepted_endpoints,0
 mps_partition,exceptions,2
-mps_partition,hold_slack_ns,0.004743
+mps_partition,hold_slack_ns,0.006781
 mps_partition,period_ns,1.1765
-mps_partition,power_mw,18.9834
-mps_partition,setup_slack_ns,0.025063
+mps_partition,power_mw,18.9146
+mps_partition,setup_slack_ns,0.045969
 mps_partition,synth_cells,25911
 mps_partition,timed_endpoints,37968
-mps_partition,wire_length_um,279211
+mps_partition,wire_length_um,274550
