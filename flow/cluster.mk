@@ -112,7 +112,7 @@ place-cluster: $(CLUSTER)/place.odb
 # repaired in a stage of its own between the tree and the route
 
 CLUSTER_BACKEND_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
-CLUSTER_BACKEND_FLOW := flow/common/corners.tcl flow/common/straps.tcl flow/cluster/clock_tree.tcl flow/cluster/report.tcl $(CLUSTER_BACKEND_HOOKS)
+CLUSTER_BACKEND_FLOW := flow/common/corners.tcl flow/common/straps.tcl flow/common/scan_order.tcl flow/cluster/clock_tree.tcl flow/cluster/report.tcl $(CLUSTER_BACKEND_HOOKS)
 CLUSTER_PARTITION_VIEWS = $(PARTITION_LEF) $(PARTITION_VIEWS)/mps_partition_slow.lib $(PARTITION_VIEWS)/mps_partition_fast.lib
 
 cluster_backend_env = $(cluster_env) THREADS=$(CLUSTER_BACKEND_THREADS) PNR_HOOKS=$(CLUSTER_BACKEND_HOOKS) \

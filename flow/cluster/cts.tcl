@@ -178,6 +178,17 @@ foreach cell [get_cells -filter "is_macro && !is_memory" *] {
         [llength $buffers] [get_full_name $pin] [expr {[clock_arrival $pin core_clk slow] + $insertion - $register_mean}]]
 }
 
+# chains take the flops of each clock net in a row, now that the tree
+# has made the nets
+source flow/common/scan_order.tcl
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+        lappend chains $chain
+    }
+}
+scan_order [lsort -integer $chains]
+
 # repairs must keep the hand-made parts of the tree, and the buffer that
 # placement put on each input port, which sign-off asks for; repair would
 # take out those that cost time

@@ -8,7 +8,7 @@ TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_GDS = $(VT_TAGS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
 
 BACKEND_SDC := constraints/mps_partition_func.sdc constraints/mps_partition_clock.sdc
-BACKEND_FLOW := flow/common/corners.tcl flow/common/straps.tcl flow/common/report.tcl $(BACKEND_HOOKS)
+BACKEND_FLOW := flow/common/corners.tcl flow/common/straps.tcl flow/common/scan_order.tcl flow/common/report.tcl $(BACKEND_HOOKS)
 
 # setup at the slow corner, hold at the slow and the fast one
 partition_backend_env = $(partition_env) THREADS=$(BACKEND_THREADS) PNR_HOOKS=$(BACKEND_HOOKS) \

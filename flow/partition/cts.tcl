@@ -109,6 +109,17 @@ foreach sram $srams {
 }
 puts "cts: $hung srams hung on the register tree"
 
+# chains take the flops of each clock net in a row, now that the tree
+# has made the nets
+source flow/common/scan_order.tcl
+set chains {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+        lappend chains $chain
+    }
+}
+scan_order [lsort -integer $chains]
+
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
