@@ -3,9 +3,9 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 CHECKS := build/checks
 
-.PHONY: checks flat-timing clock-tree cell-share ir-drop check-models
+.PHONY: checks flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary stage-cells
 
-checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures
+checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures clock-gating
 
 # final layouts, as the sign-off run of each level writes them; a placed
 # layout can stand in with CHECK_STAGE=placed and these paths overridden
@@ -144,5 +144,41 @@ check-models: $(CHECK_CELL_MODELS) $(CHECK_SRAM_VIEWS)
 CHECK_PARTITION_CONTROLS := evt_valid cfg_resp_valid mbist_done mbist_fail
 CHECK_CLUSTER_CONTROLS := evt_valid spill_valid spill_link_reset axi_awready axi_wready axi_bvalid \
 	axi_arready axi_rvalid mbist_done mbist_fail
+
+# clock gates on the final netlists: the registers behind them, and each
+# gate's enable opening and closing in the bench's workload and hazards runs
+
+clock-gating: check-models
+	@mkdir -p $(CHECKS)/clock_gating
+	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/clock_gating.py --design designs/mps_cluster.json \
+		--netlists $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) --top mps_cluster \
+		--liberty $(CHECK_LIBS_slow) --models $(CHECK_MODELS) --out $(CHECKS)/clock_gating \
+		| tee $(CHECKS)/clock_gating.txt
+
+# the documents' tables of the top's pins and of both grids, read from the
+# layouts as built
+
+pin-map:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/pin_map.py $(CLUSTER)/final.def --partition-lef $(PARTITION_VIEWS)/mps_partition.lef \
+		| tee $(CHECKS)/pin_map.txt
+
+grid-summary:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/grid_summary.py $(PARTITION)/grid.def $(CLUSTER)/grid.def \
+		--lef $(PARTITION_VIEWS)/mps_partition.lef $(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef) $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef) \
+		| tee $(CHECKS)/grid_summary.txt
+
+# the cells that each stage adds and removes, by origin and kind, and the
+# pins that the hold buffers delay
+
+stage-cells:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/stage_cells.py $(PARTITION)/synth.v \
+		$(foreach stage,floorplan grid scan place cts route final,$(PARTITION)/$(stage).def) --hold \
+		| tee $(CHECKS)/stage_cells_mps_partition.txt
+	@python3 scripts/stage_cells.py $(CLUSTER)/synth.v \
+		$(foreach stage,floorplan grid scan place cts shift_hold route final,$(CLUSTER)/$(stage).def) --hold \
+		| tee $(CHECKS)/stage_cells_mps_cluster.txt
 
 .DEFAULT_GOAL := $(checks_default_goal)
