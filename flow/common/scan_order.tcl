@@ -21,27 +21,41 @@ proc scan_loads {net {inversions 0}} {
     return $found
 }
 
-# the pin on a net that leads, through buffers alone, to a target pin
-proc scan_entry {net target} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {$iterm eq $target} {
-            return $iterm
-        }
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_entry [$output getNet] $target] ne ""} {
-                return $iterm
+# the pin where the way to a scan output leaves the logic: back from the
+# port over buffers that drive nothing else, so that moving the pin moves
+# no functional load
+proc scan_tail {out} {
+    set pin $out
+    set net [$out getNet]
+    while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set pin [$driver findITerm A]
+        set net [$pin getNet]
     }
-    foreach bterm [$net getBTerms] {
-        if {$bterm eq $target} {
-            return $bterm
+    return [list $pin $net]
+}
+
+# whether a net is, or feeds through buffers, another net
+proc scan_reaches {net target} {
+    if {[$net getName] eq [$target getName]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [scan_reaches $output $target]} {
+            return 1
         }
     }
-    return ""
+    return 0
 }
 
 # a chain as the net that feeds its first flop, its flops in order and the
@@ -81,8 +95,8 @@ proc scan_chain {chain} {
     if {![llength $flops]} {
         return {}
     }
-    set tail [scan_entry $net $out]
-    if {$tail eq ""} {
+    lassign [scan_tail $out] tail tail_net
+    if {[scan_reaches $net $tail_net] == 0} {
         error "scan order: chain $chain does not end at [$out getName]"
     }
     list $head $flops $tail
