@@ -101,11 +101,36 @@ proc report_clock_groups {label} {
 }
 
 # buffers one after another ahead of a clock pin until its arrival at the
-# slow corner comes within half a buffer of the target; the last one then
-# takes the size that brings the arrival nearest the target, since a whole
-# buffer is too coarse a step for the skew between partitions
-set ::delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# slow corner comes within half a buffer of the target. A whole buffer is
+# too coarse a step for the skew between partitions, so the last one then
+# takes the size and threshold voltage that bring the arrival nearest the
+# target, with the kit's delay cells among them (the flow bars them
+# elsewhere), and one more sized buffer is kept where it brings the
+# arrival nearer still
+set ::delay_sizes {}
+foreach flavor {L R} {
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+        lappend ::delay_sizes ${size}_ASAP7_75t_$flavor
+    }
+}
+
+# the size of a buffer ahead of a pin that brings its arrival nearest the
+# target; returns the signed miss
+proc size_delay {buffer pin clock target} {
+    set best ""
+    foreach size $::delay_sizes {
+        replace_cell $buffer $size
+        estimate_parasitics -placement
+        set miss [expr {$target - [clock_arrival $pin $clock slow]}]
+        if {$best eq "" || abs($miss) < abs($best_miss)} {
+            set best $size
+            set best_miss $miss
+        }
+    }
+    replace_cell $buffer $best
+    estimate_parasitics -placement
+    return $best_miss
+}
 
 proc delay_pin {pin clock target name location} {
     set buffers {}
@@ -125,18 +150,31 @@ proc delay_pin {pin clock target name location} {
         return {}
     }
 
-    set last [lindex $buffers end]
-    set best ""
-    foreach size $::delay_sizes {
-        replace_cell $last $size
+    unset_dont_use [get_lib_cells $::delay_sizes]
+    set miss [size_delay [lindex $buffers end] $pin $clock $target]
+    if {$miss > 0} {
+        set extra [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+            -location $location -buffer_name $name -net_name $name]
         estimate_parasitics -placement
-        set miss [expr {abs($target - [clock_arrival $pin $clock slow])}]
-        if {$best eq "" || $miss < $best_miss} {
-            set best $size
-            set best_miss $miss
+        set extra_miss [size_delay $extra $pin $clock $target]
+        if {abs($extra_miss) < abs($miss)} {
+            lappend buffers $extra
+        } else {
+            # take the extra buffer out again: its load goes back on its input
+            set inst [sta::sta_to_db_inst $extra]
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            estimate_parasitics -placement
         }
     }
-    replace_cell $last $best
-    estimate_parasitics -placement
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
     return $buffers
 }
