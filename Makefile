@@ -19,6 +19,7 @@ include flow/common/platform.mk
 -include flow/cluster.mk
 -include ci.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 BUILD := build
 VIEWS := $(BUILD)/views
