@@ -158,3 +158,83 @@ reports, the diagnosis and what followed.
      - not run
      - not measured
      - own_checks
+   * - tenth run, 2:1 outline 89.91 x 177.93 um
+     - partition
+     - sign-off, SIGNOFF FAIL (``record`` only)
+     - +49.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 15,998 (die)
+     - partition_signoff
+   * - eleventh run, ties shared
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +46.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 15,998 (die)
+     - partition_signoff
+   * - chains ordered by clock net, first try
+     - partition
+     - sign-off, ``rtl`` failed on 40 registers
+     - not kept
+     -
+     -
+     -
+     -
+     - 15,998 (die)
+     - partition_signoff
+   * - twelfth run
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +44.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 15,998 (die)
+     - partition_signoff
+   * - fourth sign-off run, 377.568 x 280.26 um
+     - top
+     - sign-off, SIGNOFF FAIL (hold in shift)
+     - +88.1 (func)
+     - 0
+     - -4.5 (shift, FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - top_signoff
+   * - fifth sign-off run
+     - top
+     - sign-off, SIGNOFF PASS
+     - +100.9
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - top_signoff
+   * - cells added by each stage, before and after the fixes
+     - both
+     - layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - cell_counts
+   * - surviving mutants
+     - both
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants

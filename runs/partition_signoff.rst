@@ -149,3 +149,79 @@ DRC is judged on 36 of the die's 180 windows in each run. On the ninth
 run's layout, ``signoff run signoff/mps_partition.toml --only drc --seed 1``
 and ``--seed 2`` drew other windows and found no judged marker; the whole
 die was not checked.
+
+Tenth to twelfth runs: the 2:1 outline
+--------------------------------------
+
+The partition was reshaped to about 2:1 on the area frozen at RTL freeze
+(89.91 x 177.93 um, core 87.75 x 175.77 um, 2.00 times as tall as wide).
+The tenth run, on commit ``1f2e9d9``, passed every check but ``record``,
+whose figures still were those of the ninth run (setup +49.7 ps, hold +6.7
+ps). The tie cells of each SRAM were then merged into one, and the
+eleventh run, on ``d1a1623``, ended SIGNOFF PASS with ``--record`` (setup
++46.0 ps, hold +6.8 ps).
+
+The scan chains were then ordered by clock net after the tree (Cells
+against the estimate). The first run of that layout, in a second checkout,
+failed the ``rtl`` check::
+
+    FAIL  rtl          4 of 6 items passed
+            fail registers: 40 of 7200 registers' next states differ from the RTL: u_registers.cfg_rdata[11], ...
+            error macros: 373 of 1235 macro inputs are undecided, with differences elsewhere
+
+The reordering had moved the first pin on the way from a chain's last flop
+to its scan output, and at some chains that pin was a repair buffer that
+also drove logic. The pin that moves is now found back from the port over
+buffers that drive nothing else. ``--only rtl,equiv`` on the rebuilt
+layout passed, and the twelfth run, on ``a8a37f2`` (the partition's inputs
+are the same at ``96a5c24``), ends SIGNOFF PASS with ``--record``, 28 checks
+passed. Items of its report, shortened::
+
+    PASS  slack        setup/func/SS: 0.044794 ns, g_bank[0].u_hist_bank...macro_128x64.u_macro/rdata_out[36] to .../wdata_in[3]
+    PASS  slack        hold/func/FF: 0.007313 ns, g_bank[3]...g_slot[2].data[105]$_DFF_P_/QN to g_bank[2]...g_slot[0].data[61]$_DFF_P_/SI
+    PASS  clocks       port_skew/func/SS/core_clk: 0.015871 ns (at most 0.058825); latency 254 ps, skew 24.7 ps
+    PASS  ir           drop/VDD: 0.422 % (at most 0.6), 2.95 mV; drop/VSS: 0.43686 %, 3.06 mV
+    PASS  power        total: 18.93 mW on the run test=workload, mode func, corner TT
+    PASS  drc          deck: ran 258 rules; 0 judged markers in 36 of the die's 162 windows
+    PASS  mutants      all: 29 of 30 caught; control: 19 of 20 caught
+    PASS  goals        die_area_um2: 15998 (at least 15850, at most 16170; the project's 15997 to 15999)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth run
+     - Twelfth run
+   * - die
+     - 81.0 x 197.64 um
+     - 89.91 x 177.93 um
+   * - core, height over width
+     - 2.48
+     - 2.00
+   * - utilization of the routed core
+     - 52.9%
+     - 51.8% (7,926 of 15,424 um2)
+   * - placed cells, fill and taps aside
+     - 34,195
+     - 31,717
+   * - wire length
+     - 279.2 mm
+     - 286.7 mm
+   * - setup WNS at SS, func
+     - +25.1 ps
+     - +44.8 ps
+   * - hold WNS at FF
+     - +4.7 ps
+     - +7.3 ps
+   * - IR drop, VDD / VSS
+     - 0.426% / 0.404%
+     - 0.422% / 0.437%
+   * - clock skew / insertion at SS
+     - 25 ps / 279 ps
+     - 24.7 ps / 254 ps
+   * - power, workload at TT
+     - 18.98 mW
+     - 18.93 mW
+
+The picture ``partition_routed.png`` beside this record is the twelfth
+run's layout.

@@ -4,33 +4,33 @@ mps_cluster,bench_event_latency_cycles,10
 mps_cluster,bench_partition_records_per_cycle,2
 mps_cluster,bench_workload_window_end_ns,4888.93
 mps_cluster,bench_workload_window_start_ns,1360.93
-mps_cluster,cell_area_um2,3058.97
-mps_cluster,core_area_um2,101202
-mps_cluster,die_area_um2,102590
+mps_cluster,cell_area_um2,2867.22
+mps_cluster,core_area_um2,104401
+mps_cluster,die_area_um2,105817
 mps_cluster,excepted_endpoints,1151
 mps_cluster,exceptions,9
-mps_cluster,hold_slack_ns,0.005606
+mps_cluster,hold_slack_ns,0.009846
 mps_cluster,max_delays_ns,1.1765
 mps_cluster,period_ns,1.1765
-mps_cluster,power_mw,84.8239
-mps_cluster,setup_slack_ns,0.063697
-mps_cluster,synth_cells,12765
+mps_cluster,power_mw,84.0203
+mps_cluster,setup_slack_ns,0.100937
+mps_cluster,synth_cells,12861
 mps_cluster,timed_endpoints,26513
-mps_cluster,wire_length_um,282253
+mps_cluster,wire_length_um,297502
 mps_partition,bench_cluster_records_per_cycle,8
 mps_partition,bench_event_latency_cycles,10
 mps_partition,bench_partition_records_per_cycle,2
 mps_partition,bench_workload_window_end_ns,4888.93
 mps_partition,bench_workload_window_start_ns,1360.93
-mps_partition,cell_area_um2,5313.99
+mps_partition,cell_area_um2,5163.52
 mps_partition,core_area_um2,15423.8
 mps_partition,die_area_um2,15997.7
 mps_partition,excepted_endpoints,0
 mps_partition,exceptions,2
-mps_partition,hold_slack_ns,0.006781
+mps_partition,hold_slack_ns,0.007313
 mps_partition,period_ns,1.1765
-mps_partition,power_mw,18.9146
-mps_partition,setup_slack_ns,0.045969
+mps_partition,power_mw,18.9287
+mps_partition,setup_slack_ns,0.044794
 mps_partition,synth_cells,25911
 mps_partition,timed_endpoints,37968
-mps_partition,wire_length_um,274550
+mps_partition,wire_length_um,286750

@@ -159,3 +159,85 @@ pixels wide with ImageMagick's ``convert``. DRC is judged on a sample of
 windows in each run; ``--only drc --seed 1`` drew 210 other windows of the
 third run's layout and found no judged marker. The whole die was not
 checked.
+
+Fourth run: the wider top, SIGNOFF FAIL
+---------------------------------------
+
+With the partitions at 89.91 x 177.93 um, the top takes its width from them:
+377.568 x 280.26 um, partitions at a 93.888 um pitch, channels of 3.978 um,
+and an 8 x 6 bump map over the new outline. The fourth run, on the layouts
+of commit ``187f0e8`` (before the scan chains were ordered by clock net),
+passed every check but ``slack``::
+
+    FAIL  slack        40 of 42 items passed
+            fail hold/shift/TT: -0.000588 ns, axi_wdata[26] to u_axi_slave.request_wdata[26]$_DFFE_PP_/D; 3 of 10497 endpoints miss
+            fail hold/shift/FF: -0.004518 ns, axi_wdata[26] to u_axi_slave.request_wdata[26]$_DFFE_PP_/D; 8 of 10497 endpoints miss
+
+In shift the AXI registers are clocked through the test clock mux, 44 ps
+after the mean of the core registers that the input budgets count from
+(315.6 against 271 ps at FF), so these inputs need the most hold. The shift
+hold stage had left them at +10 ps on its placement estimate, and routing
+took 14.5 ps of that. That stage now repairs the AXI inputs against an input
+delay 10 ps earlier than the constraints' own; the scan hops keep the common
+margin. Its ``--record`` figures were overwritten by the fifth run.
+
+Fifth run: SIGNOFF PASS
+-----------------------
+
+The fifth run, on the design sources of commit ``96a5c24`` (the scan chains
+ordered by clock net at both levels, the AXI inputs' shift margin, and each
+partition's clock delay sized among both threshold voltages), reading the
+partition's twelfth run, ends SIGNOFF PASS with ``--record``, 30 checks
+passed. Items of its report, shortened::
+
+    PASS  slack        setup/func/SS: 0.10094 ns, u_registers.counter[0]$_SDFFE_PP0P_/QN to u_registers.counter[30]$_SDFFE_PP0P_/D
+    PASS  slack        hold/func/FF: 0.009846 ns, u_registers.partition_rdata[127]$_DFFE_PP_/QN to u_event_merge...head_pc[30]$_DFF_P_/SI
+    PASS  slack        setup/shift/SS: 0.23116 ns, core_rst_n to u_spill_engine.read_pointer[1]$_SDFFE_PP0P_/D
+    PASS  slack        hold/shift/FF: 0.009846 ns, the same path as in func
+    PASS  clocks       port_skew/func/SS/core_clk: 0.015387 ns (at most 0.058825); latency 508 ps, skew 28.1 ps
+    PASS  ir           drop/VDD: 0.822 % (at most 1.8), 5.75 mV at u_partition2; drop/VSS: 0.84614 %, 5.92 mV at u_partition1
+    PASS  power        total: 84.02 mW on the run test=workload, mode func, corner TT
+    PASS  drc          deck: ran 258 rules; 0 judged markers in 221 of the die's 1102 windows
+    PASS  coverage     lines: 99.64 %, 831 of 834; branches: 98.454 %, 382 of 388
+    PASS  mutants      all: 29 of 30 caught; control: 20 of 20 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Fifth run
+   * - die
+     - 342 x 299.97 um
+     - 377.568 x 280.26 um
+   * - setup at SS, func / shift
+     - +63.7 ps / +328.7 ps
+     - +100.9 ps / +231.2 ps
+   * - hold at FF, func / shift
+     - +7.8 ps / +5.6 ps
+     - +9.8 ps / +9.8 ps
+   * - IR drop, VDD / VSS
+     - 0.76% / 0.75%
+     - 0.82% / 0.85%
+   * - clock skew / insertion at SS
+     - 17.9 ps / 464 ps
+     - 28.1 ps / 508 ps
+   * - placed cells (top's own, fill and taps aside)
+     - 20,365
+     - 18,245
+   * - wire length
+     - 282.3 mm
+     - 297.5 mm
+   * - DRC markers judged
+     - 0, in 210 of 1,050 windows
+     - 0, in 221 of 1,102 windows
+
+The IR drop rose by 0.06 (VDD) and 0.10 (VSS) points, although the cluster
+draws less (84.02 against 84.82 mW). The worst points lie at partition 2's
+and partition 1's supply pins, about 31 and 30 um from the nearest bump of
+their own net, where the third run's lay at partition 0. The cause was not
+analysed further; both rails stay within the top's 1.8%.
+
+The picture ``top_routed.png`` beside this record is the fifth run's layout,
+drawn by the flow's picture step and reduced to 800 pixels wide with
+ImageMagick's ``convert``.
