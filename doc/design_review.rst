@@ -254,3 +254,94 @@ The reading found no fault in the top's outline beyond C1, in the M8 and M9
 width and spacing, the M2 rails, or the reset constraints (the full
 1,176.5 ps from port to synchronizer, hold already false). It did not judge
 the top's IR drop, which the sign-off's ``ir`` check covers.
+
+Review of the 2:1 partition outline
+-----------------------------------
+
+The partition kept the die area fixed at RTL freeze and took a shape of
+about 2:1 (89.910 x 177.930 um), and the cluster's width was derived from it
+(377.568 um). The last buffer ahead of each partition's clock pin was sized
+to the target arrival. The change was read against the requirements alone,
+before the layouts were signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The requirements say that the core tiles beside the cluster fix its
+       width, and the cluster grows from 342 um to 377.568 um. A 2:1
+       partition of the frozen area can't fit four to 342 um.
+     - high
+     - None in the layout. The requirements give no figure for the width,
+       and the 342 um came from the cell estimate, which the placed
+       partition exceeds by 31% at the smallest ``NUM_BANKS``. The shape is
+       a stated target, so the width follows from it. The integration notes
+       (Outline) state the cluster's width and the partition pitch that the
+       core tiles must provide.
+     - The top's floorplan check (outline, channels and side room) and the
+       integration notes.
+   * - R2
+     - The floorplan derives the outline from the netlist, so a change of a
+       few um2 of synthesized area moves the width by a site, and the pitch,
+       the cluster's width and the bump map with it, while the die area stays
+       within 1%.
+     - medium
+     - The sign-off configuration holds the die area to 15,997 to 15,999
+       um2. One site of width changes it by 9.6 um2, so a moved outline
+       fails sign-off.
+     - The ``goals`` check of every partition sign-off run.
+   * - R3
+     - The partitions are aligned to the mean of the top's own register
+       arrivals. A top tree skewed to one side plus a partition's own skew
+       can exceed the 60 ps bound over all registers.
+     - medium
+     - None in the plan. The bound is measured over the top's and all four
+       partitions' registers together, at SS and FF.
+     - The own ``clock-tree`` check on the final top (RESULT?).
+   * - R4
+     - Balanced at SS only, partitions at the far end of a long clock route
+       would arrive 10 to 19 ps apart at FF (an estimate with the clock fed
+       from the strip's west end).
+     - medium
+     - None needed. The tree builder feeds the four clock pins from its own
+       balanced branches, not from one end. The tree stage's log gives each
+       partition's arrival at both corners.
+     - The top's tree-stage log of the final layout: the partitions'
+       registers lie within 4.7 ps of each other at SS and 5.5 ps at FF.
+   * - R5
+     - Sizing only the last buffer spans about 7 ps, against a 32 ps step
+       for a whole buffer, so up to about 13 ps could remain.
+     - low
+     - The sizes now span both threshold voltages and the kit's delay
+       cells, and a second sized buffer is kept where it comes nearer. The
+       first layouts with the last LVT buffer sized left two partitions 15
+       to 17 ps from the target.
+     - The top's tree-stage log of the final layout: each partition within
+       1 ps of the target at SS, by the delay step's own estimate.
+   * - R6
+     - The 8 x 6 bump array fits the outline only in one phase. An array
+       shifted by more than 1.3 um east or west loses a column over an
+       outer partition.
+     - low
+     - The integration notes state that the array is centred on the
+       cluster, and that a package array at another origin needs a new bump
+       map and the top's IR analysis again.
+     - The integration notes (Supply) and the top's ``ir`` check.
+   * - R7
+     - The plan gave the planned core as 15,412 um2, the old outline's
+       core; the formula gives 15,406 um2.
+     - low
+     - Corrected. Whole sites and rows make the core 15,424 um2.
+     - The floorplan check's planned utilization (52.9%).
+
+The reading found no fault in the partition's SRAM columns, halos, hold room
+and pin edges at the new outline, the partition pitch on the M5 track grid,
+the record and shared strips, the channels, or the IR shares. It did not
+judge the top's IR drop or hold at FF on the boundary paths, which the
+sign-off runs cover.

@@ -4,101 +4,471 @@ Integration notes
 Oleander-MPS is delivered as one hardened block, ``mps_cluster``, which holds
 four copies of the hardened partition ``mps_partition``. It sits beside the
 cluster's four core tiles, takes their retired-load records on its south
-edge, and talks to the trace fabric and the mesh stop on its north edge and to
-the configuration master on its west edge. Ports, registers and protocols are
-given in the Interface specification; sizes and budgets in the implementation
-plan.
+edge, sends events to the trace fabric and spill writes to the mesh stop on
+its north edge, and has its configuration port on its west edge. Ports,
+registers and protocols are given in the Interface specification, and sizes
+and budgets in the implementation plan.
+
+The outline, the pin map and the clock insertion below are read from the
+layout that the top's fifth sign-off run judged (design sources of commit
+``96a5c24``). The power figures come from the
+sign-off runs named beside them.
 
 
-Views
------
-
-``make handoff`` builds the views that integration takes, under
-``build/handoff/``:
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
-     - Contents
-   * - GDS
-     - partition and top
-     - the routed layout, with the kit's cells and the SRAM macros merged
-   * - LEF
-     - partition and top
-     - abstract with pins, obstructions and supply pins
-   * - Liberty
-     - partition
-     - one view per corner, each written in a session of its own from a
-       constraints file without driving cells
-   * - netlist
-     - partition and top
-     - the final Verilog netlist
-   * - SPEF
-     - partition and top
-     - parasitics for each corner
-   * - SDC
-     - partition and top
-     - the constraints of each mode
+   * - Item
+     - Value
+   * - die
+     - 377.568 x 280.260 um, origin at the south-west corner
+   * - core
+     - 1.080 um inside the die on every side
+   * - partitions
+     - four, 89.910 x 177.930 um, at x = 2.976, 96.864, 190.752 and
+       284.640 um, 5.130 um above the south edge, orientation N
+   * - partition pitch
+     - 93.888 um, with channels of 3.978 um
+   * - routing layers
+     - M1 to M7 for signals, M8 and M9 for power only (M1 to M6 inside the
+       partitions)
 
-Only views that match the signed-off run are handed over; the README states
-which run that is.
+Partition ``p`` serves core ``p``. The core tiles beside the cluster must
+match the partition pitch of 93.888 um and the cluster's width of
+377.568 um, because each core's record pins stand straight below the record
+pins of its partition, at the same x. Over the whole outline, M1
+to M7 carry the cluster's own signals and grid, and M8 and M9 only its grid.
 
 
-Clocks and resets
------------------
+Pin map
+-------
 
-The clock controller drives ``core_clk`` and ``axi_clk``, with ``axi_clk``
-at half the frequency of ``core_clk`` and each of its rising edges on a rising
-edge of ``core_clk``. The two ports must stay within 20 ps of each other at the
-cluster's pins, because register data passes between the two clocks without
-synchronizers. The configuration master is clocked by the same ``axi_clk``.
+Every signal pin is 0.024 x 0.084 um, on M5 on the north and south edges
+and on M4 on the west edge, at a 0.432 um pitch except on the south edge. The
+east edge has no pins. The table is read from the routed top's DEF by
+``make pin-map``.
 
-``core_rst_n`` and ``axi_rst_n`` are asynchronous and active low. They must be
-held low for at least 8 ``core_clk`` cycles and 4 ``axi_clk`` cycles with the
-clocks running. Either may be pulsed alone.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Coordinate range (um)
+     - Layer
+   * - south (y = 0)
+     - ``core0_rec0_*``, ``core0_rec1_*``
+     - 226
+     - x = 31.980 to 61.452
+     - M5
+   * - south
+     - ``core1_rec0_*``, ``core1_rec1_*``
+     - 226
+     - x = 125.868 to 155.340
+     - M5
+   * - south
+     - ``core2_rec0_*``, ``core2_rec1_*``
+     - 226
+     - x = 219.756 to 249.228
+     - M5
+   * - south
+     - ``core3_rec0_*``, ``core3_rec1_*``
+     - 226
+     - x = 313.644 to 343.116
+     - M5
+   * - north (y = 280.260)
+     - ``evt_*``
+     - 151
+     - x = 151.068 to 215.868
+     - M5
+   * - north
+     - ``spill_*``
+     - 302
+     - x = 226.668 to 356.700
+     - M5
+   * - west (x = 0)
+     - ``axi_*`` (AXI4-Lite), ``axi_clk``, ``axi_rst_n``, ``core_clk``,
+       ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
+       ``scan_out[35:0]``, ``mbist_*``
+     - 195
+     - y = 185.196 to 269.004
+     - M4
+   * - top face
+     - ``VDD``, ``VSS``
+     - 63 VDD and 62 VSS straps
+     - each net every 6 um across the core (Supply)
+     - M9
+
+On the west edge the router's pin placer mixed the groups over the band
+above the partitions, so their ranges overlap. The single pins are at y = 205.932 (``axi_clk``), 221.484
+(``axi_rst_n``), 238.764 (``core_rst_n``), 264.684 (``test_mode``), 265.116
+(``scan_en``) and 265.548 um (``core_clk``).
+
+Each input is timed with a ``BUFx4_ASAP7_75t_L`` driver and each output with a
+10 fF load. The delays that the chip's logic may take outside the cluster are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the cluster
+   * - ``coreN_recL_*``
+     - ``core_clk``
+     - input delay 470 ps
+   * - ``evt_*``, ``spill_*`` outputs
+     - ``core_clk``
+     - output delay 590 ps
+   * - ``spill_credit``
+     - ``core_clk``
+     - input delay 590 ps
+   * - AXI4-Lite
+     - ``axi_clk`` (``core_clk`` in test mode)
+     - input and output delay 1,060 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - ``core_clk``
+     - input and output delay 200 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - ``core_clk`` at 100 MHz
+     - input and output delay 4 ns
+   * - ``core_rst_n``, ``axi_rst_n``, ``test_mode``
+     - none
+     - asynchronous or static, no budget
 
 
-Spill link
-----------
+Clocks
+------
 
-The mesh stop owns the credits of the spill link. It returns one credit for
-each 64-byte write that it can take, after reset and after every write that
-it has consumed, and never returns more than 15 credits in all. While
-``spill_link_reset`` is high it drops any write that it has only half
-received, and after ``spill_link_reset`` falls it returns all its credits
-again. A write is two beats in consecutive cycles, the second with
-``spill_last``. The mesh stop has at most 15 write slots. When
-``spill_link_reset`` rises it drops the open write and stops returning
-credits, and still delivers its complete writes in order. After the fall it
-returns one credit for each free slot, and one for each held write as that
-write is delivered. The round trip of the link, from ``spill_link_reset`` to a
-returned credit, must be shorter than the 8-cycle minimum core reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Requirement at the cluster's pins
+   * - ``core_clk``
+     - 850 MHz (1,176.5 ps) in function, at most 100 MHz in scan shift
+     - the reference
+   * - ``axi_clk``
+     - 425 MHz, ``core_clk`` divided by two outside the cluster
+     - each rising edge on a rising edge of ``core_clk``, within 20 ps of it
+
+Register data passes between the two clocks on coincident edges without
+synchronizers, so the 20 ps bound on the port skew is a hard requirement.
+The constraints add these 20 ps to the uncertainty between the clocks in
+both directions. The AXI4-Lite master must be clocked by the same
+``axi_clk``. In scan shift ``axi_clk`` is not used and may be held low.
+
+The port budgets count from the mean arrival of each clock at the cluster's
+registers, not from the clock pin. The top's fifth sign-off run measures
+these arrivals, in ``func``, over the registers of the top that hold the
+port paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean register arrival at SS
+     - At FF
+   * - ``core_clk``
+     - 508.1 ps
+     - 298.9 ps
+   * - ``axi_clk`` (AXI domain only)
+     - 506.9 ps
+     - 292.1 ps
+
+A partition's own tree takes 253.9 ps at SS from its clock pin to the mean
+of its registers (the partition's twelfth sign-off run), and the top's tree
+delays each partition's pin so that the partitions' registers meet the
+top's mean. The chip's clock tree should drive the cluster's clock pins
+earlier than the registers of the core tiles and the mesh stop by these
+arrivals. Any other difference comes out of the budgets above.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles, clock running
+     - the partitions, the hot table, the merge, the spill engine and every
+       core-domain register and counter
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles (8 ``core_clk`` cycles), both clocks running
+     - the AXI4-Lite slave only
+
+Both resets are asynchronous and active low, and each enters through a
+two-stage synchronizer. Their order is free. Either may be asserted alone,
+at any time, and the two may overlap or be released in either order. A pulse
+shorter than the minimum is not supported. While either domain is in reset,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+
+After a core-domain reset the partitions and the hot table clear their
+tables for 256 ``core_clk`` cycles. Records that arrive during the reset or
+this initialization are ignored and not counted. The same initialization
+follows every memory BIST run.
+
+In test mode both synchronizers are bypassed, and the tester drives the
+resets straight into the logic. Both resets must be held high through scan
+shift.
+
+
+Records
+-------
+
+Each core drives two valid-only lanes into its partition, at most one record
+a lane and cycle, with no back-pressure. The records go straight to the
+partition's input registers. Records sent during reset, initialization or
+memory BIST are dropped without being counted.
 
 
 Trace fabric
 ------------
 
-The event stream has no back-pressure. The fabric timestamps each event on
-arrival; software subtracts a fixed offset of 7 cycles and the event's
-``evt_wait`` to find the cycle in which the record entered its partition.
+The event stream on ``evt_*`` is valid-only, at most one event a cycle, and
+has no back-pressure. The trace fabric must take an event in every cycle in
+which ``evt_valid`` is high. The event fields are valid only with
+``evt_valid`` and hold their last value otherwise.
+
+An event whose record the cluster sampled at ``core_clk`` edge ``n`` is
+launched at edge ``n + 6 + evt_wait`` and sampled by the fabric's first
+register at edge ``n + 7 + evt_wait``. If the fabric stamps each event with
+the count of that edge, software finds ``n`` by subtracting the fixed offset
+of 7 cycles and the event's ``evt_wait``. A fabric that stamps events behind
+further register stages adds one cycle to the offset for each stage. ``evt_wait`` saturates at 31, so for an event with
+``evt_wait = 31`` the result is the latest edge at which its record can have
+entered.
 
 
-Power
------
+Spill link
+----------
 
-Supply comes from VDD and VSS bumps on a 50 um checkerboard array over the
-cluster, landing on M9 straps. M8 and M9 carry power only. The bump map and
-grid description are part of the hand-off.
+The mesh stop takes 64-byte writes from the cluster and owns the credits of
+the link. The cluster sends a write only with a credit in hand, so the mesh
+stop must take every beat that it is sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Mesh stop
+     - Cluster
+   * - beats
+     - takes every beat with ``spill_valid`` high
+     - sends a write as two beats in consecutive cycles, the second with
+       ``spill_last``, with the same ``spill_addr`` on both
+   * - credits
+     - raises ``spill_credit`` for one cycle per credit, and returns one
+       credit each time a write leaves one of its slots. It has at most 15
+       slots, so at most 15 credits are outstanding
+     - counts returned credits up to 15 and takes one for each write. A
+       credit beyond 15 is lost and sets ``CL_STATUS.credit_overflow``
+   * - ``spill_link_reset`` high
+     - drops a write of which it holds only the first beat, returns no
+       credits, and still delivers its complete writes in order
+     - keeps ``spill_valid`` low, holds its credit count at 0 and ignores
+       ``spill_credit``
+   * - ``spill_link_reset`` falling
+     - returns one credit for each free slot, and one for each held write as
+       that write is delivered
+     - counts credits from the cycle after the fall
+
+``spill_link_reset`` is high while the core domain is in reset, one cycle
+behind the synchronized reset at both edges, and for at least 8 cycles after
+a minimum-length reset. Every credit that the mesh stop sent before it saw
+``spill_link_reset`` rise must reach ``spill_credit`` within 8 ``core_clk``
+cycles of that rise. A credit that arrives later would be counted after the
+fall on top of the full return, and would overflow the count.
 
 
 Test
 ----
 
-``test_mode`` selects ``core_clk`` for the AXI domain and bypasses the reset
-synchronizers. In scan shift, ``scan_en`` and ``test_mode`` are 1 and
-``core_clk`` runs at up to 100 MHz. The chains are ``scan_in[35:0]`` to
-``scan_out[35:0]``: eight for each partition (bits 8p to 8p+7) and four for
-the top (bits 32 to 35). A rising edge on ``mbist_start`` runs memory BIST
-over all 39 SRAMs; ``mbist_done`` and ``mbist_fail`` report the result.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - 1 in every test mode. It clocks the AXI domain from ``core_clk``
+       through the test clock mux and bypasses the reset synchronizers.
+   * - ``scan_en``
+     - 1 to shift. It is also the test enable of every clock gate, so all
+       gated registers shift.
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - the chains, shifted on ``core_clk`` at up to 100 MHz
+   * - ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - memory BIST, with ``test_mode`` low and ``core_clk`` at 850 MHz
+
+Scan is full. Every flip-flop but the four reset synchronizer stages is a
+muxed scan flip-flop on a chain. The chain lengths are those of the floorplan
+checks of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - ``8p`` to ``8p + 7``
+     - partition ``p``
+     - 900
+     - same polarity
+   * - 32
+     - the top's AXI domain
+     - 89
+     - inverted
+   * - 33, 34, 35
+     - the top's core domain
+     - 1,439
+     - inverted
+
+The longest chain takes 1,439 shift cycles, 14.4 us at 100 MHz.
+
+A rising edge on ``mbist_start`` after reset starts a March C- test of all 39
+SRAMs at once, at ``core_clk`` speed. A run takes 2,562 cycles from the edge
+that samples the rising edge. ``mbist_done`` then rises and stays high until
+the next start, and ``mbist_fail`` is high with it if any SRAM failed. BIST
+must be started only while the cluster is idle, with no records, no sweep and
+no spill. A core-domain reset during a run ends it.
+
+
+Supply
+------
+
+The supply enters from an array of VDD and VSS bumps over the cluster,
+landing on the M9 straps, which are the cluster's supply pins. The bump map
+gives every bump's net and centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - array
+     - 8 x 6 bumps at a 50 um pitch, 25 um square
+   * - position
+     - centred on the cluster's outline, first bump centre at (13.784,
+       15.130) um, last at (363.784, 265.130) um
+   * - nets
+     - VDD at the south-west bump, VDD and VSS alternating in both
+       directions, 24 bumps each
+   * - landing
+     - M9 straps 2 um wide, VDD and VSS alternating every 3 um, so each
+       bump stands over 8 to 9 um of its own net's straps
+
+The grid under the bumps is given in the Oleander-MPS power grid
+description. The IR analysis feeds each bump at its own net's straps under
+its footprint. A package array at another pitch or origin lands on other
+strap pieces, so its bump map must be generated again and the top's IR
+analysis repeated before it is used.
+
+Power is taken from the testbench's workload run at the TT corner, and the IR
+analysis holds each bump at 0.7 V. The current of each rail follows from the
+power at 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload
+     - Current per rail
+     - At 1.25 times
+   * - partition, each (partition's twelfth sign-off run)
+     - 18.93 mW
+     - 27.0 mA
+     - 33.8 mA
+   * - cluster, partitions included (top's fifth sign-off run)
+     - 84.02 mW
+     - 120.0 mA
+     - 150.0 mA
+   * - one bump of 24, on average
+     -
+     - 5.0 mA
+     - 6.3 mA
+
+The static drop allowed is 3% per rail at 1.25 times the workload's power,
+2.4% at the workload's own power. The drops of the two levels add, so the
+limit is shared out between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at the workload's power
+     - At 1.25 times
+     - Measured at the workload's power
+   * - partition, from its M6 pins
+     - 0.6% (4.2 mV)
+     - 0.75%
+     - VDD 0.422%, VSS 0.437% (partition's twelfth sign-off run)
+   * - top, from the bumps to its cells and the partitions' M6 pins
+     - 1.8% (12.6 mV)
+     - 2.25%
+     - VDD 0.822%, VSS 0.846% (top's fifth sign-off run)
+
+The analysis holds the bumps at the rail voltage, so the drop in the package
+and the board comes on top of these figures.
+
+
+Views
+-----
+
+``make handoff`` builds the views that integration takes under
+``build/handoff/`` from the signed-off databases, without running a layout
+stage. It holds one folder for each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``mps_partition/``
+     - GDS, abstract LEF, Liberty at SS, TT and FF, the final netlist with
+       and without supply pins, SPEF for each extraction corner, SDC for
+       ``func`` and ``shift`` at each corner
+   * - ``mps_cluster/``
+     - GDS with the four partitions merged, a LEF of the cluster's outline
+       and pins, the final netlist, SPEF and SDC as for the partition, and
+       the bump map as a table of each bump's name, net, centre and size
+   * - both
+     - the grid description of the level, read from its database, and
+       excerpts of the sign-off reports: IR drop of each rail at the
+       workload's power and at 1.25 times with its worst points and drop
+       map, and timing of each mode and corner with the worst setup and hold
+       paths and the port budgets
+
+Each SDC holds after the clock tree, for one mode at one corner. It is
+written in a session that reads what the sign-off's own timing session of
+that mode and corner reads, the final database with its parasitics and the
+constraints with the tree built. Each port delay then includes the clock
+insertion of its own level, for a partition its own tree: the arrival at
+the register nearest the mean, late for ``-max`` and early for ``-min``,
+resolved to a number. The file's header names that register and both
+arrivals (at SS in ``func``, 258.0 and 300.2 ps for the partition, 419.1
+and 479.5 ps for the top's ``core_clk``). The file stands alone: it sources
+no installed file and calls no procedure of the sign-off tools, and read
+back alone with the run's libraries it gives the run's worst slacks within
+0.1 ps. It must be written again if the tree changes.
+
+The sign-off reads the kit's sequential libraries with the ``when``
+conditions taken off the clock gates' arcs. With the kit's own libraries and
+``scan_en`` tied high, hold in ``shift`` reads higher (the partition's 23.9 ps
+at SS becomes 27.7 ps), so an integration tool that reads the kit's own
+libraries sees other ``shift`` figures; this comes from the libraries, not
+the SDC. The three SPEF files are equal, since the kit has one set of
+extraction rules.
+
+A manifest lists every file with its checksum and the sign-off run that it
+matches, and the hand-off ends by comparing each GDS, netlist, LEF and
+Liberty with the file that the run read, and the copied figures with
+``runs/signoff.csv``. Only views that match the signed-off run are handed
+over. The README states which run that is.
