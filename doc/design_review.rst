@@ -303,7 +303,8 @@ before the layouts were signed off again.
      - medium
      - None in the plan. The bound is measured over the top's and all four
        partitions' registers together, at SS and FF.
-     - The own ``clock-tree`` check on the final top (RESULT?).
+     - The own ``clock-tree`` check on the final layouts: 46.3 ps at SS and
+       24.5 ps at FF over all 33,119 core registers of the cluster.
    * - R4
      - Balanced at SS only, partitions at the far end of a long clock route
        would arrive 10 to 19 ps apart at FF (an estimate with the clock fed

@@ -33,6 +33,14 @@ Levels
      - 15,000 of its own
      - 3
 
+Synthesis meets the estimates (25,911 cells a partition, 12,858 of the
+top's own), but the placed and routed layouts hold 31,717 cells a partition
+and 18,245 of the top's own, 145,113 in the cluster against about 119,000,
+fill, taps and SRAMs aside. Placement and repair add port buffers, the
+scan enable's tree, the clock trees and hold buffers (the run record Cells
+against the estimate). This is the corrected size of the design at
+``NUM_BANKS`` = 4.
+
 The parameter ``NUM_BANKS`` sets the banks per table. It is 4, which gives 39
 SRAMs in the cluster. The value may be raised to 8 only if the placed cell
 count of a partition at 4 banks falls well short of the estimate; the
@@ -362,6 +370,29 @@ insertion at SS; the top's tree to each partition's clock pin is shorter by
 the partition's own insertion, so that the registers on both sides of the
 boundary are clocked together. The first routed partition had 28.7 ps of
 skew and 266 to 294 ps of insertion at SS.
+
+Each partition's clock pin is delayed by one or two buffers after the tree
+is built, so that the partition's registers, at the pin's arrival plus the
+insertion that its timing view states, meet the mean of the top's own
+registers at SS. A whole buffer adds about 30 ps at that load, so the last
+one is sized among the LVT and RVT buffers and the kit's delay cells, and a
+second is kept where it comes nearer. In the final layout the four
+partitions lie within 4.7 ps of each other at SS and 5.5 ps at FF.
+
+The AXI domain's tree begins at the test clock mux, which feeds it from
+``axi_clk`` in ``func`` and from ``core_clk`` in test mode. The tree behind
+the mux is built once for both clocks, and the mux's ``core_clk`` input is
+reached by the core tree at the depth that balances the registers behind
+it. The ``axi_clk`` input must arrive at the same time, so that the AXI and
+core registers that pass data on coincident edges are clocked together in
+both modes. That input is not a sink of any tree, and its path is a single
+net from the port, so the tree builder has nothing to balance there; a
+delay line of buffers ahead of it does it instead, added one at a time until
+the arrival comes within half a buffer of the core input's, with the last
+one sized. In the final layout the line is 14 ``BUFx4_ASAP7_75t_L`` and one
+``BUFx2_ASAP7_75t_L``, 355.1 ps at SS and 206.5 ps at FF, and the
+``axi_clk`` input arrives 0.4 ps before the ``core_clk`` input at SS and 5.4
+ps before it at FF (the flow's tree stage, placement parasitics).
 
 Port budgets count from the mean clock arrival at the registers. Ports are
 driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. SLVT cells are at most

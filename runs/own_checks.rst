@@ -2,11 +2,11 @@ Own checks on the signed-off layouts
 ====================================
 
 ``make checks`` ran the project's own scripts on the layouts, netlists and
-parasitics of the partition's ninth and the top's third sign-off runs
-(sources of commit ``ba505b6``). Every check passed. Each script was seen to
-fail on a bad input when it was added. The floorplan check's utilization
-items were reworked at RTL freeze and were then seen to fail on a wrong
-plan, too large a netlist and a log without the planned figures.
+parasitics of the partition's twelfth and the top's fifth sign-off runs
+(design sources of commit ``96a5c24``), in 22 minutes. Every check passed.
+Each script was seen to fail on a bad input when it was added. The figures
+of the ninth and third runs (commit ``ba505b6``) follow each table where
+they differ.
 
 Flat timing
 -----------
@@ -14,30 +14,37 @@ Flat timing
 Both netlists were read flat, every partition copy with the partition's
 extracted parasitics (``read_spef -path``), with the top's constraints::
 
-    PASS func   slow  setup     25.1 ps (tns 0.0)  hold     23.9 ps (tns 0.0)  copies 4  unannotated 0, partly 0
-    PASS func   fast  setup    372.9 ps (tns 0.0)  hold      4.7 ps (tns 0.0)  copies 4  unannotated 0, partly 0
-    PASS shift  slow  setup    328.7 ps (tns 0.0)  hold     27.7 ps (tns 0.0)  copies 4  unannotated 0, partly 0
-    PASS shift  fast  setup    778.6 ps (tns 0.0)  hold      8.0 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS func   slow  setup     44.8 ps (tns 0.0)  hold     21.3 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS func   fast  setup    359.2 ps (tns 0.0)  hold      5.4 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS shift  slow  setup    231.2 ps (tns 0.0)  hold     17.0 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS shift  fast  setup    696.7 ps (tns 0.0)  hold      6.0 ps (tns 0.0)  copies 4  unannotated 0, partly 0
 
-The worst setup and hold paths are the partition's own, with the same slack
-as the partition's sign-off (+25.1 ps, +4.7 ps), so the top's clock at the
-partition pins costs them nothing.
+The worst setup path is the partition's own, with the same slack as the
+partition's sign-off (+44.8 ps). Hold at FF reads 1.9 ps lower flat (+5.4
+ps) than in the partition's own run (+7.3 ps). Before: func setup +25.1
+ps, hold +4.7 ps; shift setup +328.7 ps, hold +8.0 ps.
 
 Clock trees
 -----------
 
 ::
 
-    core_clk  registers      slow    7200    269.1    279.1    294.1     25.0    (partition)
-    core_clk  registers      slow   33119    442.0    472.6    498.7     56.7    (cluster, flat)
-    core_clk  u_partition0   slow    7200    458.7    468.7    483.7     25.0
-    core_clk  u_partition3   slow    7200    473.7    483.7    498.7     25.0
-    axi_clk   registers      slow      91    462.8    464.1    466.0      3.2
+    core_clk  registers      slow    7200    245.1    253.9    269.8     24.7    (partition)
+    core_clk  registers      slow   33119    477.1    492.9    523.5     46.3    (cluster, flat)
+    core_clk  own            slow    4319    495.4    508.1    523.5     28.1
+    core_clk  u_partition0   slow    7200    479.7    488.5    504.4     24.7
+    core_clk  u_partition1   slow    7200    485.6    494.4    510.2     24.7
+    core_clk  u_partition2   slow    7200    477.1    485.9    501.8     24.7
+    core_clk  u_partition3   slow    7200    484.9    493.7    509.6     24.7
+    core_clk  registers      fast   33119    281.9    294.2    306.4     24.5    (cluster, flat)
+    axi_clk   registers      slow      91    501.6    506.9    519.1     17.5
 
 The bounds are 40 ps of skew and 350 ps of insertion in a partition and 60
-ps and 650 ps over the cluster. The cluster's 56.7 ps passes with little
-room: partitions 2 and 3 sit about 14 ps after partitions 0 and 1, since
-each partition's clock pin is delayed by whole buffers.
+ps and 650 ps over the cluster. The cluster's skew over all its registers
+fell from 56.7 ps to 46.3 ps at SS. The partitions' register means now lie
+within 8.5 ps of each other (14 ps before), although the tree stage's
+estimate had put them within 4.7 ps; they sit 14 to 22 ps before the top's
+own mean, which moved later after routing.
 
 Scan, outputs after reset, bench figures
 ----------------------------------------
@@ -57,14 +64,41 @@ Utilization, threshold voltages, IR at 1.25 times
 
 ::
 
-    partition utilization          52.9%  of a 15412 um2 core (target 53% within 1.5 points)
-    all but macros, taps, fill       136780    20361   157141   (4 partition copies)
-    PASS utilization 52.9%, SLVT 0.0% of the cluster's cells (at most 28%)
-    VDD   mps_partition      0.426%    2.98    0.532%    3.73   0.75%
-    VDD   mps_cluster        0.764%    5.34    0.954%    6.67   2.25%
-    VDD   all levels                           1.487%           3.00%
+    partition utilization          51.8%  of a 15424 um2 core (target 53% within 1.5 points)
+    all but macros, taps, fill       126868    18245   145113   (4 partition copies)
+    PASS utilization 51.8%, SLVT 0.0% of the cluster's cells (at most 28%)
+    VDD   mps_partition      0.422%    2.95    0.527%    3.69   0.75%
+    VSS   mps_partition      0.437%    3.06    0.546%    3.83   0.75%
+    VDD   mps_cluster        0.822%    5.75    1.027%    7.19   2.25%
+    VSS   mps_cluster        0.846%    5.92    1.058%    7.40   2.25%
+    VDD   all levels                           1.555%           3.00%
+    VSS   all levels                           1.604%           3.00%
     PASS static IR drop at 1.25 times the workload's power
 
 The IR script scales each level's static drop from its sign-off run and
 adds the partition's to the top's, since the top's analysis draws each
-partition's power at its pins.
+partition's power at its pins. Before: utilization 52.9%, 157,141 cells,
+1.49% in all at 1.25 times.
+
+Clock gating
+------------
+
+``make clock-gating`` (added with this run; see ``dft.rst``)::
+
+    all                 33210   26095   78.6%    257
+    PASS clock gating of mps_cluster: 26095 of 33210 registers behind 257 gates
+
+Scan swap exclusion list
+------------------------
+
+The scan swap's exclusion patterns were passed to ``lsearch`` as the list,
+with the instance name as the pattern, so no pattern could match. Both
+levels pass an empty list, so no layout changed. The fix was shown in a
+scratch session on the top's grid database, swapping with the pattern
+``u_event_merge.*`` excluded:
+
+::
+
+    before: 4406 plain flops, 1349 of them under u_event_merge
+    old:    swapped 4406; after: 0 plain flops left, 0 of them under u_event_merge
+    fixed:  swapped 3057; after: 1349 plain flops left, 1349 of them under u_event_merge
