@@ -453,8 +453,9 @@ constraints with the tree built. Each port delay then includes the clock
 insertion of its own level, for a partition its own tree: the arrival at
 the register nearest the mean, late for ``-max`` and early for ``-min``,
 resolved to a number. The file's header names that register and both
-arrivals (at SS in ``func``, 258.0 and 300.2 ps for the partition, 419.1
-and 479.5 ps for the top's ``core_clk``). The file stands alone: it sources
+arrivals (at SS in ``func``, 233.3 and 274.5 ps for the partition, 474.8
+and 541.3 ps for the top's ``core_clk``, in the hand-off of the final
+layouts). The file stands alone: it sources
 no installed file and calls no procedure of the sign-off tools, and read
 back alone with the run's libraries it gives the run's worst slacks within
 0.1 ps. It must be written again if the tree changes.
