@@ -82,7 +82,7 @@ east edge has no pins. The table is read from the routed top's DEF by
    * - north (y = 280.260)
      - ``evt_*``
      - 151
-     - x = 151.068 to 215.868
+     - x = 151.068 to 226.236
      - M5
    * - north
      - ``spill_*``
@@ -94,7 +94,7 @@ east edge has no pins. The table is read from the routed top's DEF by
        ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
        ``scan_out[35:0]``, ``mbist_*``
      - 195
-     - y = 185.196 to 269.004
+     - y = 185.196 to 275.484
      - M4
    * - top face
      - ``VDD``, ``VSS``
@@ -103,9 +103,9 @@ east edge has no pins. The table is read from the routed top's DEF by
      - M9
 
 On the west edge the router's pin placer mixed the groups over the band
-above the partitions, so their ranges overlap. The single pins are at y = 205.932 (``axi_clk``), 221.484
-(``axi_rst_n``), 238.764 (``core_rst_n``), 264.684 (``test_mode``), 265.116
-(``scan_en``) and 265.548 um (``core_clk``).
+above the partitions, so their ranges overlap. The single pins are at y =
+212.844 (``test_mode``), 213.276 (``core_rst_n``), 214.572 (``axi_rst_n``),
+215.004 (``axi_clk``), 265.116 (``core_clk``) and 265.548 um (``scan_en``).
 
 Each input is timed with a ``BUFx4_ASAP7_75t_L`` driver and each output with a
 10 fF load. The delays that the chip's logic may take outside the cluster are:
