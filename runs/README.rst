@@ -238,3 +238,23 @@ reports, the diagnosis and what followed.
      -
      -
      - mutants
+   * - own checks on the final layouts
+     - both
+     - ``make checks``, all passed
+     - +44.8 (flat)
+     - 0
+     - +5.4 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - own_checks
+   * - four further DRC draws a level
+     - both
+     - ``--only drc --seed 11`` to ``14``
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     - Oleander-MPS overview, Release 1.0

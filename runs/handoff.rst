@@ -1,0 +1,48 @@
+Hand-off of release 1.0
+=======================
+
+``make handoff`` ran in the release clone of commit ``43013cd``, after its
+``make signoff``, and built ``build/handoff/`` from the partition's and the
+top's release sign-off runs and the own checks of the same layouts, in
+158 seconds. It ran no layout stage. Its last step compares the folder with
+the runs::
+
+    PASS mps_cluster: its run read the partition run that is handed off
+    PASS MANIFEST lists 157 files with their sha256
+    PASS mps_partition/mps_partition.gds equals build/mps_partition/final.gds as the run of mps_cluster read it
+    PASS mps_partition/mps_partition.lef equals build/mps_partition/views/mps_partition.lef as the run of mps_cluster read it
+    PASS mps_partition/mps_partition_fast.lib equals build/mps_partition/views/mps_partition_fast.lib as the run of mps_cluster read it
+    PASS mps_cluster/mps_cluster.gds equals build/mps_cluster/final.gds as the run of mps_cluster read it
+    PASS mps_cluster.lef has the 1554 pins of the signed-off layout
+    PASS mps_cluster.bumps.csv holds the 48 bumps of signoff/mps_cluster.bumps.toml
+    PASS mps_partition: 17 of 17 figures of reports/report.json equal runs/signoff.csv
+    PASS mps_cluster: 18 of 18 figures of reports/report.json equal runs/signoff.csv
+    PASS mps_cluster VDD: worst point 5.75 mV and the IR check's 0.822% equal the run's 5.75 mV, 0.822%
+    handoff compare: PASS, 0 of 45 items differ
+
+The comparison was seen to fail when it was written: with one byte of the
+copied partition GDS flipped it reported 3 of 45 items different (the
+manifest's checksum and the GDS against the file that each run read), and
+with one figure of a copy of ``runs/signoff.csv`` changed it reported 2
+(the report's figure and the worst slack of the copied reports). Removing
+the top's LEF from the folder failed the abstract item.
+
+Excerpts of the copied reports (the folder itself is not committed):
+
+The top's worst IR points at the workload's power and at 1.25 times, from
+the top's run (``reports/ir/VDD.worst.txt``)::
+
+    VDD.voltage.csv: supply 0.7 V, 133465 nodes, worst drop 5.75 mV (0.822%), 7.19 mV (1.027%) at 1.25 times
+    instance                                 layer      x um      y um      mV       %  mV x1.25
+    u_partition2                             M1      235.707    92.994    5.75   0.822      7.19
+    u_partition1                             M1      141.819    92.994    5.64   0.806      7.05
+    u_partition0                             M1       47.931    92.994    3.77   0.539      4.72
+
+The constraints stand alone. Each of the twelve files (two levels, two
+modes, three corners) was read back with nothing else loaded and the run's
+libraries, and gave the run's worst slacks within 0.1 ps::
+
+    mps_partition.func.SS.sdc reads alone, clocks core_clk, setup 44.79, hold 22.89, output setup 179.21, output hold 138.17 as the run
+    mps_partition.func.FF.sdc reads alone, clocks core_clk, setup 289.99, hold 7.31, output setup 384.88, output hold 64.90 as the run
+    mps_cluster.func.SS.sdc reads alone, clocks core_clk, axi_clk, setup 100.94, hold 36.60, output setup 158.75, output hold 134.11 as the run
+    mps_cluster.shift.FF.sdc reads alone, clocks core_clk, setup 696.67, hold 9.85, output setup 5640.99, output hold 56.32 as the run
