@@ -116,3 +116,7 @@ clean-partition:
 	rm -rf $(PARTITION)
 
 FORCE:
+
+# release 1.1, as a change to release 1.0 (after the partition rules,
+# whose names it uses)
+include flow/eco.mk

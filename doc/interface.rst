@@ -342,10 +342,20 @@ Filter
 ~~~~~~
 
 A valid record is counted in ``RECORDS_OFFERED`` when the partition is out of
-reset and initialized. It qualifies when ``CTRL.enable`` is 1,
+reset and initialized. It qualifies when ``CTRL.enable`` is 1, its hart is
+not muted (``CTRL.mute``, bit 3 for hart 0 and bit 4 for hart 1),
 ``LEVEL_MASK[level]`` is 1 and ``latency >= MIN_LATENCY``. Otherwise it is
-counted in ``RECORDS_FILTERED`` and has no other effect. Every qualifying
-record is offered to the reservoir of its hart and to both tables.
+counted in ``RECORDS_FILTERED`` and has no other effect: it reaches neither
+the reservoir nor the tables, and makes no event. Every qualifying record is
+offered to the reservoir of its hart and to both tables.
+
+The mute bits are new in release 1.1. They reset to 0, so ``CTRL`` still
+resets to 0x1, and software written for release 1.0 sees no difference as long
+as it writes 0 to bits 4:3, which release 1.0 ignores. Like the other filter registers they are read when a
+record is filtered, one cycle after it is sampled at the south edge. A write
+takes effect on the edge that raises ``cfg_resp_valid`` for it: records sampled
+on that edge or later see the new value, and records sampled earlier complete
+as before.
 
 Keys and hashes
 ~~~~~~~~~~~~~~~
@@ -593,7 +603,8 @@ listed returns 0. A write to a counter clears it, whatever the data.
      - CTRL
      - RW
      - 0x1
-     - bit 0 enable; bit 1 freeze hart 0; bit 2 freeze hart 1
+     - bit 0 enable; bit 1 freeze hart 0; bit 2 freeze hart 1; bit 3 mute
+       hart 0 and bit 4 mute hart 1 (release 1.1; 0 in release 1.0)
    * - 0x004
      - STATUS
      - RO

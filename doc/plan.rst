@@ -412,6 +412,119 @@ speed, started by ``mbist_start`` and reported on ``mbist_done`` and
 ``mbist_fail``.
 
 
+Release 1.1: hart mute
+----------------------
+
+Release 1.1 adds two bits to ``CTRL`` that mute the records of one hart
+(Interface specification, Filter). It is made as a change to the routed
+partition of release 1.0, so that the release's RTL, scripts and database
+stay as they are and are rebuilt unchanged. The RTL, reference model and
+testbench changes are patches that the build applies to a copy. The top's RTL
+does not change, since ``cfg_wdata`` and ``cfg_rdata`` carry all 32 bits
+between the top's register block and each partition. The top's layout is not
+touched either, and only the partition's views are new.
+
+Changed logic
+~~~~~~~~~~~~~
+
+The patched copy is synthesized with the release's settings and compared with
+the release's netlist endpoint by endpoint (register data and enable pins,
+clock-gate enables, SRAM inputs and output ports). Gate and net names differ
+between the two netlists, so both are simulated from the same 16,384 random
+values of every register output, SRAM output and input port, by the cells'
+Liberty functions. Six endpoints differ, and their fan-in cones up to the
+registers are the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - Gates of the new cone
+     - Gates of the old cone (synthesis, layout)
+   * - ``u_registers.mute[1:0]``
+     - new, on the configuration clock gate
+     - 13 each
+     - none
+   * - ``u_ingress.qualify[1:0]``
+     - the filter takes the record's mute bit
+     - 49, 50
+     - 46 and 44, 51 and 56
+   * - ``u_registers.cfg_rdata[4:3]``
+     - ``CTRL`` reads the mute bits back
+     - 70 each
+     - 67 and 68, 72 and 74
+
+Equality of the other endpoints rests on the simulation alone. The
+sign-off's equivalence check then proves the changed layout against the
+patched netlist, which covers every endpoint.
+
+The change
+~~~~~~~~~~
+
+The change is one script on the release's routed database. It copies the
+173 gates of the new cones, named after their synthesis names with the prefix
+``eco_``, and connects their inputs to the nets of the same registers in the
+database. Each changed register's data pin moves to its new cone. The gates
+that then drive nothing are swept, and the gates that fed only them, so at
+most the 172 cells of the old cones in the layout go.
+
+Each new cell is placed at the mean of the cells that it connects to (a net
+of more than 20 pins by its driver alone), settled over 20 passes, and then
+legalized with every start cell locked. Each mute register joins the leaf
+net of the configuration clock gate's tree (``u_registers.u_config_gate``,
+the gate of the other ``CTRL`` bits) whose registers lie nearest, and is
+placed halfway towards them, so that no clock buffer is added. It enters the
+scan chain just ahead of the nearest scan register of that leaf and takes its
+scan input and enable. The hop into the new register is then the hop that the
+chain already had, and the hop out stays within one leaf. Each chain that
+takes a mute register grows by one flip-flop, and full scan stays full.
+
+Repair sizes only the new cells and buffers only the nets that the change
+touched, since every start cell and net is held for it. Timing comes from the
+global routes, as in the route stage. The nets whose pins changed lose their
+wires and are routed again, and fill is placed as in the final stage.
+
+Targets
+~~~~~~~
+
+The change has its own sign-off configuration with the same locked limits, a
+frozen table against the release's final partition layout (ports, pins and
+their order, the outline, every start cell's placement, and the clock tree,
+except for the two new registers and the swept cells) and these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - start cells are locked while the new ones are legalized
+   * - ``cells_resized``
+     - 0
+     - start cells are held during repair
+   * - ``cells_added``
+     - at most 183
+     - 173 gates and 2 registers, and at most one repair buffer for each of
+       the six new data nets and two changed scan links
+   * - ``cells_removed``
+     - at most 172
+     - the cells of the four old cones in the release's layout
+   * - ``nets_rerouted``
+     - at most 690
+     - the nets whose pins can change (268 of the old cones, 175 of the new
+       cones, 103 into them, and six clock, scan-input and scan-enable nets,
+       552 in all), and a quarter more for neighbours that the router rips up
+       in the same routing cells
+
+The top is signed off again with the partition's new GDS, abstract and timing
+views, with a frozen table against the release's top layout that keeps its
+netlist, placement, clock tree, pins and outline. Setup, hold, IR drop and
+every other bar stay those of release 1.0.
+
+
 Status
 ------
 
