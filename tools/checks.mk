@@ -30,7 +30,7 @@ unknown-outputs: unknown-outputs-partition unknown-outputs-cluster
 
 unknown-outputs-partition: check-models
 	@mkdir -p $(CHECKS)/unknown_outputs
-	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/unknown_outputs.py --design designs/mps_partition.json \
+	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/unknown_outputs.py --design $(CHECK_PARTITION_DESIGN) \
 		--models $(CHECK_MODELS) --top mps_partition --controls $(CHECK_PARTITION_CONTROLS) \
 		--reset core_rst_n=8 --out $(CHECKS)/unknown_outputs/mps_partition.rtl \
 		| tee $(CHECKS)/unknown_outputs/mps_partition.rtl.txt
@@ -41,7 +41,7 @@ unknown-outputs-partition: check-models
 
 unknown-outputs-cluster: check-models
 	@mkdir -p $(CHECKS)/unknown_outputs
-	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/unknown_outputs.py --design designs/mps_cluster.json \
+	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/unknown_outputs.py --design $(CHECK_CLUSTER_DESIGN) \
 		--models $(CHECK_MODELS) --top mps_cluster --controls $(CHECK_CLUSTER_CONTROLS) \
 		--divided axi_clk --reset core_rst_n=8 axi_rst_n=8 --out $(CHECKS)/unknown_outputs/mps_cluster.rtl \
 		| tee $(CHECKS)/unknown_outputs/mps_cluster.rtl.txt
@@ -54,7 +54,7 @@ unknown-outputs-cluster: check-models
 bench-figures: check-models
 	@mkdir -p $(CHECKS)/bench
 	@echo "bench figures: final netlists"
-	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/bench_figures.py --design designs/mps_cluster.json \
+	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/bench_figures.py --design $(CHECK_CLUSTER_DESIGN) \
 		--netlists $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) --models $(CHECK_MODELS) \
 		--out $(CHECKS)/bench | tee $(CHECKS)/bench/figures.txt
 
