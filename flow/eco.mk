@@ -138,3 +138,25 @@ signoff-cluster-eco: final-cluster $(CLUSTER_BUMP_MAP) $(ECO_PARTITION_VIEW_FILE
 .PHONY: release-1.0
 release-1.0: $(PARTITION)/final.def $(CLUSTER)/final.def
 	@sha256sum --strict -c runs/release_1_0.sha256
+
+# pictures of the changed partition with the change's cells marked
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(ECO_PARTITION)/final.png $(ECO_PARTITION)/detail.png &: $(ECO_PARTITION)/final.gds scripts/eco_picture.py
+	@echo "picture: $(ECO_PARTITION)/final.png"
+	@$(PYTHON_KLAYOUT) scripts/eco_picture.py $(ECO_PARTITION)/final.gds $(ECO_PARTITION)/final.def \
+		$(ECO_PARTITION)/eco.changes.tsv $(PLATFORM_DIR)/KLayout/asap7.lyp \
+		$(ECO_PARTITION)/final.png $(ECO_PARTITION)/detail.png
+
+eco-partition: $(ECO_PARTITION)/final.png
+
+# the own checks on the changed levels' sign-off runs
+ECO_CHECKS := $(BUILD)/checks_eco
+eco_check_settings = CHECKS=$(ECO_CHECKS) \
+	CHECK_PARTITION_RUN=$(BUILD)/signoff/mps_partition_eco CHECK_CLUSTER_RUN=$(BUILD)/signoff/mps_cluster_eco \
+	CHECK_PARTITION_DESIGN=designs/mps_partition_eco.json CHECK_CLUSTER_DESIGN=designs/mps_cluster_eco.json \
+	CHECK_PARTITION_CONFIG=signoff/mps_partition_eco.toml CHECK_CLUSTER_CONFIG=signoff/mps_cluster_eco.toml
+
+.PHONY: checks-eco
+checks-eco: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory $(eco_check_settings) checks

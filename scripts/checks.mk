@@ -21,6 +21,12 @@ CHECK_PARTITION_SPEF_fast := $(CHECK_PARTITION_RUN)/parasitics/FF.spef
 CHECK_CLUSTER_SPEF_slow := $(CHECK_CLUSTER_RUN)/parasitics/SS.spef
 CHECK_CLUSTER_SPEF_fast := $(CHECK_CLUSTER_RUN)/parasitics/FF.spef
 
+# the design and sign-off configuration that the runs above come from
+CHECK_PARTITION_DESIGN := designs/mps_partition.json
+CHECK_CLUSTER_DESIGN := designs/mps_cluster.json
+CHECK_PARTITION_CONFIG := signoff/mps_partition.toml
+CHECK_CLUSTER_CONFIG := signoff/mps_cluster.toml
+
 # every threshold voltage that the budget allows, so that no cell of a
 # layout is left without a view
 CHECK_SRAM_VIEWS := $(PARTITION_SRAMS:%=build/views/%.lib) $(CLUSTER_SRAMS:%=build/views/%.lib)
@@ -119,8 +125,8 @@ CHECK_MAX_DROP_PCT := 3.0
 
 $(CHECKS)/ir_drop.txt: $(CHECK_PARTITION_RUN)/report.json $(CHECK_CLUSTER_RUN)/report.json scripts/ir_margin.py
 	@mkdir -p $(@D)
-	@python3 scripts/ir_margin.py --level signoff/mps_partition.toml=$(CHECK_PARTITION_RUN) \
-		signoff/mps_cluster.toml=$(CHECK_CLUSTER_RUN) \
+	@python3 scripts/ir_margin.py --level $(CHECK_PARTITION_CONFIG)=$(CHECK_PARTITION_RUN) \
+		$(CHECK_CLUSTER_CONFIG)=$(CHECK_CLUSTER_RUN) \
 		--scale $(CHECK_PEAK_SCALE) --limit $(CHECK_MAX_DROP_PCT) | tee $@
 
 ir-drop: $(CHECKS)/ir_drop.txt
@@ -150,7 +156,7 @@ CHECK_CLUSTER_CONTROLS := evt_valid spill_valid spill_link_reset axi_awready axi
 
 clock-gating: check-models
 	@mkdir -p $(CHECKS)/clock_gating
-	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/clock_gating.py --design designs/mps_cluster.json \
+	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/clock_gating.py --design $(CHECK_CLUSTER_DESIGN) \
 		--netlists $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) --top mps_cluster \
 		--liberty $(CHECK_LIBS_slow) --models $(CHECK_MODELS) --out $(CHECKS)/clock_gating \
 		| tee $(CHECKS)/clock_gating.txt

@@ -7,19 +7,25 @@ HANDOFF_JOBS := 4
 HANDOFF_LEVELS := mps_partition mps_cluster
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_RUN_mps_partition := build/signoff/mps_partition
-HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster
 HANDOFF_BUMPS := signoff/mps_cluster.bumps.toml
+
+# release 1.1: the changed partition and the top that holds it, with their
+# sign-off runs and own checks
+HANDOFF_RUN_mps_partition := build/signoff/mps_partition_eco
+HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster_eco
+HANDOFF_PARTITION = $(ECO_PARTITION)
+HANDOFF_CLUSTER_GDS = $(ECO_CLUSTER)/final.gds
+HANDOFF_CHECKS = $(ECO_CHECKS)
 
 # the folder is made from the signed-off runs, the views and GDS that they
 # read and the own checks' reports; none of these is a prerequisite, so
 # make handoff never starts a layout stage or a check
 
 handoff_copies = \
-	$(PARTITION)/final.gds:mps_partition/mps_partition.gds \
-	$(PARTITION_VIEWS)/mps_partition.lef:mps_partition/mps_partition.lef \
-	$(foreach view,slow typical fast,$(PARTITION_VIEWS)/mps_partition_$(view).lib:mps_partition/mps_partition_$(view).lib) \
-	$(CLUSTER)/final.gds:mps_cluster/mps_cluster.gds \
+	$(HANDOFF_PARTITION)/final.gds:mps_partition/mps_partition.gds \
+	$(HANDOFF_PARTITION)/views/mps_partition.lef:mps_partition/mps_partition.lef \
+	$(foreach view,slow typical fast,$(HANDOFF_PARTITION)/views/mps_partition_$(view).lib:mps_partition/mps_partition_$(view).lib) \
+	$(HANDOFF_CLUSTER_GDS):mps_cluster/mps_cluster.gds \
 	$(foreach level,$(HANDOFF_LEVELS), \
 		$(HANDOFF_RUN_$(level))/layout/final.v:$(level)/$(level).v \
 		$(HANDOFF_RUN_$(level))/layout/final.pg.v:$(level)/$(level).pg.v \
@@ -29,9 +35,9 @@ handoff_copies = \
 			$(HANDOFF_RUN_$(level))/ir/$(rail).$(kind):$(level)/reports/ir/$(rail).$(kind))) \
 		$(foreach report,$(handoff_checks_$(level)),$(report):$(level)/reports/checks/$(notdir $(report))))
 
-handoff_checks_mps_partition = $(CHECK_CORNERS:%=$(CHECKS)/clock_tree/mps_partition_%.rpt)
-handoff_checks_mps_cluster = $(CHECK_CORNERS:%=$(CHECKS)/clock_tree/mps_cluster_%.rpt) $(CHECKS)/ir_drop.txt \
-	$(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timing/$(mode)_%.summary))
+handoff_checks_mps_partition = $(CHECK_CORNERS:%=$(HANDOFF_CHECKS)/clock_tree/mps_partition_%.rpt)
+handoff_checks_mps_cluster = $(CHECK_CORNERS:%=$(HANDOFF_CHECKS)/clock_tree/mps_cluster_%.rpt) $(HANDOFF_CHECKS)/ir_drop.txt \
+	$(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(HANDOFF_CHECKS)/flat_timing/$(mode)_%.summary))
 
 handoff_sessions = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
 	$(HANDOFF_CORNERS:%=$(HANDOFF_RUN_$(level))/timing/$(mode)/%)))
@@ -48,8 +54,8 @@ handoff:
 	for file in $(handoff_needed); do \
 		test -f $$file || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; \
-	test $$missing = 0 || { echo "handoff: FAIL, the hand-off needs both levels built and signed off and the own checks run" \
-		"(make final-partition final-cluster signoff-partition signoff-cluster checks)"; exit 1; }
+	test $$missing = 0 || { echo "handoff: FAIL, the hand-off needs both changed levels built and signed off and the own checks run" \
+		"(make signoff)"; exit 1; }
 	@for report in $(handoff_checks_mps_partition) $(handoff_checks_mps_cluster); do \
 		for run in $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN_$(level))/report.json); do \
 			test $$report -nt $$run || { echo "handoff: FAIL, $$report is older than $$run; make checks again"; exit 1; }; \
@@ -62,14 +68,15 @@ handoff:
 		mkdir -p $(HANDOFF)/$$(dirname $${copy#*:}) && cp $${copy%%:*} $(HANDOFF)/$${copy#*:} || exit 1; \
 	done
 	@for session in $(handoff_sessions); do \
-		folder=$$(echo $$session | sed -E 's|^build/signoff/([^/]+)/timing/|$(HANDOFF)/\1/reports/timing/|'); \
+		folder=$$(echo $$session | sed $(foreach level,$(HANDOFF_LEVELS),-e 's|^$(HANDOFF_RUN_$(level))/timing/|$(HANDOFF)/$(level)/reports/timing/|')); \
 		mkdir -p $$folder && cp $$session/*.rpt $$folder/ || exit 1; \
 	done
 
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) THREADS=1 handoff-files
 	@python3 scripts/handoff_manifest.py $(HANDOFF) --run $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_RUN_$(level)))
 	@python3 scripts/handoff_compare.py $(HANDOFF) --run $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_RUN_$(level))) \
-		--figures runs/signoff.csv --bumps $(HANDOFF_BUMPS) --checks $(CHECKS)
+		--figures runs/signoff.csv --bumps $(HANDOFF_BUMPS) --checks $(HANDOFF_CHECKS) \
+		--partition $(HANDOFF_PARTITION) --cluster-gds $(HANDOFF_CLUSTER_GDS)
 	@echo "handoff: $(HANDOFF) in $$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/start) )) s"
 
 # constraints for each mode and corner, written in a session like the

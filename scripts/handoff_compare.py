@@ -18,15 +18,18 @@ CORNERS = ["SS", "TT", "FF"]
 RAILS = ["VDD", "VSS"]
 HELPER = re.compile(r"^\s*source\b|\bat_mean_arrival\b|\bmean_clock_arrival\b|clock_arrival::|-reference_pin", re.M)
 
-# views against the file that a run recorded as read: hand-off file, run, recorded path
-READ = [
-    ("mps_partition/mps_partition.gds", "mps_partition", "build/mps_partition/final.gds"),
-    ("mps_partition/mps_partition.gds", "mps_cluster", "build/mps_partition/final.gds"),
-    ("mps_partition/mps_partition.lef", "mps_cluster", "build/mps_partition/views/mps_partition.lef"),
-    *[(f"mps_partition/mps_partition_{view}.lib", "mps_cluster", f"build/mps_partition/views/mps_partition_{view}.lib")
-      for view in ("slow", "typical", "fast")],
-    ("mps_cluster/mps_cluster.gds", "mps_cluster", "build/mps_cluster/final.gds"),
-]
+# views against the file that a run recorded as read: hand-off file, run,
+# recorded path; the folders are those of the levels that are handed off
+def views_read(partition, cluster_gds):
+    return [
+        ("mps_partition/mps_partition.gds", "mps_partition", f"{partition}/final.gds"),
+        ("mps_partition/mps_partition.gds", "mps_cluster", f"{partition}/final.gds"),
+        ("mps_partition/mps_partition.lef", "mps_cluster", f"{partition}/views/mps_partition.lef"),
+        *[(f"mps_partition/mps_partition_{view}.lib", "mps_cluster", f"{partition}/views/mps_partition_{view}.lib")
+          for view in ("slow", "typical", "fast")],
+        ("mps_cluster/mps_cluster.gds", "mps_cluster", cluster_gds),
+    ]
+
 
 # outputs of the own checks, copied as they are
 CHECKS = {
@@ -93,8 +96,8 @@ def compare_manifest(comparison, folder, runs):
                      + "".join(f", {path} is missing" for path in sorted(listed.keys() - present)[:5]))
 
 
-def compare_read(comparison, folder, reports):
-    for name, level, recorded in READ:
+def compare_read(comparison, folder, reports, read):
+    for name, level, recorded in read:
         expected = reports[level]["inputs"].get(recorded)
         if expected is None:
             comparison.check(False, f"{name}: the run of {level} records no {recorded}")
@@ -169,9 +172,9 @@ def compare_figures(comparison, folder, figures):
         rows = list(csv.DictReader(file))
     for level in LEVELS:
         report = json.loads((folder / level / "reports/report.json").read_text())
-        recorded = {row["figure"]: float(row["value"]) for row in rows if row["name"] == level}
+        recorded = {row["figure"]: float(row["value"]) for row in rows if row["name"] == report["name"]}
         if not recorded:
-            comparison.check(False, f"{figures} holds no figures of {level}")
+            comparison.check(False, f"{figures} holds no figures of {report['name']}")
             continue
         differ = [f"{name} {report['figures'].get(name)} against {value:g}" for name, value in recorded.items()
                   if not isinstance(report["figures"].get(name), (int, float))
@@ -199,7 +202,7 @@ def compare_drops(comparison, folder):
             percent, millivolts = (float(value) for value in re.match(r"([-\d.eE+]+) % .*?, ([-\d.eE+]+) mV at",
                                                                       items[f"drop/{rail}"]).groups())
             worst = float(re.search(r"worst drop ([-\d.]+) mV", (folder / level / f"reports/ir/{rail}.worst.txt").read_text())[1])
-            scaled = float(re.search(rf"^{rail}\s+{level}\s+([-\d.]+)%", summary, re.M)[1])
+            scaled = float(re.search(rf"^{rail}\s+{report['name']}\s+([-\d.]+)%", summary, re.M)[1])
             comparison.check(abs(worst - millivolts) <= 0.01 and abs(scaled - percent) <= 0.0005 + 1e-9,
                              f"{level} {rail}: worst point {worst:.2f} mV and the IR check's {scaled:.3f}% "
                              f"equal the run's {millivolts:.2f} mV, {percent:.3f}%")
@@ -212,6 +215,8 @@ def main():
     parser.add_argument("--figures", type=Path, required=True, help="the recorded figures, runs/signoff.csv")
     parser.add_argument("--bumps", type=Path, required=True, help="the committed bump map")
     parser.add_argument("--checks", type=Path, required=True, help="the own checks' folder")
+    parser.add_argument("--partition", default="build/mps_partition", help="the partition's layout folder, with views/")
+    parser.add_argument("--cluster-gds", default="build/mps_cluster/final.gds", help="the top's GDS")
     args = parser.parse_args()
 
     runs = {level: Path(folder) for level, folder in (entry.split("=") for entry in args.run)}
@@ -225,7 +230,7 @@ def main():
         comparison.run("runs", compare_runs, reports, runs)
         comparison.run("inputs", compare_inputs, reports)
         comparison.run("manifest", compare_manifest, args.folder, runs)
-        comparison.run("views", compare_read, args.folder, reports)
+        comparison.run("views", compare_read, args.folder, reports, views_read(args.partition, args.cluster_gds))
         comparison.run("copies", compare_written, args.folder, runs, args.checks)
         comparison.run("abstract", compare_abstract, args.folder, reports)
         comparison.run("bumps", compare_bumps, args.folder, reports, args.bumps)
