@@ -318,10 +318,14 @@ checks of both levels:
      - Owner
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - ``8p`` to ``8p + 7``
+   * - ``8p`` to ``8p + 4``, ``8p + 6``
      - partition ``p``
      - 900
      - same polarity
+   * - ``8p + 5``, ``8p + 7``
+     - partition ``p``
+     - 901 (release 1.1; 900 in release 1.0)
+     - inverted (release 1.1; same polarity in release 1.0)
    * - 32
      - the top's AXI domain
      - 89
@@ -417,6 +421,35 @@ limit is shared out between them:
 
 The analysis holds the bumps at the rail voltage, so the drop in the package
 and the board comes on top of these figures.
+
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the hart mute bits of ``CTRL`` (Interface specification,
+Filter) as a change to release 1.0's routed partition. The partition's pins,
+outline and every cell of release 1.0 keep their places, and the top's own
+layout is release 1.0's. Integration must take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - partition GDS, final netlists, Liberty at SS, TT and FF, SPEF, SDC
+     - new: the change adds 178 cells and removes 65
+   * - partition abstract LEF
+     - unchanged, byte for byte, since the pins and the outline are
+   * - top GDS
+     - new, with the changed partition merged in
+   * - top netlists, abstract LEF, SPEF, bump map and grid
+     - unchanged
+   * - top Liberty-dependent timing reports and IR reports
+     - new, from the top's sign-off run with the changed partition's views
+
+Software written for release 1.0 runs unchanged if it writes 0 to ``CTRL``
+bits 4:3.
 
 
 Views

@@ -350,12 +350,16 @@ the reservoir nor the tables, and makes no event. Every qualifying record is
 offered to the reservoir of its hart and to both tables.
 
 The mute bits are new in release 1.1. They reset to 0, so ``CTRL`` still
-resets to 0x1, and software written for release 1.0 sees no difference as long
-as it writes 0 to bits 4:3, which release 1.0 ignores. Like the other filter registers they are read when a
-record is filtered, one cycle after it is sampled at the south edge. A write
-takes effect on the edge that raises ``cfg_resp_valid`` for it: records sampled
-on that edge or later see the new value, and records sampled earlier complete
-as before.
+resets to 0x1. Release 1.0 ignored bits 31:3 on a write, so software written
+for it sees no difference only if it writes 0 to bits 4:3. Software that
+writes ones there mutes harts, and a routine that writes ``CTRL`` whole clears
+mute bits that other software set.
+
+Like the other filter registers, the mute bits are read when a record is
+filtered, one cycle after it is sampled at the south edge. A write takes
+effect on the edge that raises ``cfg_resp_valid`` for it. Records sampled on
+that edge or later see the new value, and records sampled earlier complete as
+before.
 
 Keys and hashes
 ~~~~~~~~~~~~~~~
@@ -580,9 +584,10 @@ A read of partition offset ``0x800 + 8*w + 4*k`` returns bits ``[32k+31:32k]``
 of SRAM word ``w`` (0 to 255). A readout that meets a record's write on the
 same word returns either the old or the new word; the order is free. To read
 consistent records, software sets ``CTRL.freeze`` for the hart, waits for
-``STATUS.drained`` of that hart, reads, and clears ``CTRL.freeze``. While the
-freeze bit is set, the hart's records are counted as skipped. Writes to the
-readout window are ignored and answered normally.
+``STATUS.drained`` of that hart, reads, and clears ``CTRL.freeze``, each time
+by a read, modify and write of ``CTRL`` that keeps its other bits. While the
+freeze bit is set, the hart's qualifying records are counted as skipped.
+Writes to the readout window are ignored and answered normally.
 
 
 Partition registers
@@ -604,7 +609,8 @@ listed returns 0. A write to a counter clears it, whatever the data.
      - RW
      - 0x1
      - bit 0 enable; bit 1 freeze hart 0; bit 2 freeze hart 1; bit 3 mute
-       hart 0 and bit 4 mute hart 1 (release 1.1; 0 in release 1.0)
+       hart 0 and bit 4 mute hart 1 (release 1.1; 0 in release 1.0). Bits
+       31:5 read 0 and must be written with 0.
    * - 0x004
      - STATUS
      - RO

@@ -430,10 +430,11 @@ Changed logic
 The patched copy is synthesized with the release's settings and compared with
 the release's netlist endpoint by endpoint (register data and enable pins,
 clock-gate enables, SRAM inputs and output ports). Gate and net names differ
-between the two netlists, so both are simulated from the same 16,384 random
-values of every register output, SRAM output and input port, by the cells'
-Liberty functions. Six endpoints differ, and their fan-in cones up to the
-registers are the change:
+between the two netlists. An endpoint has changed if a new register feeds
+it, or if its values differ when both netlists are simulated from the same
+65,536 random values of every register output, SRAM output and input port,
+by the cells' Liberty functions. Six endpoints have changed, and their fan-in
+cones up to the registers are the change:
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +456,11 @@ registers are the change:
      - 70 each
      - 67 and 68, 72 and 74
 
-Equality of the other endpoints rests on the simulation alone. The
-sign-off's equivalence check then proves the changed layout against the
-patched netlist, which covers every endpoint.
+The read-back endpoints differ only on a read of ``CTRL`` with a mute bit
+set, about one random value in 8,000, so they are found by the first rule
+and not left to the simulation. Equality of the other endpoints rests on the
+simulation alone. The sign-off's equivalence check then proves the changed
+layout against the patched netlist, which covers every endpoint.
 
 The change
 ~~~~~~~~~~
@@ -474,15 +477,18 @@ of more than 20 pins by its driver alone), settled over 20 passes, and then
 legalized with every start cell locked. Each mute register joins the leaf
 net of the configuration clock gate's tree (``u_registers.u_config_gate``,
 the gate of the other ``CTRL`` bits) whose registers lie nearest, and is
-placed halfway towards them, so that no clock buffer is added. It enters the
+placed halfway towards them, so that no clock buffer is added. It enters a
 scan chain just ahead of the nearest scan register of that leaf and takes its
-scan input and enable. The hop into the new register is then the hop that the
-chain already had, and the hop out stays within one leaf. Each chain that
-takes a mute register grows by one flip-flop, and full scan stays full.
+scan input and enable, each new register on a chain of its own (chains are
+traced from the database). The hop into the new register is then the hop that
+the chain already had, and the hop out stays within one leaf. The two chains
+that take a mute register grow from 900 to 901 flip-flops, and since the
+register has only an inverted output, their scan output is inverted against
+their scan input. Full scan stays full.
 
-Repair sizes only the new cells and buffers only the nets that the change
-touched, since every start cell and net is held for it. Timing comes from the
-global routes, as in the route stage. The nets whose pins changed lose their
+Every start cell and net is held during repair, so repair sizes only the new
+cells and buffers only the new nets, and no path of the start changes. Timing
+comes from the global routes, as in the route stage. The nets whose pins changed lose their
 wires and are routed again, and fill is placed as in the final stage.
 
 Targets
@@ -507,8 +513,9 @@ except for the two new registers and the swept cells) and these goals:
      - start cells are held during repair
    * - ``cells_added``
      - at most 183
-     - 173 gates and 2 registers, and at most one repair buffer for each of
-       the six new data nets and two changed scan links
+     - 173 gates and 2 registers, and at most one repair buffer on each of
+       the eight new nets that end at a register: the six data nets and the
+       two new registers' outputs, which carry the changed scan links
    * - ``cells_removed``
      - at most 172
      - the cells of the four old cones in the release's layout
@@ -519,10 +526,17 @@ except for the two new registers and the swept cells) and these goals:
        552 in all), and a quarter more for neighbours that the router rips up
        in the same routing cells
 
+The own checks (scan shift through every chain, unknown outputs after
+reset, clock trees, flat timing, clock gating, utilization and IR drop) run
+again on both changed levels' sign-off runs.
+
 The top is signed off again with the partition's new GDS, abstract and timing
-views, with a frozen table against the release's top layout that keeps its
-netlist, placement, clock tree, pins and outline. Setup, hold, IR drop and
-every other bar stay those of release 1.0.
+views. Its final DEF is release 1.0's, held byte for byte to that release's
+digest, so its placement, pins and outline are unchanged by construction. The
+sign-off's frozen check takes no start that equals the final DEF, so the
+top's frozen table starts from release 1.0's final netlist and keeps its
+ports, netlist, clock tree and logic, with no cell added, removed or
+resized. Setup, hold, IR drop and every other bar stay those of release 1.0.
 
 
 Status

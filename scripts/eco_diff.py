@@ -5,14 +5,15 @@ usage: eco_diff.py OLD.v NEW.v OUT.tsv LIBERTY... LEF...
 
 Both netlists come from synthesis of the same design, so registers and
 macros keep their instance names while gates and nets are numbered afresh,
-and synthesis may restructure logic that did not change. Each endpoint (a
+and synthesis may restructure logic that did not change. An endpoint (a
 register's data pin, a clock gate's enable, a macro's input pin, an output
-port) is simulated in both netlists on the same random values of the
+port) has changed if a new register feeds its cone, or if its values differ
+when both netlists are simulated on the same 65,536 random values of the
 sources (register and macro outputs, input ports), bit-parallel from the
-Liberty functions. An endpoint whose values differ, or that is new, is
-written to OUT.tsv with the gates of its cone in the new netlist, for the
-layout change to copy. Endpoints that agree are not proved equal here: the
-sign-off's equivalence check proves the changed layout against NEW.v.
+Liberty functions. Each changed endpoint is written to OUT.tsv with the
+gates of its cone in the new netlist, for the layout change to copy.
+Endpoints that agree are not proved equal here: the sign-off's equivalence
+check proves the changed layout against NEW.v.
 """
 
 import gzip
@@ -174,6 +175,13 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
+    def cone_inputs(self, net):
+        nets = set()
+        for gate in self.cone(net):
+            cell, pins = self.instances[gate]
+            nets.update(n for p, n in pins.items() if self.directions[cell].get(p) == 'INPUT')
+        return nets | {net}
+
     def cone(self, net):
         gates = []
         seen = set()
@@ -205,7 +213,7 @@ def main():
     old_points = old.endpoints()
     new_points = new.endpoints()
 
-    width = 1 << 14
+    width = 1 << 16
     mask = (1 << width) - 1
     generator = random.Random(1)
     words = {}
@@ -215,15 +223,18 @@ def main():
             words[name] = generator.getrandbits(width)
         return words[name]
 
+    # an endpoint that a new register feeds has changed, however rarely the
+    # random values show it
+    new_registers = sorted(name for name, (cell, _) in new.instances.items()
+                           if is_sequential(cell) and name not in old.instances)
     changed = []
     for point, net in sorted(new_points.items()):
-        if point in old_points and old.value(old_points[point], sources, mask) == new.value(net, sources, mask):
+        fed = any(new.driver.get(source, ('',))[0] in new_registers for source in new.cone_inputs(net))
+        if not fed and point in old_points and old.value(old_points[point], sources, mask) == new.value(net, sources, mask):
             continue
         changed.append(point)
     removed = sorted(set(old_points) - set(new_points))
 
-    new_registers = sorted(name for name, (cell, _) in new.instances.items()
-                           if is_sequential(cell) and name not in old.instances)
     if removed:
         sys.exit(f'endpoints of the old netlist are missing from the new one: {removed[:5]}')
     ports = [point for point in changed if '/' not in point]

@@ -97,16 +97,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # change's record (eco.changes.tsv) lists them
 except = [
     "u_registers.mute[0]$_DFFE_PP_", "u_registers.mute[1]$_DFFE_PP_",
-    "remap4365", "remap4364", "remap4363", "rebuffer846", "rebuffer844", "_34956_",
-    "_34957_", "_34958_", "_34959_", "_34963_", "_34964_", "_34965_", "_34966_",
-    "_34967_", "_34968_", "_34969_", "_34970_", "_34971_", "_34972_", "_34978_",
-    "_34979_", "_34980_", "_34981_", "_37800_", "_37801_", "_37802_", "_37803_",
-    "_37804_", "_37805_", "_37806_", "_37807_", "_37808_", "_37809_", "_37810_",
-    "_37811_", "_37816_", "_37817_", "_37818_", "_37819_", "_37820_", "_37821_",
-    "_37822_", "_37824_", "_37827_", "_37828_", "_37829_", "_37830_", "_37831_",
-    "_37832_", "_37833_", "_37834_", "_37835_", "_37836_", "_37837_", "_37838_",
-    "_37839_", "_37842_", "_37843_", "_37844_", "_37845_", "_37846_", "_37847_",
-    "_37849_", "_37850_", "_37851_"
+    "_34956_", "_34957_", "_34958_", "_34959_", "_34963_", "_34964_", "_34965_",
+    "_34966_", "_34967_", "_34968_", "_34969_", "_34970_", "_34971_", "_34972_",
+    "_34978_", "_34979_", "_34980_", "_34981_", "_37800_", "_37801_", "_37802_",
+    "_37803_", "_37804_", "_37805_", "_37806_", "_37807_", "_37808_", "_37809_",
+    "_37810_", "_37811_", "_37816_", "_37817_", "_37818_", "_37819_", "_37820_",
+    "_37821_", "_37822_", "_37824_", "_37827_", "_37828_", "_37829_", "_37830_",
+    "_37831_", "_37832_", "_37833_", "_37834_", "_37835_", "_37836_", "_37837_",
+    "_37838_", "_37839_", "_37842_", "_37843_", "_37844_", "_37845_", "_37846_",
+    "_37847_", "_37849_", "_37850_", "_37851_", "rebuffer844", "rebuffer846",
+    "remap4363", "remap4364", "remap4365"
 ]
 reason = "the hart mute of release 1.1 adds two registers on the configuration clock gate's tree and replaces the next-state logic of four registers"
 

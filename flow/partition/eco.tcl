@@ -246,14 +246,52 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# scan chains as they stand, traced from each scan_in port through
+# buffers, inverters and delay cells
+proc chain_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[chain_sinks [$output getNet]]
+                }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+set chain_of {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set next [chain_sinks $net]
+        if {[llength $next] != 1 || [dict exists $chain_of [[lindex $next 0] getName]]} break
+        dict set chain_of [[lindex $next 0] getName] $chain
+        set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+}
+puts "eco: [dict size $chain_of] scan registers on the chains"
+
+# clock and scan: each new register goes into a chain of its own, just
+# ahead of a scan register of its clock gate's tree, and joins that
+# register's leaf net. The leaf whose registers lie nearest is taken first.
+# The hop into the new register is then the hop that the chain already had,
+# and the hop out stays within one leaf.
 set scan_links {}
+set chains_taken {}
 foreach register $registers {
     lassign $register name cell clock_inst clock_pin
     set inst [find_inst $name]
     set name [$inst getName]
     set root [output_net [find_inst $clock_inst] $clock_pin]
     lassign [dict get $places $name] x y
-    set best ""
+    set leaves {}
     foreach leaf [leaf_nets $root] {
         lassign $leaf net sinks
         set xs {}
@@ -265,48 +303,49 @@ foreach register $registers {
         }
         set leaf_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set leaf_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [list $net $sinks $leaf_x $leaf_y]
-            set best_distance $distance
-        }
+        lappend leaves [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net $sinks $leaf_x $leaf_y]
     }
-    if {$best eq ""} {
+    if {![llength $leaves]} {
         error "eco: the clock of $name, $clock_inst/$clock_pin, reaches no register"
     }
-    lassign $best leaf sinks leaf_x leaf_y
-    [$inst findITerm CLK] connect $leaf
-    dict set touched_nets [$leaf getName] 1
+    set next ""
+    foreach leaf [lsort -real -index 0 $leaves] {
+        lassign $leaf distance leaf_net sinks leaf_x leaf_y
+        foreach sink $sinks {
+            set sink_name [$sink getName]
+            if {![dict exists $chain_of $sink_name] || [dict exists $chains_taken [dict get $chain_of $sink_name]]} continue
+            lassign [inst_center $sink] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$next eq "" || $distance < $next_distance} {
+                set next $sink
+                set next_distance $distance
+            }
+        }
+        if {$next ne ""} break
+    }
+    if {$next eq ""} {
+        error "eco: no scan register of a chain without a new register is on the clock tree of $name"
+    }
+    set chain [dict get $chain_of [$next getName]]
+    dict set chains_taken $chain 1
+
+    [$inst findITerm CLK] connect $leaf_net
     set x [expr {($x + $leaf_x) / 2}]
     set y [expr {($y + $leaf_y) / 2}]
     dict set places $name [list $x $y]
 
-    # scan: ahead of the nearest scan register of that leaf, which keeps
-    # the hop into the new register as the chain had it
-    set next ""
-    foreach sink $sinks {
-        if {[$sink findITerm SI] eq "NULL" || [dict exists $places [$sink getName]]} continue
-        lassign [inst_center $sink] sink_x sink_y
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$next eq "" || $distance < $next_distance} {
-            set next $sink
-            set next_distance $distance
-        }
-    }
-    if {$next eq ""} {
-        error "eco: the clock leaf [$leaf getName] of $name has no scan register"
-    }
     set scan_in [$next findITerm SI]
     set previous [$scan_in getNet]
+    set enable [[$next findITerm SE] getNet]
     [$inst findITerm SI] connect $previous
-    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
     $scan_in disconnect
     $scan_in connect [output_net $inst QN]
-    foreach net [list $previous [[$next findITerm SE] getNet] [output_net $inst QN]] {
+    foreach net [list $leaf_net $previous $enable [output_net $inst QN]] {
         dict set touched_nets [$net getName] 1
     }
-    lappend scan_links [list $name [$next getName] [$leaf getName]]
-    puts "eco: $name on clock net [$leaf getName], in the scan chain ahead of [$next getName]"
+    lappend scan_links [list $name [$next getName] [$leaf_net getName] $chain]
+    puts "eco: $name on clock net [$leaf_net getName], in scan chain $chain ahead of [$next getName]"
 }
 
 # legalise the new cells alone: every start cell is locked in its place
@@ -341,8 +380,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# cells and nets of the start are kept as they are; repair may only size
-# the new cells and buffer the nets that the change touches
+# cells and nets of the start are held: repair may only size the new cells
+# and buffer the new nets, so no path of the start changes
 foreach inst [$block getInsts] {
     if {[dict exists $start_insts [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -351,7 +390,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial]} continue
-    if {[dict exists $start_nets $name] && ![dict exists $touched_nets $name]} {
+    if {[dict exists $start_nets $name]} {
         $net setDoNotTouch 1
     }
 }

@@ -1,0 +1,453 @@
+--- a/tb/mps_tb_pkg.sv
++++ b/tb/mps_tb_pkg.sv
+@@ -348,6 +348,9 @@
+ 
+     bit enable;
+     bit [1:0] freeze;
++    bit [1:0] mute;
++    bit [1:0] mute_next;
++    longint mute_from;
+     bit [7:0] level_mask;
+     bit [11:0] min_latency;
+     bit [9:0] hist_threshold;
+@@ -394,6 +397,8 @@
+     function void reset();
+       enable = 1;
+       freeze = 0;
++      mute = 0;
++      mute_from = -1;
+       level_mask = 8'hff;
+       min_latency = 0;
+       hist_threshold = 10'h40;
+@@ -466,8 +471,22 @@
+       end
+     endfunction
+ 
++    function bit passes(record_t rec, bit [1:0] muted);
++      return enable && !muted[rec.hart] && level_mask[rec.level] && rec.latency >= min_latency;
++    endfunction
++
+     function bit qualifies(record_t rec);
+-      return enable && level_mask[rec.level] && rec.latency >= min_latency;
++      return passes(rec, mute);
++    endfunction
++
++    function logic [31:0] ctrl_value();
++      return {27'd0, mute, freeze, enable};
++    endfunction
++
++    // records sampled at from_edge or later are filtered with the new bits
++    function void schedule_mute(bit [1:0] value, longint from_edge);
++      mute_next = value;
++      mute_from = from_edge;
+     endfunction
+ 
+     function operation_t make_operation(bit latency_table, record_t rec, longint at_edge);
+@@ -582,6 +601,10 @@
+ 
+       lane[0] = lane0;
+       lane[1] = lane1;
++      if (mute_from >= 0 && at_edge >= mute_from) begin
++        mute = mute_next;
++        mute_from = -1;
++      end
+       for (int b = 0; b < NUM_BANKS; b++) begin
+         hist_claims[b] = 0;
+         lat_claims[b] = 0;
+--- a/tb/mps_bench_pkg.sv
++++ b/tb/mps_bench_pkg.sv
+@@ -63,6 +63,7 @@
+   int events_observed;
+   bit defer_events;
+   event_t deferred [$];
++  longint deferred_edges [$];
+ 
+   // records held back from the model while it cannot know which are taken
+   longint hold_from_edge;
+@@ -444,6 +445,7 @@
+           REG_CTRL: begin
+             part[p].enable = data[0];
+             part[p].freeze = data[2:1];
++            part[p].mute = data[4:3];
+           end
+           REG_LEVEL_MASK: part[p].level_mask = data[7:0];
+           REG_MIN_LATENCY: part[p].min_latency = data[11:0];
+@@ -668,7 +670,7 @@
+       logic [31:0] seen;
+       logic [63:0] readout [128];
+       longint start;
+-      control = {29'd0, part[p].freeze, part[p].enable};
++      control = part[p].ctrl_value();
+       control[1 + h] = 1;
+       reg_write(partition_address(p, REG_CTRL), control);
+       start = edge_count;
+@@ -756,8 +758,19 @@
+       end
+     endfunction
+ 
++    // +next names a second test that runs after the first in the same run
+     task run_test();
+-      case (test_name)
++      string next;
++      run_named(test_name);
++      if ($value$plusargs("next=%s", next)) begin
++        test_name = next;
++        $display("test %s", test_name);
++        run_named(test_name);
++      end
++    endtask
++
++    task run_named(string name);
++      case (name)
+         "workload": test_workload();
+         "latency": test_latency();
+         "reset_traffic": test_reset_traffic();
+@@ -770,7 +783,8 @@
+         "reservoir": test_reservoir();
+         "hazards": test_hazards();
+         "random": test_random();
+-        default: fail($sformatf("unknown test %s", test_name));
++        "mute": test_mute();
++        default: fail($sformatf("unknown test %s", name));
+       endcase
+     endtask
+ 
+@@ -1460,7 +1474,7 @@
+       check_read_write({4'd0, REG_SPILL_BASE_HI}, 32'h000003ff, "SPILL_BASE_HI");
+       check_read_write({4'd0, REG_SPILL_LINES}, 32'h0000ffff, "SPILL_LINES");
+       for (int p = 0; p < PARTITIONS; p++) begin
+-        check_read_write(partition_address(p, REG_CTRL), 32'h7, $sformatf("p%0d CTRL", p));
++        check_read_write(partition_address(p, REG_CTRL), 32'h1f, $sformatf("p%0d CTRL", p));
+         check_read_write(partition_address(p, REG_LEVEL_MASK), 32'hff, $sformatf("p%0d LEVEL_MASK", p));
+         check_read_write(partition_address(p, REG_MIN_LATENCY), 32'hfff, $sformatf("p%0d MIN_LATENCY", p));
+         check_read_write(partition_address(p, REG_HIST_THRESHOLD), 32'h3ff, $sformatf("p%0d HIST_THRESHOLD", p));
+@@ -2971,6 +2985,7 @@
+           cluster.merged(deferred[k]);
+       end
+       deferred.delete();
++      deferred_edges.delete();
+       check_all_counters();
+     endtask
+ 
+@@ -3101,6 +3116,311 @@
+       check_cluster_counters();
+     endtask
+ 
++    // both harts of every core send records; spaced, one record a partition
++    // every eight cycles, which keeps the reservoir model exact
++    function bundle_t mute_bundle(bit spaced, int cycle);
++      bundle_t bundle;
++      bundle = empty_bundle();
++      for (int p = 0; p < PARTITIONS; p++) begin
++        int hart;
++        if (spaced) begin
++          if (cycle % 8 == 0)
++            bundle[2*p + $urandom_range(1, 0)] = make_record(random_pc(), random_page(), $urandom_range(6, 0),
++                                                             $urandom_range(900, 32), (cycle / 8 + p) % 2);
++          continue;
++        end
++        hart = $urandom_range(1, 0);
++        bundle[2*p] = make_record(random_pc(), random_page(), $urandom_range(7, 0), pick_latency(), hart);
++        bundle[2*p + 1] = make_record(random_pc(), random_page(), $urandom_range(7, 0), pick_latency(),
++                                      ($urandom_range(3, 0) == 0) ? hart : 1 - hart);
++      end
++      return bundle;
++    endfunction
++
++    // the edges between acceptance and answer at which the write landing gives
++    // the filtered and qualifying counts read back (-1 if none); they differ
++    // only where no record of a changed hart lies between them
++    function void landing_edges(int p, bit [1:0] previous, bit [1:0] after, longint accepted, longint answered,
++                                logic [31:0] filtered, int qualified0, int qualified1, output longint first, output longint last);
++      first = -1;
++      last = -1;
++      for (longint at = accepted + 1; at < answered; at++) begin
++        bit [31:0] count;
++        int qualified [2];
++        count = part[p].filtered;
++        qualified[0] = part[p].qualified[0];
++        qualified[1] = part[p].qualified[1];
++        foreach (held_bundles[k]) begin
++          for (int lane = 0; lane < 2; lane++) begin
++            record_t rec;
++            rec = held_bundles[k][2*p + lane];
++            if (!rec.valid)
++              continue;
++            if (part[p].passes(rec, (held_edges[k] >= at) ? after : previous))
++              qualified[int'(rec.hart)]++;
++            else
++              count++;
++          end
++        end
++        if (count == filtered && qualified[0] == qualified0 && qualified[1] == qualified1) begin
++          if (first < 0)
++            first = at;
++          last = at;
++        end
++      end
++    endfunction
++
++    // the model's count of the records sampled up to an edge, from the tally
++    // kept while the held records were replayed
++    function bit [31:0] count_through(bit [3:0][31:0] base, bit [3:0][31:0] tally [$], longint first_edge, longint last_edge, int which);
++      longint index;
++      index = last_edge - first_edge;
++      if (index < 0 || tally.size() == 0)
++        return base[which];
++      if (index >= tally.size())
++        index = tally.size() - 1;
++      return tally[index][which];
++    endfunction
++
++    task check_counter_sum(int p, string name);
++      logic [31:0] count [4];
++      reg_read(partition_address(p, REG_RECORDS_OFFERED), count[0]);
++      reg_read(partition_address(p, REG_RECORDS_FILTERED), count[1]);
++      reg_read(partition_address(p, REG_RECORDS_PROCESSED), count[2]);
++      reg_read(partition_address(p, REG_RECORDS_DROPPED), count[3]);
++      if (count[0] != count[1] + count[2] + count[3])
++        fail($sformatf("p%0d %s: RECORDS_OFFERED %0d, but FILTERED %0d + PROCESSED %0d + DROPPED %0d", p, name,
++                       count[0], count[1], count[2], count[3]));
++    endtask
++
++    // a CTRL write to every partition while records flow, then counter reads;
++    // the model takes the held records once the counters show at which edge
++    // each write landed, since only the partition sees cfg_resp_valid
++    task mute_in_traffic(bit [1:0] values [PARTITIONS], bit spaced, int reads);
++      bit [1:0] previous [PARTITIONS];
++      longint accepted [PARTITIONS];
++      longint answered [PARTITIONS];
++      longint landed [PARTITIONS];
++      longint latest [PARTITIONS];
++      axi_transfer probes [$];
++      int probe_partition [$];
++      int probe_counter [$];
++      logic [11:0] counters [4];
++      logic [31:0] filtered [PARTITIONS];
++      logic [31:0] seen [PARTITIONS][2];
++      logic [31:0] skipped [PARTITIONS][2];
++      bit [3:0][31:0] base [PARTITIONS];
++      bit [3:0][31:0] tally [PARTITIONS][$];
++      longint first_edge;
++
++      counters = '{REG_RECORDS_OFFERED, REG_RECORDS_FILTERED, REG_RECORDS_PROCESSED, REG_RECORDS_DROPPED};
++      for (int c = 0; c < 600; c++)
++        void'(send(mute_bundle(spaced, c)));
++      hold_from_edge = edge_count + 1;
++      defer_events = 1;
++      cycles(spaced ? 80 : 24);
++
++      // writes, then counter reads back to back
++      for (int p = 0; p < PARTITIONS; p++) begin
++        axi_transfer transfer;
++        logic [31:0] control;
++        previous[p] = part[p].mute;
++        control = part[p].ctrl_value();
++        control[4:3] = values[p];
++        transfer = new(1, partition_address(p, REG_CTRL), control);
++        transfer_now(transfer);
++        if (transfer.killed || transfer.resp !== RESP_OKAY)
++          fail($sformatf("%s answered %b", transfer.text(), transfer.resp));
++        accepted[p] = transfer.accept_edge;
++        answered[p] = transfer.response_edge;
++        model_write(transfer.addr, control);
++      end
++      for (int r = 0; r < reads; r++) begin
++        axi_transfer transfer;
++        probe_partition.push_back(r % PARTITIONS);
++        probe_counter.push_back($urandom_range(3, 0));
++        transfer = new(0, partition_address(r % PARTITIONS, counters[probe_counter[r]]));
++        transfer_now(transfer);
++        probes.push_back(transfer);
++      end
++      if (plan.size() == 0)
++        fail("records ran out before the writes and reads were answered");
++      plan.delete();
++      wait_quiet();
++
++      // landing edges
++      for (int p = 0; p < PARTITIONS; p++) begin
++        reg_read(partition_address(p, REG_RECORDS_FILTERED), filtered[p]);
++        for (int h = 0; h < 2; h++) begin
++          reg_read(partition_address(p, h ? REG_RES_SEEN_1 : REG_RES_SEEN_0), seen[p][h]);
++          reg_read(partition_address(p, h ? REG_RES_SKIPPED_1 : REG_RES_SKIPPED_0), skipped[p][h]);
++        end
++        landing_edges(p, previous[p], values[p], accepted[p], answered[p], filtered[p],
++                      int'(seen[p][0] + skipped[p][0]), int'(seen[p][1] + skipped[p][1]), landed[p], latest[p]);
++        if (landed[p] < 0)
++          fail($sformatf("p%0d mute %b to %b: no landing edge from %0d to %0d gives RECORDS_FILTERED %0d and qualifying records %0d and %0d",
++                         p, previous[p], values[p], accepted[p] + 1, answered[p] - 1, filtered[p],
++                         seen[p][0] + skipped[p][0], seen[p][1] + skipped[p][1]));
++        else if (previous[p] != values[p])
++          $display("p%0d mute %b to %b landed %0d to %0d edges after acceptance", p, previous[p], values[p],
++                   landed[p] - accepted[p], latest[p] - accepted[p]);
++      end
++
++      // replay with the old bits up to the landing edge
++      for (int p = 0; p < PARTITIONS; p++) begin
++        base[p] = {part[p].dropped, part[p].processed, part[p].filtered, part[p].offered};
++        part[p].mute = previous[p];
++        part[p].schedule_mute(values[p], (landed[p] >= 0) ? landed[p] : answered[p]);
++      end
++      first_edge = (held_edges.size() > 0) ? held_edges[0] : edge_count;
++      foreach (held_bundles[k]) begin
++        for (int p = 0; p < PARTITIONS; p++) begin
++          part[p].step(held_edges[k], held_bundles[k][2*p], held_bundles[k][2*p + 1]);
++          tally[p].push_back({part[p].dropped, part[p].processed, part[p].filtered, part[p].offered});
++        end
++      end
++      for (int p = 0; p < PARTITIONS; p++) begin
++        part[p].mute = values[p];
++        part[p].mute_from = -1;
++      end
++      held_bundles.delete();
++      held_edges.delete();
++      hold_from_edge = NEVER;
++
++      // events seen meanwhile
++      defer_events = 0;
++      for (int k = 0; k < deferred.size(); k++) begin
++        event_t ev;
++        longint record_edge;
++        int latency;
++        ev = deferred[k];
++        if (!part[int'(ev.partition)].match_event(ev, record_edge, deferred_edges[k])) begin
++          fail($sformatf("event at edge %0d that the model did not make: %s", deferred_edges[k], event_text(ev)));
++          continue;
++        end
++        latency = int'(deferred_edges[k] - record_edge) + 1;
++        if (latency < 7 || !wait_agrees(ev.waited, latency))
++          fail($sformatf("event after %0d cycles with evt_wait %0d: %s", latency, ev.waited, event_text(ev)));
++        cluster.merged(ev);
++      end
++      deferred.delete();
++      deferred_edges.delete();
++
++      // a record is counted three edges after its sample, and a read takes the
++      // value that a counter holds between acceptance and answer
++      foreach (probes[r]) begin
++        int p;
++        int which;
++        bit [31:0] low;
++        bit [31:0] high;
++        p = probe_partition[r];
++        which = probe_counter[r];
++        low = count_through(base[p], tally[p], first_edge, probes[r].accept_edge - 3, which);
++        high = count_through(base[p], tally[p], first_edge, probes[r].response_edge - 4, which);
++        if (probes[r].killed || probes[r].resp !== RESP_OKAY)
++          fail($sformatf("%s answered %b", probes[r].text(), probes[r].resp));
++        else if (probes[r].rdata < low || probes[r].rdata > high)
++          fail($sformatf("p%0d counter at 0x%03h reads %0d in traffic, expected %0d to %0d", p, counters[which],
++                         probes[r].rdata, low, high));
++      end
++
++      for (int p = 0; p < PARTITIONS; p++) begin
++        for (int h = 0; h < 2; h++)
++          part[p].settle_counts(h, int'(seen[p][h]));
++        check_counter_sum(p, "after a mute write in traffic");
++      end
++      check_all_counters();
++    endtask
++
++    // CTRL mute bits: reset value, read-back, writes in traffic and a core reset
++    task test_mute();
++      logic [31:0] patterns [6];
++      bit [1:0] values [PARTITIONS];
++      bit [1:0] steps0 [6];
++      bit [1:0] steps1 [6];
++      deadline = edge_count + 80000;
++      if (!monitor_on) begin
++        power_on();
++      end else begin
++        generator = GEN_NONE;
++        wait_quiet();
++        assert_core_reset();
++        cycles(8);
++        release_core_reset();
++        wait_init(1);
++      end
++      hot_drops_allowed = 1;
++      cluster.hot_exact = 0;
++
++      // reset value and read-back of each bit
++      patterns = '{32'h09, 32'h11, 32'h19, 32'hffffffe9, 32'h08, 32'h01};
++      for (int p = 0; p < PARTITIONS; p++) begin
++        reg_expect(partition_address(p, REG_CTRL), 32'h1, $sformatf("p%0d CTRL after reset", p));
++        foreach (patterns[k]) begin
++          reg_write(partition_address(p, REG_CTRL), patterns[k]);
++          reg_expect(partition_address(p, REG_CTRL), patterns[k] & 32'h1f, $sformatf("p%0d CTRL", p));
++        end
++      end
++
++      // each hart alone and both, from every other state in partition 1
++      set_all_thresholds(1, 3);
++      for (int p = 0; p < PARTITIONS; p++) begin
++        reg_write(partition_address(p, REG_LEVEL_MASK), 32'h7f);
++        reg_write(partition_address(p, REG_MIN_LATENCY), 24);
++      end
++      steps0 = '{2'b01, 2'b00, 2'b10, 2'b00, 2'b11, 2'b00};
++      steps1 = '{2'b10, 2'b11, 2'b01, 2'b10, 2'b00, 2'b11};
++      for (int phase = 0; phase < 6; phase++) begin
++        values[0] = steps0[phase];
++        values[1] = steps1[phase];
++        values[2] = 2'($urandom_range(3, 0));
++        values[3] = 2'($urandom_range(3, 0));
++        mute_in_traffic(values, 0, 12);
++      end
++      frozen_readout(0, 0);
++      frozen_readout(1, 1);
++
++      // a core reset clears the bits while records flow
++      values = '{2'b11, 2'b01, 2'b10, 2'b11};
++      for (int p = 0; p < PARTITIONS; p++)
++        reg_write(partition_address(p, REG_CTRL), {27'd0, values[p], 3'b001});
++      for (int c = 0; c < 200; c++)
++        void'(send(mute_bundle(0, c)));
++      cycles(40);
++      assert_core_reset();
++      cycles(8);
++      release_core_reset();
++      plan.delete();
++      for (int c = 0; c < 120; c++)
++        void'(send(mute_bundle(0, c)));
++      wait_init(1);
++      hot_drops_allowed = 1;
++      cluster.hot_exact = 0;
++      for (int p = 0; p < PARTITIONS; p++)
++        reg_expect(partition_address(p, REG_CTRL), 32'h1, $sformatf("p%0d CTRL after a core reset with muted harts", p));
++      set_all_thresholds(1, 3);
++      for (int c = 0; c < 150; c++)
++        void'(send(mute_bundle(0, c)));
++      wait_quiet();
++      for (int p = 0; p < PARTITIONS; p++)
++        check_counter_sum(p, "after a core reset");
++      check_all_counters();
++
++      // an unmute shows in the hart's next reservoir slot
++      values = '{2'b01, 2'b10, 2'b11, 2'b01};
++      for (int p = 0; p < PARTITIONS; p++)
++        reg_write(partition_address(p, REG_CTRL), {27'd0, values[p], 3'b001});
++      values = '{2'b00, 2'b00, 2'b01, 2'b00};
++      mute_in_traffic(values, 1, 8);
++      frozen_readout(0, 0);
++      frozen_readout(1, 1);
++      frozen_readout(2, 1);
++      frozen_readout(3, 0);
++      for (int p = 0; p < PARTITIONS; p++)
++        reg_write(partition_address(p, REG_CTRL), 32'h1);
++      smoke_events();
++    endtask
++
+   endclass
+ 
+ endpackage
+--- a/tb/mps_cluster_tb.sv
++++ b/tb/mps_cluster_tb.sv
+@@ -414,6 +414,7 @@
+     end
+     if (defer_events) begin
+       deferred.push_back(ev);
++      deferred_edges.push_back(edge_count);
+       return;
+     end
+     p = int'(ev.partition);
