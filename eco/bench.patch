@@ -72,16 +72,37 @@
            end
            REG_LEVEL_MASK: part[p].level_mask = data[7:0];
            REG_MIN_LATENCY: part[p].min_latency = data[11:0];
-@@ -668,7 +670,7 @@
+@@ -662,13 +664,20 @@
+       word1[63:32] = data;
+     endtask
+ 
++    // the freeze bit is set and cleared by a read, modify and write of CTRL
++    task read_ctrl(int p, output logic [31:0] control);
++      reg_read(partition_address(p, REG_CTRL), control);
++      if (control !== part[p].ctrl_value())
++        fail($sformatf("p%0d CTRL reads 0x%08h, expected 0x%08h", p, control, part[p].ctrl_value()));
++    endtask
++
+     task frozen_readout(int p, int h, bit resync = 1);
+       logic [31:0] data;
+       logic [31:0] control;
        logic [31:0] seen;
        logic [63:0] readout [128];
        longint start;
 -      control = {29'd0, part[p].freeze, part[p].enable};
-+      control = part[p].ctrl_value();
++      read_ctrl(p, control);
        control[1 + h] = 1;
        reg_write(partition_address(p, REG_CTRL), control);
        start = edge_count;
-@@ -756,8 +758,19 @@
+@@ -689,6 +698,7 @@
+       check_readout(p, h, seen, readout);
+       if (resync)
+         part[p].resynchronize(h, int'(seen), readout);
++      read_ctrl(p, control);
+       control[1 + h] = 0;
+       reg_write(partition_address(p, REG_CTRL), control);
+       part[p].readout_busy_until = edge_count + 8;
+@@ -756,8 +766,19 @@
        end
      endfunction
  
@@ -102,7 +123,7 @@
          "workload": test_workload();
          "latency": test_latency();
          "reset_traffic": test_reset_traffic();
-@@ -770,7 +783,8 @@
+@@ -770,7 +791,8 @@
          "reservoir": test_reservoir();
          "hazards": test_hazards();
          "random": test_random();
@@ -112,16 +133,16 @@
        endcase
      endtask
  
-@@ -1460,7 +1474,7 @@
+@@ -1460,7 +1482,7 @@
        check_read_write({4'd0, REG_SPILL_BASE_HI}, 32'h000003ff, "SPILL_BASE_HI");
        check_read_write({4'd0, REG_SPILL_LINES}, 32'h0000ffff, "SPILL_LINES");
        for (int p = 0; p < PARTITIONS; p++) begin
 -        check_read_write(partition_address(p, REG_CTRL), 32'h7, $sformatf("p%0d CTRL", p));
-+        check_read_write(partition_address(p, REG_CTRL), 32'h1f, $sformatf("p%0d CTRL", p));
++        check_read_write(partition_address(p, REG_CTRL), 32'h1f, $sformatf("p%0d CTRL", p), 32'hffffffe0);
          check_read_write(partition_address(p, REG_LEVEL_MASK), 32'hff, $sformatf("p%0d LEVEL_MASK", p));
          check_read_write(partition_address(p, REG_MIN_LATENCY), 32'hfff, $sformatf("p%0d MIN_LATENCY", p));
          check_read_write(partition_address(p, REG_HIST_THRESHOLD), 32'h3ff, $sformatf("p%0d HIST_THRESHOLD", p));
-@@ -2971,6 +2985,7 @@
+@@ -2971,6 +2993,7 @@
            cluster.merged(deferred[k]);
        end
        deferred.delete();
@@ -129,7 +150,7 @@
        check_all_counters();
      endtask
  
-@@ -3101,6 +3116,311 @@
+@@ -3101,6 +3124,320 @@
        check_cluster_counters();
      endtask
  
@@ -370,16 +391,16 @@
 +      cluster.hot_exact = 0;
 +
 +      // reset value and read-back of each bit
-+      patterns = '{32'h09, 32'h11, 32'h19, 32'hffffffe9, 32'h08, 32'h01};
++      patterns = '{32'h09, 32'h11, 32'h19, 32'h1f, 32'h08, 32'h01};
 +      for (int p = 0; p < PARTITIONS; p++) begin
 +        reg_expect(partition_address(p, REG_CTRL), 32'h1, $sformatf("p%0d CTRL after reset", p));
 +        foreach (patterns[k]) begin
 +          reg_write(partition_address(p, REG_CTRL), patterns[k]);
-+          reg_expect(partition_address(p, REG_CTRL), patterns[k] & 32'h1f, $sformatf("p%0d CTRL", p));
++          reg_expect(partition_address(p, REG_CTRL), patterns[k], $sformatf("p%0d CTRL", p));
 +        end
 +      end
 +
-+      // each hart alone and both, from every other state in partition 1
++      // each hart alone and both in partition 0, direct changes in partition 1
 +      set_all_thresholds(1, 3);
 +      for (int p = 0; p < PARTITIONS; p++) begin
 +        reg_write(partition_address(p, REG_LEVEL_MASK), 32'h7f);
@@ -433,6 +454,15 @@
 +      frozen_readout(1, 1);
 +      frozen_readout(2, 1);
 +      frozen_readout(3, 0);
++
++      // records of a hart both frozen and muted are filtered, not skipped
++      values = '{2'b01, 2'b10, 2'b11, 2'b10};
++      for (int p = 0; p < PARTITIONS; p++)
++        reg_write(partition_address(p, REG_CTRL), {27'd0, values[p], 3'b111});
++      for (int c = 0; c < 160; c++)
++        void'(send(mute_bundle(1, c)));
++      wait_quiet();
++      check_all_counters();
 +      for (int p = 0; p < PARTITIONS; p++)
 +        reg_write(partition_address(p, REG_CTRL), 32'h1);
 +      smoke_events();

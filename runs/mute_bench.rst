@@ -1,0 +1,176 @@
+Testbench for the hart mute
+===========================
+
+Release 1.1 adds two bits to the partition's ``CTRL`` register, bit 3 to mute
+hart 0 and bit 4 to mute hart 1 (Interface specification, Filter). The
+testbench change is kept as a patch on release 1.0's bench and applied with
+the RTL patch to the copy of the sources that the change's sign-off reads, so
+the release 1.0 bench is left as it is.
+
+Model and test
+--------------
+
+The reference model filters a record of a muted hart, reads the bits back in
+``CTRL`` and takes them from every ``CTRL`` write. The register test now
+expects ``CTRL`` to hold bits 4:0 and writes 0 to bits 31:5, which the
+specification requires. The frozen readout sets and clears the freeze bit by
+a read, modify and write of ``CTRL``, and checks the value that it reads.
+
+The mute test runs after the register test in the same run (``+test=registers
++next=mute``), so the bench keeps its twelve runs. It begins with a core
+reset and checks that ``CTRL`` reads 0x1, then writes and reads back each
+mute bit alone, both, all five bits, and hart 0 muted with ``enable``
+clear. Six ``CTRL`` writes per partition then follow while both harts of
+every core send two records a cycle, with every histogram operation crossing
+its threshold, so that every qualifying record makes an event. Partition 0 mutes hart 0, neither, hart 1, neither, both and
+neither. Partition 1 moves directly between the four states, and partitions
+2 and 3 take random states. A core reset then follows in traffic with mute
+bits set. Last, with records spaced eight cycles apart so that the reservoir
+model stays exact, the harts are unmuted in traffic and the readouts of the
+unmuted harts are compared with the model slot by slot. Records of harts that
+are both frozen and muted must then be counted as filtered and not as
+skipped.
+
+The bench sees only the cluster's ports, so ``cfg_resp_valid`` is not
+visible to it. From before each group of writes, the records are held back
+from the model. With the traffic stopped, ``RECORDS_FILTERED`` and, for
+each hart, ``RES_SEEN`` + ``RES_SKIPPED`` (its qualifying records) are read.
+The model then looks for the one edge between the write's acceptance and
+its answer from which the held records, filtered with the new bits, give
+these counts. It takes every held record with the old bits before that edge
+and the new bits from it, and the events, counters and reservoir are checked
+against that. Edges that give the same counts differ only in cycles without
+a record of a changed hart, so they give the same model. Over the 523 writes
+that changed the bits in the sign-off runs and the extra runs below, the
+edges found always included the third edge after acceptance, and in 276 of
+them were that edge alone.
+
+The four record counters are also read back to back in the traffic after
+the writes. A record is counted three edges after its sample, so each value
+must lie between the model's counts of the records sampled up to three
+edges before acceptance and four edges before the answer. With the traffic
+stopped, the four are read again, must add up (``RECORDS_OFFERED`` equals
+the sum of the other three) and must equal the model.
+
+Runs
+----
+
+The sign-off's ``design`` and ``bench`` checks were run on the change's
+partition and top configurations, and ``design``, ``bench``, ``coverage``
+and ``mutants`` on the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Checks
+     - Result
+     - Simulation time of the twelve runs
+   * - partition
+     - design, bench
+     - 12 of 12 runs pass
+     - 8.2 s
+   * - top
+     - design, bench
+     - 12 of 12 runs pass
+     - 10.9 s
+   * - partition
+     - design, bench, coverage, mutants
+     - pass, in 2 min 51 s
+     - 8.5 s
+
+::
+
+    PASS  coverage     3 of 3 items passed, 84 s
+    PASS  mutants      2 of 2 items passed, 170 s
+            note: survivor 7 (all): ... mps_lat_key.sv:11: g_bank[3].u_lat_bank.u_key.hash[7] inverted
+            note: survivor 102 (control): ... mps_partition_registers.sv:235: '!rst_n' stuck at 0, in the logic of u_registers.u_response_gate.enable
+
+Lines were covered at 99.8% and branches at 99.0%. Mutants were caught 29 of
+30 over all modules and 19 of 20 in the control logic. The two survivors are
+release 1.0's, which the record Surviving mutants explains. No drawn mutant
+lies in the new logic.
+
+The mute test also passed alone with thirteen other seeds, after the
+latency, hazards and random tests, and in the four-state simulator, alone
+and after the register test. Run one after another in Verilator
+outside the sign-off, the twelve runs took 15.6 s, against the sign-off's
+limit of 40 s.
+
+Faults in the new logic
+-----------------------
+
+Each fault below was applied by hand to a copy of the patched RTL, and the
+twelve runs were repeated in Verilator. Every fault failed at least the run
+that holds the mute test, and the mute test alone also failed on each. The
+message is the first one of the ``registers,next=mute`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Fault
+     - Runs that failed
+     - Message
+   * - mute bit 0 stuck at 0 at the filter
+     - registers,next=mute
+     - ``p0 mute 00 to 01: no landing edge from 53114 to 53120 gives
+       RECORDS_FILTERED 91 and qualifying records 201 and 204``
+   * - mute bit 1 stuck at 0 at the filter
+     - registers,next=mute
+     - ``p1 mute 00 to 10: no landing edge from 53128 to 53134 gives
+       RECORDS_FILTERED 102 and qualifying records 190 and 204``
+   * - mute bit 0 stuck at 1 at the filter
+     - all 12
+     - ``event that the model did not make: p0 lat pc=45cfa294e97b ...``
+   * - mute bit 1 stuck at 1 at the filter
+     - all 12
+     - ``p0 RECORDS_FILTERED (0x1024) reads 0x0000000a, expected
+       0x00000001``
+   * - mute condition inverted
+     - all 12
+     - ``p0 RECORDS_FILTERED (0x1024) reads 0x00000014, expected
+       0x00000001``
+   * - hart index swapped (``mute[!hart]``)
+     - registers,next=mute
+     - ``p0 mute 00 to 01: no landing edge from 53114 to 53120 gives
+       RECORDS_FILTERED 272 and qualifying records 201 and 23``
+   * - reset value 2'b11
+     - 11 of 12 (not mbist)
+     - ``p0 CTRL (0x1000) reads 0x00000019, expected 0x00000001``
+   * - reset value 2'b01
+     - 11 of 12 (not mbist)
+     - ``p0 CTRL (0x1000) reads 0x00000009, expected 0x00000001``
+   * - no reset
+     - reset_minimum, registers,next=mute
+     - ``p0 CTRL after a core reset with muted harts (0x1000) reads
+       0x00000019, expected 0x00000001``
+   * - read-back bits swapped
+     - registers,next=mute
+     - ``p0 CTRL (0x1000) reads 0x00000011, expected 0x00000009``
+   * - read-back bits missing
+     - registers,next=mute
+     - ``p0 CTRL (0x1000) reads 0x00000007, expected 0x0000001f``
+   * - write takes bits 5:4
+     - registers,next=mute
+     - ``p0 CTRL (0x1000) reads 0x0000000f, expected 0x0000001f``
+   * - write takes bits 3:2
+     - registers,next=mute, drops, mbist, mbist_fault, reservoir, random
+     - ``p0 CTRL (0x1000) reads 0x0000000d, expected 0x00000005``
+
+Not checked
+-----------
+
+The edge on which a write lands can't be told at the cluster's ports. A
+fault that gives the filter the bits one cycle late (an extra register)
+passed all twelve runs. The mute test then reports its writes landing on
+the fourth edge after acceptance instead of the third. Only a bench of the partition
+alone, which sees ``cfg_resp_valid``, could check that edge, and none was
+written.
+
+In traffic, the counters are read one per transfer, so the identity of the
+four is checked on the design's values only with the traffic stopped. A
+counter that lags the others by a cycle would stay inside the window of
+each read.
+
+The gate-level runs of the sign-off (``gatesim``) were not run.
