@@ -1,5 +1,5 @@
 CI_OUT = $(BUILD)/ci
-CI_STEPS := tools-present function-partition function-cluster function-partition-eco place-partition \
+CI_STEPS := tools-present function-partition function-cluster function-partition-eco mute-timing-rtl place-partition \
 	check-partition equiv-partition early-partition early-cluster
 
 .PHONY: ci function-partition function-cluster function-partition-eco

@@ -346,3 +346,105 @@ and pin edges at the new outline, the partition pitch on the M5 track grid,
 the record and shared strips, the channels, or the IR shares. It did not
 judge the top's IR drop or hold at FF on the boundary paths, which the
 sign-off runs cover.
+
+Review of the hart mute change (release 1.1)
+--------------------------------------------
+
+Release 1.1 adds the mute bits of ``CTRL`` as a change to release 1.0's routed
+partition (Implementation plan, Release 1.1: hart mute). The change request,
+the changed specification, the RTL patch and the plan were read against the
+requirements alone, after the change script's first trial runs and before the
+first sign-off run of the changed levels. The reader also simulated the
+patched RTL and read the trial layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The top's configuration named release 1.0's final DEF both as the
+       frozen start and as the final layout. The sign-off's frozen check
+       takes no start equal to the final layout, so the top could not pass.
+     - high
+     - The top's frozen table starts from release 1.0's final netlist
+       (ports, netlist, clock tree, logic). The top's DEF is held byte for
+       byte to release 1.0's digest, which shows its placement, pins and
+       outline unchanged.
+     - The ``frozen`` check of the top's change configuration, and
+       ``make release-1.0``.
+   * - M2
+     - Release 1.0 never asked software to write 0 to ``CTRL`` bits 31:3.
+       Its own register test writes 0xffffffff and reads 0x1f back from
+       release 1.1, and a readout routine that writes ``CTRL`` whole clears
+       mute bits.
+     - medium
+     - The specification now says that bits 31:5 read 0 and must be written
+       0, that 1.0 software sees no difference only if it writes 0 to bits
+       4:3, and that the readout procedure reads, modifies and writes
+       ``CTRL``. The register test and the frozen readout follow it.
+     - ``+test=registers +next=mute``, and the ``reservoir`` run.
+   * - M3
+     - Both mute registers went into scan chain 5 (902 flops against 900),
+       against the plan's one register a chain and the floorplan's rule of
+       chain lengths within one.
+     - medium
+     - The change script traces the chains in the database and puts each new
+       register on a chain of its own: chains 5 and 7 hold 901 flops and
+       invert. The integration notes give both.
+     - The own ``scan-shift`` check on the changed partition's and top's
+       final netlists (``make checks-eco``).
+   * - M4
+     - The read-back endpoints ``cfg_rdata[4:3]`` differ only on a read of
+       ``CTRL`` with a mute bit set, about one random value in 8,000. Four of
+       twenty seeds of the 16,384-value comparison missed one of them, which
+       would have left the old read-back logic in place.
+     - medium
+     - An endpoint that a new register feeds now counts as changed outright,
+       and the comparison uses 65,536 values.
+     - The netlist difference's log (six changed endpoints), and the
+       ``equiv`` and ``rtl`` checks of the changed partition.
+   * - M5
+     - The trial added three hold buffers on nets that feed the new cones
+       and also drive unchanged logic, not on the nets that the bound on
+       ``cells_added`` counted, so the bound was not derived from what the
+       repair may do.
+     - low
+     - Every start net is held during repair, so buffers can go only on new
+       nets. The bound counts one buffer on each of the eight new nets that
+       end at a register.
+     - The ``goals`` check of the changed partition (``cells_added``).
+   * - M6
+     - The cluster bench finds each write's landing edge from the counters,
+       so the mute bits taking effect one edge late passes every run.
+     - low
+     - A bench of the partition alone checks the landing edge against
+       ``cfg_resp_valid``.
+     - ``make mute-timing`` on the patched RTL and the changed partition's
+       final netlist.
+   * - M7
+     - The specification said that a frozen hart's records count as skipped,
+       but a frozen and muted hart's records count as filtered, since only
+       qualifying records are skipped.
+     - low
+     - The specification now says qualifying records.
+     - ``+test=registers +next=mute`` (a frozen and muted hart).
+   * - M8
+     - The plan did not run the own checks again on the changed levels, and
+       the checks read release 1.0's runs.
+     - low
+     - The checks take their runs, designs and configurations as settings;
+       ``make checks-eco`` runs them on the changed levels' sign-off runs.
+     - ``make checks-eco``.
+
+The reading found no fault in the RTL patch: the landing edge, both lanes
+carrying different harts in one cycle, the counters, the read-back, the
+reset and the configuration clock gate's enable behaved as the specification
+says in its simulation. It found no fault in the top's need for no RTL change,
+in the plan's cone counts and sums, or in the timing of the new paths in the
+trial layout. It did not run the sign-off, the own checks or gate-level
+simulation.

@@ -160,3 +160,27 @@ eco_check_settings = CHECKS=$(ECO_CHECKS) \
 .PHONY: checks-eco
 checks-eco: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory $(eco_check_settings) checks
+	@$(MAKE) --no-print-directory mute-timing
+
+# the edge on which a CTRL write reaches the filter, at the changed
+# partition's own ports: on the patched RTL, then on its final netlist
+MUTE_TIMING := $(ECO_CHECKS)/mute_timing
+MUTE_TIMING_BENCH := $(ECO_SRC)/tb/mps_partition_mute_tb.sv
+
+.PHONY: mute-timing mute-timing-rtl
+mute-timing-rtl: $(ECO_SRC)/applied check-models
+	@mkdir -p $(MUTE_TIMING)
+	@echo "mute timing: mps_partition, patched RTL"
+	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(MUTE_TIMING_BENCH) $(ECO_RTL) $(CHECK_MODELS) \
+		> $(MUTE_TIMING)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/rtl.log \
+		|| { tail -20 $(MUTE_TIMING)/rtl.log; exit 1; }
+	@tail -2 $(MUTE_TIMING)/rtl.log
+
+mute-timing: mute-timing-rtl
+	@test -f $(ECO_PARTITION)/final.v \
+		|| { echo "mute-timing: $(ECO_PARTITION)/final.v is missing; make eco-partition first"; exit 1; }
+	@echo "mute timing: mps_partition, final netlist"
+	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(MUTE_TIMING_BENCH) $(ECO_PARTITION)/final.v $(CHECK_MODELS) \
+		> $(MUTE_TIMING)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/netlist.log \
+		|| { tail -20 $(MUTE_TIMING)/netlist.log; exit 1; }
+	@tail -2 $(MUTE_TIMING)/netlist.log

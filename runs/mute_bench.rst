@@ -158,15 +158,115 @@ message is the first one of the ``registers,next=mute`` run.
      - registers,next=mute, drops, mbist, mbist_fault, reservoir, random
      - ``p0 CTRL (0x1000) reads 0x0000000d, expected 0x00000005``
 
-Not checked
------------
+Landing edge at the partition's ports
+-------------------------------------
 
 The edge on which a write lands can't be told at the cluster's ports. A
 fault that gives the filter the bits one cycle late (an extra register)
-passed all twelve runs. The mute test then reports its writes landing on
-the fourth edge after acceptance instead of the third. Only a bench of the partition
-alone, which sees ``cfg_resp_valid``, could check that edge, and none was
-written.
+passed all twelve runs, and the mute test then reports its writes landing
+on the fourth edge after acceptance instead of the third. A short bench of
+the partition alone, ``tb/mps_partition_mute_tb.sv``, is added by the bench
+patch to check that edge against ``cfg_resp_valid``.
+
+The bench holds ``core_rst_n`` low for 8 cycles, polls ``STATUS`` until
+initialization ends and checks that ``CTRL`` reads 0x1. It then makes 36
+``CTRL`` writes in traffic. From 2 to 6 cycles before each request until 2
+to 6 cycles after its answer, both lanes carry a record on every edge, one
+of each hart. The bench notes the edge that raises ``cfg_resp_valid``,
+which must be the edge after the one that accepts the request. With the
+traffic stopped for 16 cycles, it reads ``RECORDS_OFFERED``,
+``RECORDS_FILTERED`` and, for each hart, ``RES_SEEN`` + ``RES_SKIPPED``
+(the hart's qualifying records). These must equal the counts given by the
+old mute bits for the records sampled before the noted edge and by the new
+bits for the records sampled on it and later. Because every edge samples
+one record of each hart, a write that lands one edge early or late changes
+the count of each hart whose bit changed by one. ``RECORDS_PROCESSED`` +
+``RECORDS_DROPPED`` must equal the qualifying records, and ``CTRL`` must
+read back the written value.
+
+The twelve writes of one pass go through every change between the four
+mute states: each hart muted and unmuted alone, both together, one hart
+changed while the other stays muted, and the two swaps. The pass is run
+three times: lane 0 carrying hart 0, lane 0 carrying hart 1, and the harts
+placed on the lanes at random in each cycle. ``evt_valid`` is not checked,
+because the counts already fix the landing edge of each changed bit.
+
+``make mute-timing`` runs the bench on the patched RTL and then on the
+changed partition's final netlist (``build/eco/mps_partition/final.v``)
+with the cell and SRAM models, ``scan_en`` and ``test_mode`` at 0. It
+writes its logs to ``build/checks_eco/mute_timing/`` and fails when the
+simulator fails or a log lacks ``BENCH PASS``. The target was also seen to
+fail with the simulator's command replaced by a missing program, and by
+one that ran and printed nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+     - Last edge
+   * - patched RTL
+     - BENCH PASS, 36 writes, each landing on the edge that raised
+       ``cfg_resp_valid``
+     - 3,070
+   * - final netlist, zero delay
+     - BENCH PASS, 36 writes, each landing on the edge that raised
+       ``cfg_resp_valid``
+     - 3,070
+
+The whole target took 1.9 s. The netlist run also passed with three other
+seeds, and the bench runs unchanged in Verilator on the patched RTL.
+
+::
+
+    mute 00 to 01, lanes straight: answered at edge 299, counts fit landing edge 299
+    mute 11 to 01, lanes straight: answered at edge 685, counts fit landing edge 685
+    36 mute writes checked, finished at edge 3070
+    BENCH PASS
+
+Each fault below was applied to a copy of the patched RTL outside the
+build folder, and the bench was run on it. The first two were also run
+through ``make mute-timing`` with ``ECO_SRC`` pointed at the copy, and the
+target failed on both. The message is the first error of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Fault
+     - Writes failed
+     - Message
+   * - register between ``mute`` and the filter in ``mps_ingress.sv`` (one
+       edge late)
+     - 36 of 36
+     - ``mute 00 to 01, lanes straight, answered at edge 299: offered,
+       filtered and qualifying 20, 5, 5 and 10, expected 20, 6, 4 and 10,
+       which fits landing edge 300``
+   * - mute bits loaded on the edge that accepts the request (one edge
+       early)
+     - 36 of 36
+     - ``mute 00 to 01, lanes straight, answered at edge 299: offered,
+       filtered and qualifying 20, 7, 3 and 10, expected 20, 6, 4 and 10,
+       which fits landing edge 298``
+   * - register on lane 1 only
+     - 25 of 36
+     - ``mute 00 to 10, lanes straight, answered at edge 456: offered,
+       filtered and qualifying 22, 3, 11 and 8, expected 22, 4, 11 and 7,
+       which fits landing edge 457``
+   * - lane index for the hart (``mute[lane]``)
+     - 18 of 36 (none with lane 0 carrying hart 0)
+     - ``mute 00 to 01, lanes crossed, answered at edge 1232: offered,
+       filtered and qualifying 18, 6, 9 and 3, expected 18, 6, 3 and 9,
+       which fits no landing edge from 1229 to 1238``
+
+Not checked
+-----------
+
+The partition bench checks the landing edge by counts. A fault that
+filtered one record of a hart before the edge and passed one of the same
+hart after it would keep the counts. The netlist run has no delays. The
+bench is not one of the sign-off's bench runs, and ``mute-timing`` is run
+by hand, outside ``checks-eco``.
 
 In traffic, the counters are read one per transfer, so the identity of the
 four is checked on the design's values only with the traffic stopped. A
