@@ -76,7 +76,7 @@ def main():
     marks = db.Region(top.begin_shapes_rec(gate_layer)) + db.Region(top.begin_shapes_rec(register_layer))
     area = marks.bbox().enlarged(int(4 / layout.dbu), int(4 / layout.dbu))
     view.zoom_box(area.to_dtype(layout.dbu))
-    view.save_image(detail, 900, int(900 * area.height() / area.width()))
+    view.save_image(detail, 600, int(600 * area.height() / area.width()))
     print(f'eco picture: {len(added)} cells marked, detail {area.to_dtype(layout.dbu)} um')
 
 

@@ -75,7 +75,6 @@ foreach net [$block getNets] {
 
 # new registers take the scan twin of their flop, as the scan swap gives it
 set new_insts {}
-set touched_nets {}
 foreach register $registers {
     lassign $register name cell clock_inst clock_pin
     if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $cell -> drive flavor]} {
@@ -92,9 +91,7 @@ dict for {net source} $sources {
     lassign $source kind name pin
     switch $kind {
         instance {
-            set found [output_net [find_inst $name] $pin]
-            dict set nets $net $found
-            dict set touched_nets [$found getName] 1
+            dict set nets $net [output_net [find_inst $name] $pin]
         }
         new_register {
             dict set nets $net [odb::dbNet_create $block eco_$net]
@@ -172,7 +169,6 @@ while {[llength $old_nets]} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     foreach input $inputs {
-        dict set touched_nets $input 1
         lappend old_nets $input
     }
 }
@@ -341,9 +337,6 @@ foreach register $registers {
     [$inst findITerm SE] connect $enable
     $scan_in disconnect
     $scan_in connect [output_net $inst QN]
-    foreach net [list $leaf_net $previous $enable [output_net $inst QN]] {
-        dict set touched_nets [$net getName] 1
-    }
     lappend scan_links [list $name [$next getName] [$leaf_net getName] $chain]
     puts "eco: $name on clock net [$leaf_net getName], in scan chain $chain ahead of [$next getName]"
 }
@@ -375,13 +368,12 @@ place_new
 global_connect
 global_route -end_incremental
 
-# repair on the global routes: sizes of the new cells, and buffers on the
-# nets that the change touched
+# repair on the global routes. Cells and nets of the start are held, so
+# repair may only size the new cells and buffer the new nets, and no path
+# of the start changes.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# cells and nets of the start are held: repair may only size the new cells
-# and buffer the new nets, so no path of the start changes
 foreach inst [$block getInsts] {
     if {[dict exists $start_insts [$inst getName]]} {
         $inst setDoNotTouch 1
