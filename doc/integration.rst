@@ -438,14 +438,14 @@ layout is release 1.0's. Integration must take again:
    * - View
      - Release 1.1
    * - partition GDS, final netlists, Liberty at SS, TT and FF, SPEF, SDC
-     - new: the change adds 178 cells and removes 65
+     - new: the change adds 175 cells and removes 65
    * - partition abstract LEF
      - unchanged, byte for byte, since the pins and the outline are
    * - top GDS
      - new, with the changed partition merged in
-   * - top netlists, abstract LEF, SPEF, bump map and grid
+   * - top netlists, abstract LEF, SPEF, SDC, bump map and grid
      - unchanged
-   * - top Liberty-dependent timing reports and IR reports
+   * - top timing and IR reports
      - new, from the top's sign-off run with the changed partition's views
 
 Software written for release 1.0 runs unchanged if it writes 0 to ``CTRL``
