@@ -142,7 +142,94 @@
          check_read_write(partition_address(p, REG_LEVEL_MASK), 32'hff, $sformatf("p%0d LEVEL_MASK", p));
          check_read_write(partition_address(p, REG_MIN_LATENCY), 32'hfff, $sformatf("p%0d MIN_LATENCY", p));
          check_read_write(partition_address(p, REG_HIST_THRESHOLD), 32'h3ff, $sformatf("p%0d HIST_THRESHOLD", p));
-@@ -2971,6 +2993,7 @@
+@@ -2015,6 +2037,86 @@
+       reg_write({4'd0, REG_SPILL_BASE_LO}, 32'h10);
+       sweep_and_check(1);
+       check_all_counters();
++
++      hot_sum_bits();
++    endtask
++
++    // one key for each bit of the latency sum in each hot-table SRAM. Its first
++    // event carries that bit alone and its second every other bit below 19,
++    // which adds to the halved entry, and both sweeps spill and compare it.
++    task hot_sum_bits();
++      localparam int HITS = 160;
++      logic [47:0] pc [2][20];
++      logic [35:0] page [2][20];
++      int position [2][20];
++      logic [19:0] sum [2][20];
++      logic [19:0] expected_sum [2][20];
++      logic [19:0] expected_count;
++      logic [31:0] merged;
++
++      set_all_thresholds(HITS, 0);
++      reg_write({4'd0, REG_SPILL_THRESHOLD}, 1);
++      for (int bank = 0; bank < 2; bank++)
++        for (int bit_index = 0; bit_index < 20; bit_index++) begin
++          page[bank][bit_index] = random_page();
++          position[bank][bit_index] = 2 * (12 * bit_index + $urandom_range(11, 0)) + bank;
++          pc[bank][bit_index] = pc_at_hot_position(bit_index % PARTITIONS, 0, page[bank][bit_index], position[bank][bit_index]);
++        end
++
++      for (int round = 0; round < 2; round++) begin
++        for (int bank = 0; bank < 2; bank++)
++          for (int bit_index = 0; bit_index < 20; bit_index++) begin
++            if (round == 0) begin
++              sum[bank][bit_index] = 20'd1 << bit_index;
++              expected_sum[bank][bit_index] = sum[bank][bit_index];
++            end else begin
++              sum[bank][bit_index] = 20'h7ffff & ~(20'd1 << bit_index);
++              expected_sum[bank][bit_index] = (expected_sum[bank][bit_index] >> 1) + sum[bank][bit_index];
++            end
++          end
++        expected_count = (round == 0) ? HITS : HITS / 2 + HITS;
++        merged = cluster.events_merged;
++
++        // ten keys a partition in turn, on both lanes, so that each cycle
++        // makes one combined operation in each table
++        for (int slot = 0; slot < 10; slot++)
++          for (int pair = 0; pair < HITS / 2; pair++) begin
++            bundle_t bundle;
++            bundle = empty_bundle();
++            for (int p = 0; p < PARTITIONS; p++) begin
++              int bank;
++              int bit_index;
++              bank = slot % 2;
++              bit_index = p + PARTITIONS * (slot / 2);
++              for (int lane = 0; lane < 2; lane++) begin
++                int hit;
++                int latency;
++                hit = 2 * pair + lane;
++                latency = int'(sum[bank][bit_index]) / HITS + ((hit < int'(sum[bank][bit_index]) % HITS) ? 1 : 0);
++                bundle[2*p + lane] = make_record(pc[bank][bit_index], page[bank][bit_index], 0, latency, lane);
++              end
++            end
++            void'(send(bundle));
++          end
++        wait_quiet();
++
++        // every planned entry must be in the model before the spill is compared
++        if (cluster.events_merged != merged + 40)
++          fail($sformatf("latency sum keys made %0d events, expected 40", cluster.events_merged - merged));
++        for (int bank = 0; bank < 2; bank++)
++          for (int bit_index = 0; bit_index < 20; bit_index++) begin
++            logic [127:0] planned;
++            planned = {1'b1, 1'b0, 2'(bit_index % PARTITIONS), pc[bank][bit_index], page[bank][bit_index],
++                       expected_count, expected_sum[bank][bit_index]};
++            foreach (cluster.table_[position[bank][bit_index]][k])
++              if (cluster.table_[position[bank][bit_index]][k].value !== planned)
++                fail($sformatf("hot table model holds %s at position %0d, planned %s",
++                               entry_text(cluster.table_[position[bank][bit_index]][k].value),
++                               position[bank][bit_index], entry_text(planned)));
++          end
++        sweep_and_check(1);
++      end
++      check_all_counters();
+     endtask
+ 
+     // March C- is ten operations on each word, one a cycle, and the largest
+@@ -2971,6 +3073,7 @@
            cluster.merged(deferred[k]);
        end
        deferred.delete();
@@ -150,7 +237,7 @@
        check_all_counters();
      endtask
  
-@@ -3101,6 +3124,320 @@
+@@ -3101,6 +3204,320 @@
        check_cluster_counters();
      endtask
  

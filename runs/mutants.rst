@@ -104,3 +104,91 @@ the control logic. The partition's report lists mutant 7 as surviving and
 mutant 102 as surviving in the control draw. A bench of the partition alone,
 which could see ``cfg_rdata`` at its port, was not written. The comparison
 harness and its traces stayed outside the repository.
+
+Hot-table sum in release 1.1
+----------------------------
+
+The mutants check of the top's release 1.1 configuration caught 28 of 30
+mutants over all modules and 20 of 20 in the control logic. Mutant 14 is the
+BIST pattern explained above. The other survivor was new::
+
+    survivor 4 (all): build/eco/src/rtl/cluster/mps_hot_bank.sv:98: u_hot_table.gen_bank[0].u_bank.op_sum[11] stuck at 0 (Yosys's $dff, pin Q, bit 11 of 20)
+
+``op_sum`` is the sum that an event adds to its entry in hot-table SRAM 0, or
+that a new entry takes (Interface specification, Hot table). A latency event
+adds bucket b5, which has 8 bits. The bit is therefore used only by a
+histogram event with ``hot_hash[0]`` at 0 whose latency sum has bit 11 set.
+The sum leaves the cluster only in spilled entries. The bench compares those
+exactly while its hot-table model is exact, which ends when the first event
+finds the hot-table queue full (``HOT_DROPPED`` above the model's count).
+After that the table is checked by invariants that do not cover the sums.
+
+Release 1.0's bench caught the mutant in ``random,seed=3``. That run dropped
+no event, so its model was exact for all 14 such events. In release 1.1 the
+frozen readout reads ``CTRL`` before each of its two writes. The driver draws
+a random idle record for every idle lane in every cycle, from the same random
+stream as the test in Verilator, so the extra cycles change the rates,
+thresholds and records of the run from round 2 on. The first such event now
+comes in round 4, and in the same round 8 events find the queue full, so none
+is compared. Of the other runs, ``reset_traffic`` (4 such events) and
+``drops`` (3) never spill them, and ``hazards`` (55) checks the table by
+invariants. The counts are from a print added to a copy of the reference
+model. No run of release 1.1 compares such a sum, and in release 1.0 one did
+by chance.
+
+The spill test now ends with a step for the sum. It uses one key for each
+bit of the 20-bit sum in each of the two SRAMs, 40 keys at distinct positions,
+with ``HIST_THRESHOLD`` at 160 and ``LAT_THRESHOLD`` at 0. Each partition
+sends its ten keys in turn on both lanes, so that every cycle makes one
+combined operation, with latencies chosen to give each event an exact sum. In
+the first round, the event of the key for bit k carries 2\ :sup:`k` alone and
+takes its entry. A sweep then spills, compares and halves every entry. In the
+second round, each key's event carries every bit below 19 except bit k, which
+adds to the halved entry, and a second sweep compares again. Before each
+sweep the bench checks that its model holds all 40 planned entries with
+their counts and sums, so the step fails if a change of traffic takes the
+entries out of the compare. The step adds 4,782 cycles to the spill run.
+
+Mutant 4 was caught by the bench rebuilt as the sign-off's mutant build,
+with the changed bench, in the ``spill`` run alone. The other eleven runs
+passed, as did all twelve without a mutant::
+
+    ERROR edge 50647: spilled entry valid=1 hist p3 pc=00d28b09649d page=dc2dc669e count=160 sum=0 at position 266; expected valid=1 hist p3 pc=00d28b09649d page=dc2dc669e count=160 sum=2048
+
+The spill run also caught it with ``+seed`` at 1, 2, 5, 9 and 17, and passed
+with those seeds without it. Every bit of ``op_sum`` stuck at 0 and at 1 in
+each SRAM (80 faults) was then applied to a copy of the patched RTL, and the
+twelve runs were repeated in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Caught
+     - Survived
+   * - release 1.1, before the change
+     - 61 of 80
+     - stuck at 0 of bits 11 to 19 in SRAM 0 and of bits 10 to 19 in SRAM 1
+   * - with the sum step
+     - 80 of 80
+     - none; the 19 are caught by the ``spill`` run alone
+
+The sign-off's ``design`` and ``bench`` checks pass on both release 1.1
+configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Simulation time of the twelve runs, before and after
+   * - partition
+     - 12 of 12 runs pass
+     - 9.6 s, 10.8 s
+   * - top
+     - 12 of 12 runs pass
+     - 11.8 s, 11.4 s
+
+The mutants, coverage and gate-level checks were not rerun with the changed
+bench, and the step was not run in the four-state simulator. The fault
+harness stayed outside the repository.
