@@ -547,3 +547,7 @@ The RTL is frozen. The partition's area is fixed (Partition floorplan) at
 177.930 um, with a core of 87.750 x 175.770 um. A later
 RTL change needs a reason from a report, a review or a failing test, and is
 listed here with it.
+
+Release 1.1 changes the RTL of release 1.0 by the hart mute alone, asked for
+by chip software, as a patch applied to a copy (Release 1.1: hart mute). The
+RTL in the repository stays release 1.0's.

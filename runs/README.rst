@@ -258,3 +258,44 @@ reports, the diagnosis and what followed.
      - 0 judged
      -
      - Oleander-MPS overview, Release 1.0
+   * - release 1.1 change stage, trial runs
+     - partition
+     - change stage; both new registers on chain 5, three buffers on start
+       nets (178 cells added)
+     - +41.2 (stage's own)
+     - 0
+     - +7.5
+     - 0
+     - not run
+     - 15,998 (die)
+     - eco_hart_mute
+   * - release 1.1 change run
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +44.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 15,998 (die)
+     - eco_hart_mute
+   * - release 1.1 change run
+     - top
+     - sign-off, SIGNOFF PASS
+     - +100.9
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - eco_hart_mute
+   * - own checks on the changed levels
+     - both
+     - ``make checks-eco``, all passed
+     - +44.8 (flat)
+     - 0
+     - +6.0 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - eco_hart_mute

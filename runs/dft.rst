@@ -129,6 +129,20 @@ on an event that the reference model did not make::
 The whole check takes about 50 s.
 
 
+Release 1.1
+-----------
+
+The change of release 1.1 adds two scan flip-flops, ``u_registers.mute[1:0]``,
+on the configuration clock gate's tree, each in a chain of its own just ahead
+of a register of the same leaf (chains 5 and 7 of each partition, now 901
+flops and inverted). The same checks ran on the changed levels' sign-off runs
+(``make checks-eco``): the shift check traced and shifted all 8 chains of the
+partition and all 36 chains of the cluster without a wrong or unknown bit,
+and the clock-gating check found 26,103 of 33,218 registers (78.6%) behind
+257 gates, a partition 5,640 of 7,202 behind 58, each gate opening and closing
+in the ``workload`` or ``hazards`` run on the final netlists.
+
+
 What is not shown
 -----------------
 
