@@ -444,7 +444,8 @@ layout is release 1.0's. Integration must take again:
    * - top GDS
      - new, with the changed partition merged in
    * - top netlists, abstract LEF, SPEF, SDC, bump map and grid
-     - unchanged
+     - unchanged (the SPEF's date line and the grid description's source
+       line aside)
    * - top timing and IR reports
      - new, from the top's sign-off run with the changed partition's views
 
