@@ -8,8 +8,9 @@ implementation plan describes it (Release 1.1: hart mute), and both levels
 were signed off again with their change configurations
 (``signoff/mps_partition_eco.toml``, ``signoff/mps_cluster_eco.toml``).
 The figures below come from those runs, made with ``--record`` on the sources
-of commit ``4bd8155`` (the change script of the later commit ``TBD`` writes
-the same DEF byte for byte).
+of commit ``4bd8155``. The release run of commit ``79c3b19`` (the README,
+Release 1.1) repeated them from a clean clone: the change stage wrote the
+same DEF byte for byte, and both levels' figures equalled the record.
 
 .. image:: partition_eco.png
    :width: 250
@@ -176,7 +177,31 @@ start that equals the final DEF byte for byte, which the top's does. It
 therefore judges ports, netlist, clock tree and logic, and the digest stands
 for placement, pins and outline.
 
-MUTANTS
+Mutants
+-------
+
+The change run of the top had a new survivor, mutant 4, the hot table's sum
+bit 11 of SRAM 0 stuck at 0 (caught in release 1.0 by the ``random`` run by
+chance). The ``spill`` run now compares every bit of the sum in each hot
+SRAM (``runs/mutants.rst``, Hot-table sum in release 1.1), and the release
+run caught it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition, all and control
+     - Top, all and control
+   * - change runs (commit ``4bd8155``)
+     - 29 of 30, 19 of 20 (survivors 7, 102)
+     - 28 of 30, 20 of 20 (survivors 4, 14)
+   * - release run (commit ``79c3b19``)
+     - 29 of 30, 19 of 20 (survivors 7, 102)
+     - 29 of 30, 20 of 20 (survivor 14)
+
+No drawn mutant fell in the change's logic. Thirteen faults of the new logic
+made by hand, and the mute bits applied one edge late or early, are each
+caught (``runs/mute_bench.rst``).
 
 DRC draws
 ---------

@@ -1,5 +1,40 @@
-Hand-off of release 1.0
-=======================
+Hand-off
+========
+
+Release 1.1
+-----------
+
+``make handoff`` ran in the release clone of commit ``79c3b19``, after its
+``make signoff``, and built ``build/handoff/`` from the changed partition's
+and the top's release sign-off runs (``build/signoff/mps_partition_eco``,
+``build/signoff/mps_cluster_eco``) and the own checks of the same runs, in
+171 seconds. It ran no layout stage. Lines of its comparison::
+
+    PASS mps_partition: 46 of 46 recorded inputs equal the checkout and build
+    PASS mps_cluster: 56 of 56 recorded inputs equal the checkout and build
+    PASS MANIFEST lists 157 files with their sha256
+    PASS mps_partition/mps_partition.gds equals build/eco/mps_partition/final.gds as the run of mps_cluster read it
+    PASS mps_partition/mps_partition.lef equals build/eco/mps_partition/views/mps_partition.lef as the run of mps_cluster read it
+    PASS mps_cluster/mps_cluster.gds equals build/eco/mps_cluster/final.gds as the run of mps_cluster read it
+    handoff compare: PASS, 0 of 45 items differ
+
+The constraints read back alone give the runs' slacks, for example::
+
+    mps_partition.func.SS.sdc reads alone, clocks core_clk, setup 44.79, hold 22.86, output setup 179.23, output hold 138.00 as the run
+    mps_partition.func.FF.sdc reads alone, clocks core_clk, setup 288.61, hold 7.31, output setup 385.46, output hold 65.31 as the run
+
+In the working tree, a hand-off made after the testbench patch had changed,
+against runs that had read the earlier patch, failed on exactly that input
+(``45 of 46 recorded inputs equal the checkout and build, not
+build/eco/src/tb/mps_bench_pkg.sv``, at both levels).
+
+Compared with release 1.0's hand-off, the partition's abstract LEF is equal
+byte for byte, and the top's netlists, LEF, SDC and bump table are equal,
+its SPEF apart from the date line and its grid description apart from the
+line that names the database.
+
+Release 1.0
+-----------
 
 ``make handoff`` ran in the release clone of commit ``43013cd``, after its
 ``make signoff``, and built ``build/handoff/`` from the partition's and the
