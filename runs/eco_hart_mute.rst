@@ -177,6 +177,30 @@ start that equals the final DEF byte for byte, which the top's does. It
 therefore judges ports, netlist, clock tree and logic, and the digest stands
 for placement, pins and outline.
 
+Own checks
+----------
+
+``make checks-eco`` ran the own checks on both change runs (in the working
+tree at 11:32 UTC, and again in the release run). Lines of the release
+run's log::
+
+    PASS func   slow  setup     44.8 ps (tns 0.0)  hold     21.4 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS func   fast  setup    358.4 ps (tns 0.0)  hold      6.1 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS shift  fast  setup    696.7 ps (tns 0.0)  hold      6.0 ps (tns 0.0)  copies 4  unannotated 0, partly 0
+    PASS scan shift of mps_partition: 8 chains, 965 shift cycles
+    PASS scan shift of mps_cluster: 36 chains, 1503 shift cycles
+    PASS utilization 51.9%, SLVT 0.0% of the cluster's cells (at most 28%)
+    PASS static IR drop at 1.25 times the workload's power
+    PASS clock gating of mps_cluster: 26103 of 33218 registers behind 257 gates
+    36 mute writes checked, finished at edge 3070
+    BENCH PASS
+
+The scan shift check found chains 5 and 7 of the partition at 901 flops,
+inverted, and the others at 900. Flat hold at FF in ``func`` reads 6.1 ps,
+against 5.4 ps on release 1.0's layouts. At 1.25 times the workload's power
+the drops add to 1.556% (VDD) and 1.604% (VSS) over all levels, as in
+release 1.0.
+
 Mutants
 -------
 
