@@ -120,8 +120,15 @@ Lines of the change run's report::
 
 The ``rtl`` check proves 6,214 of the 7,202 registers' next states against the
 RTL, against 6,372 of 7,200 in release 1.0's run, and rests the others on its
-random runs, as there. The cause of the 158 fewer proofs was not analysed;
-``equiv`` proves all 7,202 against the patched synthesis.
+random runs, as there. The points that it leaves to the random runs
+(``rtl/points.txt`` of the release run) lie in the same groups as release
+1.0's, the histogram and latency banks' forwarding registers, event slots and
+SRAM write data and the reservoir's multipliers and entry data, most of the
+difference in the reservoir's entry data (411 points against 257). None is
+in the change's logic: ``mute``, ``qualify`` and ``cfg_rdata`` are all
+proved. Why the proofs of the reservoir's entries ended undecided more often
+was not analysed; ``equiv`` proves all 7,202 registers against the patched
+synthesis.
 
 Top
 ---
