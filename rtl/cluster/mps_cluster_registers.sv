@@ -42,6 +42,9 @@ module mps_cluster_registers (
 
   localparam int COUNTERS = 5;
 
+  // base revision 2, metal revision 0
+  localparam logic [7:0] REVISION = 8'h20;
+
   logic                      accept;
   logic                      cluster_access;
   logic                      register_write;
@@ -59,6 +62,7 @@ module mps_cluster_registers (
   logic [31:0]               interval_left;
   logic                      interval_due;
   logic                      credit_overflow;
+  logic [7:0]                revision;
 
   logic [COUNTERS-1:0][31:0] counter;
   logic [COUNTERS-1:0]       counter_step;
@@ -204,10 +208,17 @@ module mps_cluster_registers (
     end
   end
 
+  // revision cells, moved by a metal change
+  mps_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   always_comb begin
     case (offset)
-      10'h000: read_value = 32'h4d505301;
+      10'h000: read_value = {24'h4d5053, revision};
       10'h001: read_value = {31'd0, spill_enable};
       10'h002: read_value = {28'd0, sweep_waiting, credit_overflow, init_busy, sweep_busy};
       10'h003: read_value = age_interval;

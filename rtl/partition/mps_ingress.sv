@@ -19,6 +19,7 @@ module mps_ingress #(
 
   input  logic                                  blocked,
   input  logic                                  enable,
+  input  logic [1:0]                            mute,
   input  logic [7:0]                            level_mask,
   input  logic [11:0]                           min_latency,
 
@@ -99,7 +100,8 @@ module mps_ingress #(
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       rec_accepted[lane] = rec_valid[lane] && !blocked;
-      rec_qualify[lane] = rec_accepted[lane] && enable && level_mask[rec_level[lane]] && rec_latency[lane] >= min_latency;
+      rec_qualify[lane] = rec_accepted[lane] && enable && !mute[rec_hart[lane]] && level_mask[rec_level[lane]]
+                          && rec_latency[lane] >= min_latency;
       rec_hist_bank[lane] = BANK_BITS'({1'b0, rec_hist_select[lane]} % 4'(NUM_BANKS));
       rec_lat_bank[lane] = BANK_BITS'({1'b0, rec_lat_select[lane]} % 4'(NUM_BANKS));
 

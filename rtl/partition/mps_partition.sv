@@ -68,6 +68,7 @@ module mps_partition #(
 
   logic        enable;
   logic [1:0]  freeze;
+  logic [1:0]  mute;
   logic [7:0]  level_mask;
   logic [11:0] min_latency;
   logic [9:0]  hist_threshold;
@@ -181,6 +182,7 @@ module mps_partition #(
     .rec1_hart     (rec1_hart),
     .blocked       (blocked),
     .enable        (enable),
+    .mute          (mute),
     .level_mask    (level_mask),
     .min_latency   (min_latency),
     .accepted      (accepted),
@@ -363,6 +365,7 @@ module mps_partition #(
     .cfg_rdata       (cfg_rdata),
     .enable          (enable),
     .freeze          (freeze),
+    .mute            (mute),
     .level_mask      (level_mask),
     .min_latency     (min_latency),
     .hist_threshold  (hist_threshold),

@@ -14,6 +14,7 @@ module mps_partition_registers #(
 
   output logic                   enable,
   output logic [1:0]             freeze,
+  output logic [1:0]             mute,
   output logic [7:0]             level_mask,
   output logic [11:0]            min_latency,
   output logic [9:0]             hist_threshold,
@@ -122,6 +123,7 @@ module mps_partition_registers #(
     if (!rst_n) begin
       enable <= 1'b1;
       freeze <= 2'b00;
+      mute <= 2'b00;
       level_mask <= 8'hff;
       min_latency <= 12'h000;
       hist_threshold <= 10'h040;
@@ -131,6 +133,7 @@ module mps_partition_registers #(
         CTRL_OFFSET: begin
           enable <= request_wdata[0];
           freeze <= request_wdata[2:1];
+          mute <= request_wdata[4:3];
         end
         LEVEL_MASK_OFFSET: level_mask <= request_wdata[7:0];
         MIN_LATENCY_OFFSET: min_latency <= request_wdata[11:0];
@@ -196,7 +199,7 @@ module mps_partition_registers #(
   always_comb begin
     read_value = '0;
     case (request_addr)
-      CTRL_OFFSET: read_value = {29'd0, freeze, enable};
+      CTRL_OFFSET: read_value = {27'd0, mute, freeze, enable};
       STATUS_OFFSET: read_value = {29'd0, drained, init_busy};
       LEVEL_MASK_OFFSET: read_value = {24'd0, level_mask};
       MIN_LATENCY_OFFSET: read_value = {20'd0, min_latency};
