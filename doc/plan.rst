@@ -538,6 +538,224 @@ top's frozen table starts from release 1.0's final netlist and keeps its
 ports, netlist, clock tree and logic, with no cell added, removed or
 resized. Setup, hold, IR drop and every other bar stay those of release 1.0.
 
+Releases 2.0 and 2.1: spare cells and a metal revision
+------------------------------------------------------
+
+Release 2.0 is a new base: both levels laid out again from the RTL, with
+spare cells in both and a revision field in ``CL_ID`` that a metal change
+can move. Release 2.1 is then a change of release 2.0 in metal alone: no
+cell is added, removed, moved or resized, and the base layers stay as they
+are.
+
+The base's RTL change
+~~~~~~~~~~~~~~~~~~~~~
+
+Two changes, and no others; the RTL is frozen again after them.
+
+- Release 1.1's hart mute is folded into the RTL, the reference model and
+  the testbench, where release 1.1 kept it as patches applied to a copy.
+- ``CL_ID`` bits 7:4 give the base revision and bits 3:0 the metal
+  revision, so release 2.0 reads 0x4d505320 (Interface specification,
+  Cluster registers). Releases 1.0 and 1.1 read 0x4d505301, so software
+  could not tell them apart, and a release after a metal change could not be
+  told from its base at all. Each of the eight bits comes from a revision
+  cell, ``mps_revision_bit`` behind ``mps_revision`` in the top's register
+  block: a tie-high and a tie-low cell of the kit, with the bit's net on the
+  one that the bit's value names and the other's output open. Synthesis
+  keeps both cells, so the read multiplexer takes a net and not a folded
+  constant. A metal change moves the net to the other cell of its pair.
+
+Spare kit
+~~~~~~~~~
+
+A metal change can use only the cells that the base holds. Each spare
+cluster holds the kit below, all of the kit's RVT cells, named
+``spare_c<cluster>_<kind><n>``. The kit follows from the changes expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - For
+   * - 3 ``OR4x1``, 1 ``OR3x1``, 1 ``AND2x2``
+     - one lane of the release 2.1 change (below), from one cluster
+   * - 1 ``SDFHx1``, 1 ``AO22x1``, 1 ``AO21x1``
+     - one register bit beside any register group: the flip-flop, its hold
+       multiplexer (write enable and write data, or the held value) and its
+       read-back term into the read multiplexer
+   * - 2 ``INVx2``, 1 ``BUFx4``
+     - the hold multiplexer's inverted enable, a polarity, and repair of a
+       path that the change makes longer
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``XOR2x1``
+     - a term added to or taken from a condition, or one compare bit
+   * - 1 ``TIELOx1``
+     - the tie of the cluster's own inputs
+
+That is 17 cells, 6.858 um of row and 1.85 um2 a cluster. Every input is on
+the cluster's tie-low net and every output is open. The gates, the tie and
+the tie net are held (dont-touch), so repair neither sizes nor buffers them.
+The flip-flop is not held, since the tree builder stops at a held sink.
+
+The spare flip-flop is clocked: its clock pin joins the level's core clock
+before the tree is built, so it is a sink of the tree like any register, and
+its data, scan input and scan enable are on the tie. A flip-flop with a tied
+clock is an unclocked register to the flow's setup check, and using it in a
+metal change would mean a new clock wire into the tree; a clocked spare
+needs only its data and output rewired. It costs one clock pin a cluster.
+The spares are outside the scan chains: the stitch takes no cell of the
+prefix, and the floorplan check and the scan shift check count spares apart
+and fail on a spare in a chain. Full scan covers the design's registers;
+the spares are no part of it.
+
+Spare grid
+~~~~~~~~~~
+
+A change that uses a spare takes a detour from the logic that it changes to
+the nearest cluster and back. The grid's pitch is the one whose detour a
+path with a typical slack of the partition can take.
+
+- Endpoint slack: a histogram of the setup slack of release 1.1's
+  partition, read by the layout tool with the flow's SDC and the sign-off
+  run's slow-corner parasitics, has its median at about 500 ps and its tenth
+  percentile at about 295 ps over 22,619 endpoints (the top's tenth
+  percentile is about 290 ps). Its worst endpoint reads -95 ps, where the
+  sign-off reads +44.8 ps; the difference was not analysed, and only the
+  body of the distribution is used. The grid is set for the tenth
+  percentile, so that nine paths in ten can take a change.
+- The change's own gates: three levels of the kit's x1 gates (``OR4x1``,
+  ``OR3x1``, ``AND2x2``), about 130 ps at the slow corner (Liberty). With
+  the setup uncertainty of 35 ps and 10 ps for the repair's rounding,
+  295 - 130 - 45 = 120 ps remain for the wire.
+- Wire: a detour of D um driven by an x1 gate takes about
+  k c D + r c D^2 / 2, with k = 6.4 ps/fF (the kit's x1 gates at the slow
+  corner), c = 0.173 fF/um and r = 32.3 ohm/um (the platform's signal-wire
+  values). 120 ps gives D = 88 um.
+- On a square grid of pitch P, no point is farther than P from a cluster
+  (P/2 each way), and the detour goes there and back: 2 P <= 88 um, so
+  P <= 44 um.
+
+Each region of rows that holds logic gets the fewest columns and rows whose
+pitch is at most 44 um, with a cluster at the middle of each cell of the
+grid. A point that falls on an SRAM, its halo or a blockage moves to the
+nearest free place.
+
+- Partition: the core (87.750 x 175.770 um) as 2 x 4, pitch 43.9 um: 8
+  clusters, 136 cells, 14.8 um2, 0.10% of the core.
+- Top: the strip above the partitions (about 375.5 x 95.8 um) as 9 x 3,
+  pitch 41.7 x 31.9 um: 27 clusters, 459 cells, 50 um2. The 4 um strip below
+  the partitions holds only the record ports' buffers and gets none; points
+  over the partitions get none.
+
+Placement: after the first global placement, before the scan stitch, a
+script places each cluster by query. For each kit cell in turn it takes the
+site run nearest the grid point that is free of fixed cells (taps, end caps,
+SRAMs), blockages, other spares and revision cells, and holds the fewest
+placed cells, so the cluster forms around its point. Spares are then placed
+FIRM, so the later placement, legalization and repair place other cells
+around them and never move them. Utilization is given with and without them
+in the release's record.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The floorplan's tie repair gives every tie that it repairs a new cell beside
+each load and deletes the old one, which would take a revision bit's net
+from its pair. The revision cells use the kit's RVT tie cells, which the
+repair is not given (it repairs the LVT tie cells that synthesis uses), and
+the floorplan holds them and their nets before the repair. After the first
+global placement a script places each pair on free sites beside the cell
+that takes the bit (its read-multiplexer input), FIRM. The top's floorplan
+check finds all eight pairs: both cells present, one output on the bit's
+net and the other open, the net reaching the read multiplexer alone, and
+both cells within 3 um of that input.
+
+Release 2.1
+~~~~~~~~~~~
+
+The change: a record whose latency field is all ones (4,095, the core's
+saturated count) is filtered whatever ``MIN_LATENCY`` holds; it is counted
+in ``RECORDS_OFFERED`` and ``RECORDS_FILTERED`` and has no other effect.
+``CL_ID`` reads 0x4d505321. In the RTL, ``rec_qualify[lane]`` takes
+``rec_latency[lane] != 12'hfff``, and the top's revision value becomes 0x21.
+
+Changed endpoints: in the partition ``u_ingress.qualify[0]`` and
+``u_ingress.qualify[1]`` alone, at the top the read-back of ``CL_ID`` bit 0
+alone. They are found by the equivalence checker between the two synthesized
+netlists, whose failing points are the changed endpoints, and not by random
+values: the new term differs only on a valid, enabled, unmuted,
+level-enabled and unblocked record of latency 4,095, about one value in
+2^20.
+
+The patch of a lane, between the base netlist's nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output
+   * - three ``OR4x1``
+     - the inverted outputs (QN) of ``u_ingress.rec_latency`` bits 3:0, 7:4
+       and 11:8 of the lane
+     - one for each nibble: high unless the nibble is all ones
+   * - ``OR3x1``
+     - the three OR4 outputs
+     - high unless the latency is 4,095
+   * - ``AND2x2``
+     - the net that drives the qualify register's data pin now (the old
+       condition with the synchronous reset), and the OR3 output
+     - the qualify register's data pin
+
+Five spares of one cluster a lane, the two clusters nearest each lane's
+registers; the kit holds one lane's patch, so each lane takes its own
+cluster. The change's counters need no logic of their own: ``RECORDS_FILTERED``
+counts accepted records that do not qualify, and events, tables and
+reservoir take qualifying records only. At the top the metal stage moves
+the net of ``CL_ID`` bit 0 from its tie-low to its tie-high cell.
+
+The metal stage is a script on release 2.0's final database of each level.
+It reads the changed endpoints from the equivalence checker's report and
+holds them to the ends above, finds the nets by query, takes the nearest
+free spares of each kind, moves their inputs from the tie to the patch's
+nets and their outputs onto the patch, and routes the touched nets
+incrementally, with the fill in place. A path that then needs repair takes
+spare buffers or inverters alone.
+
+Targets
+~~~~~~~
+
+Release 2.0: every target of the locked limits at both levels, as for
+release 1.0, with the spares in; the cell-count estimates are compared
+without the spares, which the cell report counts apart.
+
+Release 2.1: the same limits, with the patched synthesis as the equivalence
+reference, and at each level a frozen table against release 2.0's final
+layout that keeps ports, pins, pin order, outline and the base layers (every
+cell in its place, fill too), with these goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a metal change
+   * - ``nets_rerouted``, partition
+     - at most 63
+     - per lane the twelve latency nets, the old and the new data net, four
+       new nets inside the patch and the cluster's tie net, 38 for both
+       lanes; four more for spare buffers on the data nets, 42; and half as
+       many again for neighbours that the router rips up in the same
+       routing cells (release 1.1 rerouted 417 nets where 552 could change)
+   * - ``nets_rerouted``, top
+     - at most 3
+     - the net of ``CL_ID`` bit 0, and a net that the tie-high's open output
+       may hold, and half as many again
+
+The own checks run on both changed levels, flat timing among them.
+
 
 Status
 ------
