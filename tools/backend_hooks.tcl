@@ -25,10 +25,9 @@ proc pnr_hook {step} {
                 final {
                     check_run {placement power_grid clocked timed routed route_violations}
                 }
-                eco {
-                    # the change's repair times the nets that it rewires by
-                    # their global routes, as the route stage does, before
-                    # they are routed again
+                metal {
+                    # the patched paths are timed on their global routes
+                    # before they are routed again
                     check_run -allow STA-9774
                     check_run {placement power_grid clocked timed routed route_violations}
                 }

@@ -72,3 +72,40 @@ equiv-partition: place-partition
 	*) echo "equivalence: FAIL, exit $$status" ;; \
 	esac; \
 	exit $$status
+
+# the changed endpoints of a metal change: the base's and the patched
+# synthesized netlists compared register by register in one sweep that
+# lists every point left. Exit 2 with the points left is the answer
+# expected; the script that reads the report takes it only if every point
+# left differs and none is undecided, and any other exit stops the step
+METAL_ENDS_BUDGET_S := 600
+
+define metal_ends_job
+input_paths: ['in/base.v', 'in/patched.v']
+verilog_design1_top: $(1)
+verilog_design2_top: $(1)
+liberty_files: $(call yaml_list,$(realpath $(2)))
+mode: strict
+registers: paired
+clock: $(3)
+$(4)
+no_guess: true
+threads: $(THREADS)
+budget_wall_s: $(METAL_ENDS_BUDGET_S)
+search: points
+max_reported_differences: 64
+report_json: report.json
+log_file: eqcheck.log
+endef
+
+define metal_ends_run
+	@rm -rf $(1)/ends
+	@mkdir -p $(1)/ends/in
+	@cp $(2) $(1)/ends/in/base.v
+	@cp $(1)/synth.v $(1)/ends/in/patched.v
+	@printf '%s\n' "$$METAL_ENDS_JOB" > $(1)/ends/job.yaml
+	@cd $(1)/ends && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	grep -h 'Verdict:' eqcheck.out | sed -E 's/^(\[[^]]*\] ){3}//'; \
+	test $$status -eq 2 || { echo "metal ends: the checker exited $$status"; tail -5 eqcheck.out; exit 1; }
+endef
+
