@@ -117,6 +117,6 @@ clean-partition:
 
 FORCE:
 
-# release 1.1, as a change to release 1.0 (after the partition rules,
+# release 2.1, as a change to release 2.0 in metal alone (after the level rules,
 # whose names it uses)
-include flow/eco.mk
+include flow/metal.mk

@@ -219,6 +219,24 @@ set_io_pin_constraint -pin_names $west -region left:[expr {$partition_y1 + 2}]-[
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance $pin_spacing \
     -exclude bottom:* -exclude right:*
 
+# the revision cells are RVT ties, which the repair below is not given, and
+# are held with their nets so that no later repair takes a bit from its pair
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {[string match *u_revision.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr revision_cells
+    }
+}
+if {$revision_cells != 16} {
+    error "floorplan: expected 16 revision cells, found $revision_cells"
+}
+
 # one tie cell beside each tied pin, but one for all tied pins of a macro
 set tie_separation 0.5
 foreach tie [get_lib_pins {*/TIEHIx1_ASAP7_75t_L/H */TIELOx1_ASAP7_75t_L/L}] {

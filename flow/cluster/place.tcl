@@ -1,25 +1,41 @@
 source flow/common/setup.tcl
 source flow/common/scan_stitch.tcl
 source flow/cluster/scan_chains.tcl
+source flow/common/spares.tcl
 
 set density 0.55
 
 # first placement, to find where the scan flops lie
 global_placement -timing_driven -density $density
 
-# the axi domain gets a chain of its own, apart from the core domain's
+# spares on a grid of at most 31 um over the strip above the partitions,
+# before the stitch, which leaves them out
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip_y0 [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mps_partition"} {
+        set strip_y0 [expr {max($strip_y0, [[$inst getBBox] yMax])}]
+    }
+}
+set strip [list [expr {double([$core xMin]) / $dbu}] [expr {double($strip_y0) / $dbu}] \
+    [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+place_spares [list $strip] 31.0 [[$block findBTerm core_clk] getNet]
+
+# the axi domain gets a chain of its own, apart from the core domain's
 set axi_clock [[[$block findInst u_axi_clock_mux.u_mux] findITerm Y] getNet]
 set axi_flops [scan_flops_on $axi_clock]
 set core_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $axi_flops} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $axi_flops && ![is_spare $inst]} {
         lappend core_flops $inst
     }
 }
 puts "scan: [llength $axi_flops] flops in the axi domain, [llength $core_flops] in the core domain"
 stitch_west $axi_flops {32}
 stitch_west $core_flops {33 34 35}
+check_chains {32 33 34 35} scan_in scan_out
 
 buffer_ports -inputs -outputs
 
@@ -38,6 +54,10 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+detailed_placement
+
+# each revision bit's pair on free sites beside the cell that takes it
+place_revision_cells *u_revision.*
 detailed_placement
 check_placement
 

@@ -41,17 +41,19 @@ proc scan_tail {out} {
     return [list $pin $net]
 }
 
-# whether a net is, or feeds through buffers, another net
-proc scan_reaches {net target} {
+# whether a net is, or feeds through buffers or pairs of inverters,
+# another net; repair can put an inverter pair of the logic between a
+# chain's last flop and its port buffer
+proc scan_reaches {net target {inversions 0}} {
     if {[$net getName] eq [$target getName]} {
-        return 1
+        return [expr {$inversions % 2 == 0}]
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} continue
         set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL" && [scan_reaches $output $target]} {
+        if {$output ne "NULL" && [scan_reaches $output $target [expr {$inversions + ($kind eq "INV")}]]} {
             return 1
         }
     }

@@ -81,7 +81,7 @@ proc scan_stitch {chains in_port out_port} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lappend flops [list {*}[location $inst] $inst]
         }
     }
@@ -118,4 +118,57 @@ proc scan_stitch {chains in_port out_port} {
         drive_port $out_port\[$chain\] $previous
         puts "scan: chain $chain has [llength $path] flops"
     }
+}
+
+# each chain traced from its scan input through the scan flops' SI and QN
+# pins; a spare on a chain, or a chain that does not reach its scan output,
+# stops the stage
+proc check_chains {chains in_port out_port} {
+    set block [ord::get_db_block]
+    set total 0
+    foreach chain $chains {
+        set net [port_net $in_port\[$chain\]]
+        set length 0
+        set spares {}
+        while 1 {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            incr length
+            if {[is_spare $next]} {
+                lappend spares [$next getName]
+            }
+            set net [[$next findITerm QN] getNet]
+            if {$net eq "NULL" || $length > 100000} {
+                error "scan: chain $chain breaks after [$next getName]"
+            }
+        }
+        set out [[$block findBTerm $out_port\[$chain\]] getNet]
+        set reaches [expr {$net eq $out}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] &&
+                [[$inst findITerm Y] getNet] eq $out} {
+                set reaches 1
+            }
+        }
+        if {!$reaches} {
+            error "scan: chain $chain ends after $length flops short of $out_port\[$chain\]"
+        }
+        if {[llength $spares]} {
+            error "scan: chain $chain takes [llength $spares] spare flops: [lrange $spares 0 4]"
+        }
+        incr total $length
+    }
+    set spare_flops 0
+    foreach inst [$block getInsts] {
+        if {[is_spare $inst] && [[$inst getMaster] isSequential]} {
+            incr spare_flops
+        }
+    }
+    puts "scan: [llength $chains] chains hold $total flops; $spare_flops spare flops stay out of them"
 }

@@ -1,10 +1,10 @@
 include = "signoff/mps_partition.limits.toml"
-design = "designs/mps_partition_eco.json"
+design = "designs/mps_partition_metal.json"
 
 [files]
-synth = "build/eco/mps_partition/synth.v"
-def = "build/eco/mps_partition/final.def"
-gds = "build/eco/mps_partition/final.gds"
+synth = "build/metal/mps_partition/synth.v"
+def = "build/metal/mps_partition/final.def"
+gds = "build/metal/mps_partition/final.gds"
 
 [[mode]]
 name = "func"
@@ -91,26 +91,18 @@ max = 15999
 
 [frozen]
 start = "build/mps_partition/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the two mute registers join the clock tree, beside the registers of their
-# clock gate; the gates of the four changed registers' old cones go, as the
-# change's record (eco.changes.tsv) lists them
-except = [
-    "u_registers.mute[0]$_DFFE_PP_", "u_registers.mute[1]$_DFFE_PP_",
-    "_34956_", "_34957_", "_34958_", "_34959_", "_34963_", "_34964_", "_34965_",
-    "_34966_", "_34967_", "_34968_", "_34969_", "_34970_", "_34971_", "_34972_",
-    "_34978_", "_34979_", "_34980_", "_34981_", "_37800_", "_37801_", "_37802_",
-    "_37803_", "_37804_", "_37805_", "_37806_", "_37807_", "_37808_", "_37809_",
-    "_37810_", "_37811_", "_37816_", "_37817_", "_37818_", "_37819_", "_37820_",
-    "_37821_", "_37822_", "_37824_", "_37827_", "_37828_", "_37829_", "_37830_",
-    "_37831_", "_37832_", "_37833_", "_37834_", "_37835_", "_37836_", "_37837_",
-    "_37838_", "_37839_", "_37842_", "_37843_", "_37844_", "_37845_", "_37846_",
-    "_37847_", "_37849_", "_37850_", "_37851_", "rebuffer844", "rebuffer846",
-    "remap4363", "remap4364", "remap4365"
-]
-reason = "the hart mute of release 1.1 adds two registers on the configuration clock gate's tree and replaces the next-state logic of four registers"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 
-# the change's own targets (Implementation plan, Release 1.1: hart mute)
+# the change's own targets (Implementation plan, Releases 2.0 and 2.1,
+# Targets): a metal change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -120,13 +112,5 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 183
-
-[[goal]]
-figure = "cells_removed"
-max = 172
-
-[[goal]]
 figure = "nets_rerouted"
-max = 690
+max = 63

@@ -1,14 +1,14 @@
 include = ["signoff/mps_cluster.limits.toml", "signoff/mps_cluster.bumps.toml"]
-design = "designs/mps_cluster_eco.json"
+design = "designs/mps_cluster_metal.json"
 
 # the two clocks come from one controller with coincident rising edges, and
 # their registers pass data on those edges without synchronizers
 related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
-synth = "build/mps_cluster/synth.v"
-def = "build/mps_cluster/final.def"
-gds = "build/eco/mps_cluster/final.gds"
+synth = "build/metal/mps_cluster/synth.v"
+def = "build/metal/mps_cluster/final.def"
+gds = "build/metal/mps_cluster/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,10 +20,10 @@ sdc = ["constraints/mps_cluster_shift.sdc"]
 
 [[macro]]
 name = "mps_partition"
-lef = "build/eco/mps_partition/views/mps_partition.lef"
-gds = "build/eco/mps_partition/final.gds"
-lib = { slow = "build/eco/mps_partition/views/mps_partition_slow.lib", fast = "build/eco/mps_partition/views/mps_partition_fast.lib", typical = "build/eco/mps_partition/views/mps_partition_typical.lib" }
-report = "build/signoff/mps_partition_eco/report.json"
+lef = "build/metal/mps_partition/views/mps_partition.lef"
+gds = "build/metal/mps_partition/final.gds"
+lib = { slow = "build/metal/mps_partition/views/mps_partition_slow.lib", fast = "build/metal/mps_partition/views/mps_partition_fast.lib", typical = "build/metal/mps_partition/views/mps_partition_typical.lib" }
+report = "build/signoff/mps_partition_metal/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -119,17 +119,12 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "the registers are 32-bit words, and the specification ignores the byte offset"
 
-# release 1.1 changes the partitions alone: the top's own layout is release
-# 1.0's, with the changed partition's layout merged into its GDS. The check
-# takes no start that equals the final DEF byte for byte, which this one
-# does (make release-1.0 holds it to its digest), so it starts from release
-# 1.0's final netlist
 [frozen]
-start = "build/mps_cluster/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
+start = "build/mps_cluster/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 
-# the top's own targets for the change (Implementation plan, Release 1.1:
-# hart mute): no cell of its netlist changes
+# the change's own targets (Implementation plan, Releases 2.0 and 2.1,
+# Targets): a metal change
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -139,5 +134,13 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
