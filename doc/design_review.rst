@@ -448,3 +448,146 @@ says in its simulation. It found no fault in the top's need for no RTL change,
 in the plan's cone counts and sums, or in the timing of the new paths in the
 trial layout. It did not run the sign-off, the own checks or gate-level
 simulation.
+
+
+Review of the spare cells and the metal revision (releases 2.0 and 2.1)
+-----------------------------------------------------------------------
+
+The plan's section on releases 2.0 and 2.1 (Implementation plan, Releases
+2.0 and 2.1: spare cells and a metal revision) was read against the
+requirements alone before the base's first layout. The reader synthesized
+the base and the patched RTL, ran the equivalence checker between them,
+proved the tabled patch on the base netlist equal to the patched synthesis,
+and timed release 1.1's sign-off netlist with its parasitics. The last five
+rows are the cases that the change request itself named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The grid's slack came from a timing run that read worst -95 ps where
+       sign-off reads +44.8 ps. Timed as sign-off times it, the tenth
+       percentile of the register data pins is 180 ps (median 417 ps), so a
+       44 um grid served about 78% of the paths, not nine in ten; the setup
+       uncertainty was also taken off a second time.
+     - high
+     - The grid is derived from the sign-off-consistent slack, with two
+       levels of the change's gates on the changed path and no second
+       uncertainty: pitch 31 um, 18 clusters a partition and 52 at the top.
+     - The plan's Spare grid section; the spare counts in the floorplan
+       check and the release's record.
+   * - R2-2
+     - A register-by-register comparison that stops at its first difference
+       lists one of the two changed endpoints, so a stage that reads it
+       would patch one lane.
+     - high
+     - The endpoint step runs one sweep that lists every point left, and
+       takes the list only if every point differs, none is undecided and no
+       register is unpaired; the list must equal the plan's ends.
+     - The endpoint step's log, and its failure when the plan's ends name
+       one lane only.
+   * - R2-3
+     - The lane's spares were to be taken near the lane's registers as a
+       whole, which for lane 1 lies far from its qualify register, so the
+       old data path, the one with the least slack, would take the longest
+       detour.
+     - medium
+     - Spares are taken nearest the qualify register, each kind the nearest
+       free one; the stage reports the patched paths' slack on their global
+       routes before routing.
+     - The metal stage's log and the ``slack`` check of the changed
+       partition.
+   * - R2-4
+     - A draw of DRC windows judges 36 of 162, so the change's wiring,
+       spread over a dozen windows, is most likely unjudged.
+     - medium
+     - The change's record lists the windows that hold a rerouted net or a
+       used spare, and further seeds are drawn until each has been judged.
+     - The release 2.1 record's window table.
+   * - R2-5
+     - The bench draws latencies over the whole 12-bit range, so with the
+       base's model a record of latency 4,095 would fail at random, and no
+       test aims at it.
+     - medium
+     - The change's bench patch takes the model change and adds a directed
+       test in mid-traffic on both lanes and harts with ``MIN_LATENCY`` at 0
+       and 4,095, and a bench of the partition alone runs on the patched
+       RTL and on the final netlist.
+     - The bench of the metal configurations, and the own check of the
+       partition-alone bench.
+   * - R2-6
+     - The bound on ``nets_rerouted`` quoted release 1.1 wrongly (338 nets
+       had new pins, 417 were rerouted).
+     - low
+     - The derivation now quotes those figures; the bound of 63 keeps twice
+       release 1.1's share of neighbours for the change's long nets.
+     - The ``goals`` check of the changed partition.
+   * - R2-7
+     - Held cells refuse new connections, and the plan did not say that the
+       metal stage releases them; the revision pairs' 3 um check ran only
+       after placement.
+     - low
+     - The metal stage releases each spare and revision cell before it
+       rewires it and holds it again after; the revision check also runs on
+       the final layout.
+     - The metal stages' logs and the top's floorplan check.
+   * - R2-8
+     - The kit's register-bit row could not make a bit with a synchronous
+       reset, and a register added in metal is off the chains and on the
+       ungated clock.
+     - low
+     - The kit row names the six cells of a resettable bit; the plan states
+       that such a register is not scanned, takes the ungated core clock and
+       cannot serve the AXI domain. This is a limit of the kit, not fixed.
+     - Not tested: no register is added in metal in release 2.1.
+   * - R2-9
+     - The odds of the rare condition were given as 2^-20 (they are 2^-18 a
+       lane), and the patch table's bit numbers could be read as lane 0's
+       for both lanes.
+     - low
+     - Both corrected in the plan.
+     - The ``equiv`` check of the changed partition.
+   * - R2-10
+     - The endpoint search that misses a rare condition: random values
+       almost never set the new term, and a fixed seed misses it the same
+       way on every run.
+     - high
+     - The equivalence checker finds the changed endpoints (R2-2).
+     - As R2-2.
+   * - R2-11
+     - Tied spare flip-flops against the setup check: a spare flip-flop with
+       a tied clock is an unclocked register to the flow's setup check.
+     - medium
+     - The spare flip-flop is clocked by the core clock and its data is
+       tied, so it has no unconstrained end; the reader confirmed both in
+       the timer.
+     - The layout stages' own setup checks, which stop on an unclocked
+       register.
+   * - R2-12
+     - The scan stitch and the floorplan check: a spare scan flip-flop is
+       taken by the stitch and counted in the floorplan check's chains.
+     - medium
+     - The stitch leaves spares out and traces the chains after stitching;
+       the floorplan check and the scan shift check count spares apart and
+       fail on a spare in a chain.
+     - ``make spare-chain-faults``, which puts a spare into a chain and sees
+       each of the three checks fail.
+   * - R2-13
+     - The revision ties against the tie repair: the floorplan's repair
+       replaces every tie that it is given, which would take a revision bit
+       off its pair.
+     - medium
+     - The revision cells are RVT ties, which the repair is not given, and
+       are held with their nets before it.
+     - The top's floorplan check (all eight pairs in place).
+   * - R2-14
+     - The change's wiring in DRC windows that no draw judged.
+     - medium
+     - As R2-4.
+     - As R2-4.

@@ -344,7 +344,9 @@ Filter
 A valid record is counted in ``RECORDS_OFFERED`` when the partition is out of
 reset and initialized. It qualifies when ``CTRL.enable`` is 1, its hart is
 not muted (``CTRL.mute``, bit 3 for hart 0 and bit 4 for hart 1),
-``LEVEL_MASK[level]`` is 1 and ``latency >= MIN_LATENCY``. Otherwise it is
+``LEVEL_MASK[level]`` is 1 and ``latency >= MIN_LATENCY``. From release 2.1
+a record whose latency is all ones (4,095, the core's saturated count) never
+qualifies, whatever ``MIN_LATENCY`` holds. Otherwise it is
 counted in ``RECORDS_FILTERED`` and has no other effect: it reaches neither
 the reservoir nor the tables, and makes no event. Every qualifying record is
 offered to the reservoir of its hart and to both tables.
@@ -875,8 +877,8 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
    * - 0x000
      - CL_ID
      - RO
-     - 0x4d505301
-     -
+     - 0x4d505320
+     - bits 31:8 0x4d5053; bits 7:4 base revision; bits 3:0 metal revision
    * - 0x004
      - CL_CTRL
      - RW
@@ -953,6 +955,31 @@ A write to a counter clears it; an increment in the same cycle as the
 clearing write is lost. Writes to read-only or unlisted offsets answer OKAY
 and change nothing. A read of an offset that is not listed returns 0 with
 OKAY.
+
+``CL_ID`` tells releases apart. The base revision is raised when the base
+layers change and the metal revision when a change is made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``CL_ID``
+     - Change
+   * - 1.0
+     - 0x4d505301
+     - first release
+   * - 1.1
+     - 0x4d505301
+     - hart mute (``CTRL`` bits 4:3); reads as release 1.0
+   * - 2.0
+     - 0x4d505320
+     - base revision 2: hart mute, spare cells, the revision field
+   * - 2.1
+     - 0x4d505321
+     - metal revision 1: records of latency 4,095 filtered
+
+Releases 1.0 and 1.1 predate the field and read the same value, so software
+cannot tell them apart by ``CL_ID``; bits 7:4 read 0 in both.
 
 
 AXI4-Lite transfers

@@ -570,7 +570,7 @@ Spare kit
 
 A metal change can use only the cells that the base holds. Each spare
 cluster holds the kit below, all of the kit's RVT cells, named
-``spare_c<cluster>_<kind><n>``. The kit follows from the changes expected:
+``spare_c<cluster>_<kind>_<n>``. The kit follows from the changes expected:
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +582,10 @@ cluster holds the kit below, all of the kit's RVT cells, named
    * - 1 ``SDFHx1``, 1 ``AO22x1``, 1 ``AO21x1``
      - one register bit beside any register group: the flip-flop, its hold
        multiplexer (write enable and write data, or the held value) and its
-       read-back term into the read multiplexer
+       read-back term into the read multiplexer; with the two inverters (the
+       enable's complement and the true value from the flip-flop's inverted
+       output) and the AND2 (the synchronous reset) a resettable bit takes
+       six cells of one cluster
    * - 2 ``INVx2``, 1 ``BUFx4``
      - the hold multiplexer's inverted enable, a polarity, and repair of a
        path that the change makes longer
@@ -605,46 +608,49 @@ needs only its data and output rewired. It costs one clock pin a cluster.
 The spares are outside the scan chains: the stitch takes no cell of the
 prefix, and the floorplan check and the scan shift check count spares apart
 and fail on a spare in a chain. Full scan covers the design's registers;
-the spares are no part of it.
+the spares are no part of it. A register added in metal is therefore not
+scanned and takes the ungated core clock, and at the top it cannot serve
+the AXI domain; a cluster serves either one lane of the release 2.1 change
+or one register bit, not both.
 
 Spare grid
 ~~~~~~~~~~
 
 A change that uses a spare takes a detour from the logic that it changes to
 the nearest cluster and back. The grid's pitch is the one whose detour a
-path with a typical slack of the partition can take.
+path of the partition with a given slack can take.
 
-- Endpoint slack: a histogram of the setup slack of release 1.1's
-  partition, read by the layout tool with the flow's SDC and the sign-off
-  run's slow-corner parasitics, has its median at about 500 ps and its tenth
-  percentile at about 295 ps over 22,619 endpoints (the top's tenth
-  percentile is about 290 ps). Its worst endpoint reads -95 ps, where the
-  sign-off reads +44.8 ps; the difference was not analysed, and only the
-  body of the distribution is used. The grid is set for the tenth
-  percentile, so that nine paths in ten can take a change.
-- The change's own gates: three levels of the kit's x1 gates (``OR4x1``,
-  ``OR3x1``, ``AND2x2``), about 130 ps at the slow corner (Liberty). With
-  the setup uncertainty of 35 ps and 10 ps for the repair's rounding,
-  295 - 130 - 45 = 120 ps remain for the wire.
+- Endpoint slack: the setup slack of release 1.1's partition at the slow
+  corner, timed from its sign-off netlist, parasitics and functional SDC
+  (worst endpoint +44.8 ps, as the sign-off reads). Over the 7,202 register
+  data pins the median is 417 ps and the tenth percentile 180 ps. The grid
+  is set for the tenth percentile, so that nine register paths in ten can
+  take a change; the median would allow a pitch of about 80 um and serve
+  half of them.
+- The change's own gates on the path that it changes: two levels, a term
+  added to a condition (the release 2.1 change adds one, its AND2), about
+  90 ps at the slow corner (Liberty). The setup uncertainty is inside the
+  slack already; 10 ps are kept for the repair's rounding, so
+  180 - 90 - 10 = 80 ps remain for the wire.
 - Wire: a detour of D um driven by an x1 gate takes about
   k c D + r c D^2 / 2, with k = 6.4 ps/fF (the kit's x1 gates at the slow
   corner), c = 0.173 fF/um and r = 32.3 ohm/um (the platform's signal-wire
-  values). 120 ps gives D = 88 um.
+  values). 80 ps gives D = 62 um.
 - On a square grid of pitch P, no point is farther than P from a cluster
-  (P/2 each way), and the detour goes there and back: 2 P <= 88 um, so
-  P <= 44 um.
+  (P/2 each way), and the detour goes there and back: 2 P <= 62 um, so
+  P <= 31 um.
 
 Each region of rows that holds logic gets the fewest columns and rows whose
-pitch is at most 44 um, with a cluster at the middle of each cell of the
-grid. A point that falls on an SRAM, its halo or a blockage moves to the
-nearest free place.
+pitch is at most 31 um, with a cluster at the middle of each cell of the
+grid. A point that falls on an SRAM, its halo or a blockage takes the
+nearest free rows beyond it.
 
-- Partition: the core (87.750 x 175.770 um) as 2 x 4, pitch 43.9 um: 8
-  clusters, 136 cells, 14.8 um2, 0.10% of the core.
-- Top: the strip above the partitions (about 375.5 x 95.8 um) as 9 x 3,
-  pitch 41.7 x 31.9 um: 27 clusters, 459 cells, 50 um2. The 4 um strip below
-  the partitions holds only the record ports' buffers and gets none; points
-  over the partitions get none.
+- Partition: the core (87.750 x 175.770 um) as 3 x 6, pitch 29.2 x 29.3 um:
+  18 clusters, 306 cells, 33.3 um2, 0.22% of the core.
+- Top: the strip above the partitions (about 375.5 x 95.8 um) as 13 x 4,
+  pitch 28.9 x 24.0 um: 52 clusters, 884 cells, about 96 um2. The 4 um strip
+  below the partitions holds only the record ports' buffers and gets none;
+  points over the partitions get none.
 
 Placement: after the first global placement, before the scan stitch, a
 script places each cluster by query. For each kit cell in turn it takes the
@@ -681,10 +687,12 @@ in ``RECORDS_OFFERED`` and ``RECORDS_FILTERED`` and has no other effect.
 Changed endpoints: in the partition ``u_ingress.qualify[0]`` and
 ``u_ingress.qualify[1]`` alone, at the top the read-back of ``CL_ID`` bit 0
 alone. They are found by the equivalence checker between the two synthesized
-netlists, whose failing points are the changed endpoints, and not by random
-values: the new term differs only on a valid, enabled, unmuted,
-level-enabled and unblocked record of latency 4,095, about one value in
-2^20.
+netlists, register by register, in one sweep that lists every point left,
+and not by random values: the new term differs only on a valid, enabled,
+unmuted, level-enabled and unblocked record of latency 4,095 out of reset,
+about one value in 2^18 for each lane. The step takes the checker's list
+only if every point left differs, none is undecided and no register is left
+unpaired, and holds it to the ends above.
 
 The patch of a lane, between the base netlist's nets:
 
@@ -695,8 +703,9 @@ The patch of a lane, between the base netlist's nets:
      - Inputs
      - Output
    * - three ``OR4x1``
-     - the inverted outputs (QN) of ``u_ingress.rec_latency`` bits 3:0, 7:4
-       and 11:8 of the lane
+     - the inverted outputs (QN) of the lane's latency register, bits 3:0,
+       7:4 and 11:8 of its field (``u_ingress.rec_latency`` bits 11:0 for
+       lane 0 and 23:12 for lane 1 in the flattened netlist)
      - one for each nibble: high unless the nibble is all ones
    * - ``OR3x1``
      - the three OR4 outputs
@@ -706,20 +715,20 @@ The patch of a lane, between the base netlist's nets:
        condition with the synchronous reset), and the OR3 output
      - the qualify register's data pin
 
-Five spares of one cluster a lane, the two clusters nearest each lane's
-registers; the kit holds one lane's patch, so each lane takes its own
-cluster. The change's counters need no logic of their own: ``RECORDS_FILTERED``
+Five spares a lane, each the nearest free spare of its kind to the lane's
+qualify register, whose old path is the one that the patch makes longer;
+the kit holds one lane's patch, so each lane takes a cluster of its own. The change's counters need no logic of their own: ``RECORDS_FILTERED``
 counts accepted records that do not qualify, and events, tables and
 reservoir take qualifying records only. At the top the metal stage moves
 the net of ``CL_ID`` bit 0 from its tie-low to its tie-high cell.
 
 The metal stage is a script on release 2.0's final database of each level.
-It reads the changed endpoints from the equivalence checker's report and
-holds them to the ends above, finds the nets by query, takes the nearest
-free spares of each kind, moves their inputs from the tie to the patch's
-nets and their outputs onto the patch, and routes the touched nets
-incrementally, with the fill in place. A path that then needs repair takes
-spare buffers or inverters alone.
+It reads the ends that the endpoint step wrote, finds the nets by query,
+takes the nearest free spares of each kind, releases the held spares, moves
+their inputs from the tie to the patch's nets and their outputs onto the
+patch, holds them again, and routes the touched nets incrementally, with
+the fill in place. A path that then needs repair takes spare buffers or
+inverters alone.
 
 Targets
 ~~~~~~~
@@ -748,13 +757,18 @@ cell in its place, fill too), with these goals:
        new nets inside the patch and the cluster's tie net, 38 for both
        lanes; four more for spare buffers on the data nets, 42; and half as
        many again for neighbours that the router rips up in the same
-       routing cells (release 1.1 rerouted 417 nets where 552 could change)
+       routing cells (release 1.1 rerouted 417 nets where 338 had new pins,
+       23% more; the patch's nets here are few but long)
    * - ``nets_rerouted``, top
      - at most 3
      - the net of ``CL_ID`` bit 0, and a net that the tie-high's open output
        may hold, and half as many again
 
-The own checks run on both changed levels, flat timing among them.
+The own checks run on both changed levels, flat timing among them. The
+sign-off's DRC judges windows drawn at random (36 of 162 in the partition),
+so the change's record lists the windows that hold a rerouted wire or a
+used spare, and further draws with seeds of their own are made until each
+of them has been judged.
 
 
 Status
