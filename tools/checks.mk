@@ -51,11 +51,12 @@ unknown-outputs-cluster: check-models
 		--divided axi_clk --reset core_rst_n=8 axi_rst_n=8 --out $(CHECKS)/unknown_outputs/mps_cluster.netlist \
 		| tee $(CHECKS)/unknown_outputs/mps_cluster.netlist.txt
 
+# with the register run, which reads CL_ID, on the final netlists too
 bench-figures: check-models
 	@mkdir -p $(CHECKS)/bench
 	@echo "bench figures: final netlists"
 	@SIMULATOR='$(CHECK_SIMULATOR)' python3 scripts/bench_figures.py --design $(CHECK_CLUSTER_DESIGN) \
 		--netlists $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) --models $(CHECK_MODELS) \
-		--out $(CHECKS)/bench | tee $(CHECKS)/bench/figures.txt
+		--also registers --out $(CHECKS)/bench | tee $(CHECKS)/bench/figures.txt
 
 .DEFAULT_GOAL := $(checks_default_goal)
