@@ -84,7 +84,7 @@ endef
 $(eval $(call partition_stage,floorplan,synth.v,flow/common/ties.tcl))
 $(eval $(call partition_stage,grid,floorplan.odb,))
 $(eval $(call partition_stage,scan,grid.odb,flow/common/scan_swap.tcl))
-$(eval $(call partition_stage,place,scan.odb,flow/common/scan_stitch.tcl))
+$(eval $(call partition_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/common/spares.tcl))
 
 synth-partition: $(PARTITION)/synth.v
 

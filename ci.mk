@@ -1,8 +1,9 @@
 CI_OUT = $(BUILD)/ci
-CI_STEPS := tools-present function-partition function-cluster mute-timing-rtl place-partition \
-	check-partition equiv-partition early-partition early-cluster
+CI_STEPS := tools-present function-partition function-cluster function-partition-metal mute-timing-rtl \
+	saturated-latency-metal-rtl metal-ends-partition place-partition check-partition equiv-partition \
+	early-partition early-cluster
 
-.PHONY: ci function-partition function-cluster
+.PHONY: ci function-partition function-cluster function-partition-metal saturated-latency-metal-rtl metal-ends-partition
 
 # testbench, coverage of lines and branches, mutants and the
 # specification's lock, at both levels
@@ -11,6 +12,16 @@ function-partition:
 
 function-cluster:
 	$(SIGNOFF) run signoff/mps_cluster.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mps_cluster.function
+
+# the same on release 2.1's patched sources, the partition-alone bench of
+# its change, and its changed endpoints from the two synthesized netlists
+function-partition-metal: metal-source
+	$(SIGNOFF) run signoff/mps_partition_metal.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mps_partition_metal.function
+
+saturated-latency-metal-rtl: metal-source
+	@$(MAKE) --no-print-directory CHECK_SOURCE=$(METAL_SRC) saturated-latency-rtl
+
+metal-ends-partition: $(METAL_PARTITION)/ends.tsv
 
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)

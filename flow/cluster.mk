@@ -101,7 +101,7 @@ endef
 $(eval $(call cluster_stage,floorplan,synth.v,flow/common/ties.tcl))
 $(eval $(call cluster_stage,grid,floorplan.odb,))
 $(eval $(call cluster_stage,scan,grid.odb,flow/common/scan_swap.tcl))
-$(eval $(call cluster_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/cluster/scan_chains.tcl))
+$(eval $(call cluster_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/common/spares.tcl flow/cluster/scan_chains.tcl))
 
 synth-cluster: $(CLUSTER)/synth.v
 

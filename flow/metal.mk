@@ -200,4 +200,4 @@ metal_check_settings = CHECKS=$(METAL_CHECKS) CHECK_SOURCE=$(METAL_SRC) \
 
 .PHONY: checks-metal
 checks-metal: $(METAL_SRC)/applied
-	@$(MAKE) --no-print-directory $(metal_check_settings) checks
+	@$(MAKE) --no-print-directory $(metal_check_settings) checks saturated-latency

@@ -25,6 +25,7 @@ def main():
     parser.add_argument("--design", type=Path, required=True, help="design JSON that lists the bench")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds for each run")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--also", nargs="*", default=[], help="further runs that must pass, with no figure")
     args = parser.parse_args()
 
     simulator = os.environ.get("SIMULATOR")
@@ -39,7 +40,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     figures, faults = {}, []
-    for run in sorted({run for _, run, _, _ in BOUNDS}):
+    for run in sorted({run for _, run, _, _ in BOUNDS} | set(args.also)):
         log = args.out / f"{run}.log"
         command = shlex.split(simulator) + [bench["top"]] + [str(path) for path in files + sources] + [f"+test={run}"]
         try:

@@ -5,7 +5,7 @@ CHECKS := build/checks
 
 .PHONY: checks flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary stage-cells
 
-checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures clock-gating
+checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures clock-gating mute-timing
 
 # final layouts, as the sign-off run of each level writes them; a placed
 # layout can stand in with CHECK_STAGE=placed and these paths overridden
@@ -186,5 +186,55 @@ stage-cells:
 	@python3 scripts/stage_cells.py $(CLUSTER)/synth.v \
 		$(foreach stage,floorplan grid scan place cts shift_hold route final,$(CLUSTER)/$(stage).def) --hold \
 		| tee $(CHECKS)/stage_cells_mps_cluster.txt
+
+# the edge on which a CTRL write reaches the filter, at the partition's own
+# ports: on the RTL, then on the final netlist
+CHECK_PARTITION_RTL = $(sort $(wildcard $(CHECK_SOURCE)/rtl/common/*.sv)) $(sort $(wildcard $(CHECK_SOURCE)/rtl/partition/*.sv))
+CHECK_SOURCE := .
+MUTE_TIMING = $(CHECKS)/mute_timing
+
+.PHONY: mute-timing mute-timing-rtl
+mute-timing-rtl: check-models
+	@mkdir -p $(MUTE_TIMING)
+	@echo "mute timing: mps_partition, RTL in $(CHECK_SOURCE)"
+	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(CHECK_SOURCE)/tb/mps_partition_mute_tb.sv $(CHECK_PARTITION_RTL) $(CHECK_MODELS) \
+		> $(MUTE_TIMING)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/rtl.log \
+		|| { tail -20 $(MUTE_TIMING)/rtl.log; exit 1; }
+	@tail -2 $(MUTE_TIMING)/rtl.log
+
+mute-timing: mute-timing-rtl
+	@test -f $(CHECK_PARTITION_NETLIST) \
+		|| { echo "mute-timing: $(CHECK_PARTITION_NETLIST) is missing"; exit 1; }
+	@echo "mute timing: mps_partition, $(CHECK_PARTITION_NETLIST)"
+	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(CHECK_SOURCE)/tb/mps_partition_mute_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_MODELS) \
+		> $(MUTE_TIMING)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/netlist.log \
+		|| { tail -20 $(MUTE_TIMING)/netlist.log; exit 1; }
+	@tail -2 $(MUTE_TIMING)/netlist.log
+
+# a record of the saturated latency is filtered at every MIN_LATENCY, at the
+# partition's own ports; the testbench comes with the metal patches, so
+# CHECK_SOURCE names their copy
+SATURATED_LATENCY = $(CHECKS)/saturated_latency
+SATURATED_BENCH = $(CHECK_SOURCE)/tb/mps_partition_saturated_tb.sv
+
+.PHONY: saturated-latency saturated-latency-rtl
+saturated-latency-rtl: check-models
+	@test -f $(SATURATED_BENCH) \
+		|| { echo "saturated-latency: $(SATURATED_BENCH) is missing; make metal-source and set CHECK_SOURCE=build/metal/src"; exit 1; }
+	@mkdir -p $(SATURATED_LATENCY)
+	@echo "saturated latency: mps_partition, RTL in $(CHECK_SOURCE)"
+	@$(CHECK_SIMULATOR) mps_partition_saturated_tb $(SATURATED_BENCH) $(CHECK_PARTITION_RTL) $(CHECK_MODELS) \
+		> $(SATURATED_LATENCY)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(SATURATED_LATENCY)/rtl.log \
+		|| { tail -20 $(SATURATED_LATENCY)/rtl.log; exit 1; }
+	@tail -2 $(SATURATED_LATENCY)/rtl.log
+
+saturated-latency: saturated-latency-rtl
+	@test -f $(CHECK_PARTITION_NETLIST) \
+		|| { echo "saturated-latency: $(CHECK_PARTITION_NETLIST) is missing"; exit 1; }
+	@echo "saturated latency: mps_partition, $(CHECK_PARTITION_NETLIST)"
+	@$(CHECK_SIMULATOR) mps_partition_saturated_tb $(SATURATED_BENCH) $(CHECK_PARTITION_NETLIST) $(CHECK_MODELS) \
+		> $(SATURATED_LATENCY)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(SATURATED_LATENCY)/netlist.log \
+		|| { tail -20 $(SATURATED_LATENCY)/netlist.log; exit 1; }
+	@tail -2 $(SATURATED_LATENCY)/netlist.log
 
 .DEFAULT_GOAL := $(checks_default_goal)

@@ -193,7 +193,7 @@ proc place_spares {regions max_pitch clock_net} {
         lassign $point x y
         set name [format "%sc%02d" $::spare_prefix $cluster]
         set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] ${name}_tie]
-        set tie_net [odb::dbNet_create $block ${name}_tie]
+        set tie_net [odb::dbNet_create $block ${name}_low]
         [$tie findITerm L] connect $tie_net
         place_at $tie [take_sites map $x $y [[$tie getMaster] getWidth]]
         $tie setDoNotTouch 1

@@ -78,6 +78,7 @@ proc spare_is_free {inst} {
 }
 
 set used {}
+set held_nets {}
 proc take_spare {kind point} {
     global used
     lassign $point x y
@@ -97,6 +98,13 @@ proc take_spare {kind point} {
     set inst [lindex $best 1]
     lappend used $inst
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend ::held_nets $net
+        }
+    }
     puts [format "metal: %s at %.1f um from the ends" [$inst getName] [expr {[lindex $best 0] / 1000.0}]]
     return $inst
 }
@@ -153,6 +161,9 @@ dict for {lane register} $changed {
 }
 foreach inst $used {
     $inst setDoNotTouch 1
+}
+foreach net [lsort -unique $held_nets] {
+    $net setDoNotTouch 1
 }
 
 # nets whose pins changed lose their wires and are routed again
