@@ -20,6 +20,7 @@ include flow/common/platform.mk
 -include ci.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/spare_checks.mk
 
 BUILD := build
 VIEWS := $(BUILD)/views

@@ -19,19 +19,23 @@ KINDS = [
     ("logic", re.compile(r".")),
 ]
 FLAVORS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
-UNCOUNTED = {"tap", "filler", "macro"}
+# spares are counted apart, so that the counted cells compare with the
+# plan's estimates, which leave them out
+UNCOUNTED = {"tap", "filler", "macro", "spare"}
+SPARE = re.compile(r"^spare_c\d+_")
 
 
-def masters_of_def(text):
+def cells_of_def(text):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         sys.exit("no COMPONENTS section")
-    return re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
+    return re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)
 
 
-def masters_of_verilog(text):
+def cells_of_verilog(text):
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    return re.findall(r"^\s*([A-Za-z_][\w]*)\s+\\?\S+\s*\(", text, re.M)
+    return [(name, master) for master, name in re.findall(r"^\s*([A-Za-z_][\w]*)\s+(\\?\S+)\s*\(", text, re.M)
+            if master not in ("module", "input", "output", "wire", "assign")]
 
 
 def main():
@@ -41,17 +45,17 @@ def main():
     args = parser.parse_args()
 
     text = args.layout.read_text()
-    if args.layout.suffix == ".def":
-        masters = masters_of_def(text)
-    else:
-        masters = [m for m in masters_of_verilog(text) if m not in ("module", "input", "output", "wire", "assign")]
-    if not masters:
+    cells = cells_of_def(text) if args.layout.suffix == ".def" else cells_of_verilog(text)
+    if not cells:
         sys.exit(f"{args.layout}: no cells found")
 
     kinds = Counter()
     flavors = Counter()
-    for master in masters:
-        kind = next(name for name, pattern in KINDS if pattern.search(master))
+    for name, master in cells:
+        if SPARE.match(name.lstrip("\\")):
+            kind = "spare"
+        else:
+            kind = next(kind for kind, pattern in KINDS if pattern.search(master))
         kinds[kind] += 1
         if kind in UNCOUNTED:
             continue
@@ -61,10 +65,10 @@ def main():
     counted = sum(n for kind, n in kinds.items() if kind not in UNCOUNTED)
     print(f"{args.layout}")
     print(f"{'kind':<12}{'cells':>8}")
-    for name, _ in KINDS:
+    for name in [kind for kind, _ in KINDS] + ["spare"]:
         if kinds[name]:
             print(f"{name:<12}{kinds[name]:>8}")
-    print(f"{'counted':<12}{counted:>8}  (all but macros, taps and fillers)")
+    print(f"{'counted':<12}{counted:>8}  (all but macros, taps, fillers and spares)")
     for flavor in ("LVT", "RVT", "SLVT", "SRAM", "other"):
         if flavors[flavor]:
             print(f"{flavor:<12}{flavors[flavor]:>8}  {100.0 * flavors[flavor] / counted:5.1f}%")

@@ -322,12 +322,23 @@ proc sinks {net} {
     return $found
 }
 
+proc is_spare {inst} {
+    regexp {^spare_c\d+_} [$inst getName]
+}
+
 set plain_flops {}
 set scan_flops 0
+set spare_flops 0
 set stray_stages {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     set name [plain [$inst getName]]
+    if {[is_spare $inst]} {
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+        }
+        continue
+    }
     set synchronizer 0
     foreach pattern $synchronizers {
         if {[string match $pattern $name]} {
@@ -344,7 +355,7 @@ foreach inst $cells {
     }
 }
 result scan_flops [expr {[llength $plain_flops] == 0 && [llength $stray_stages] == 0 && $scan_flops > 0}] \
-    "$scan_flops scan flops, [llength $plain_flops] plain flops outside the synchronizers, [llength $stray_stages] synchronizer stages swapped"
+    "$scan_flops scan flops, [llength $plain_flops] plain flops outside the synchronizers, [llength $stray_stages] synchronizer stages swapped, $spare_flops spare flops apart"
 
 set axi_domain {}
 foreach sink [sinks [[[$block findInst u_axi_clock_mux.u_mux] findITerm Y] getNet]] {
@@ -353,12 +364,16 @@ foreach sink [sinks [[[$block findInst u_axi_clock_mux.u_mux] findITerm Y] getNe
     }
 }
 
+# a spare on a chain is traced through but not counted, so that the
+# message names it
 set on_chain 0
 set chain_faults {}
 set lengths {}
+set chained_spares {}
 foreach chain [concat $axi_chains $core_chains] {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set length 0
+    set spares {}
     set end ""
     set mixed 0
     while {$net ne "NULL"} {
@@ -369,12 +384,16 @@ foreach chain [concat $axi_chains $core_chains] {
                 lappend si $sink
             }
         }
-        if {[llength $si] == 1 && $length <= $scan_flops} {
+        if {[llength $si] == 1 && $length + [llength $spares] <= $scan_flops + $spare_flops} {
             set inst [[lindex $si 0] getInst]
-            if {($chain in $axi_chains) != ($inst in $axi_domain)} {
-                incr mixed
+            if {[is_spare $inst]} {
+                lappend spares [$inst getName]
+            } else {
+                if {($chain in $axi_chains) != ($inst in $axi_domain)} {
+                    incr mixed
+                }
+                incr length
             }
-            incr length
             set net [[$inst findITerm QN] getNet]
             continue
         }
@@ -394,13 +413,18 @@ foreach chain [concat $axi_chains $core_chains] {
     if {$mixed} {
         lappend chain_faults "chain $chain has $mixed flops of the other domain"
     }
+    if {[llength $spares]} {
+        lappend chain_faults "chain $chain takes spare flop [join $spares {, }]"
+        lappend chained_spares {*}$spares
+    }
 }
 result chains [expr {[llength $chain_faults] == 0 && $on_chain == $scan_flops}] \
     [expr {[llength $chain_faults] ? [join $chain_faults {, }] : "chains [join [concat $axi_chains $core_chains] {, }] of [join $lengths {, }] flops, [llength $axi_domain] axi flops on chain [join $axi_chains {, }], $on_chain of $scan_flops scan flops"}]
 
 set enables 0
 foreach sink [sinks [[$block findBTerm scan_en] getNet]] {
-    if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SE" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+    if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SE" &&
+        [string match SDFH* [[[$sink getInst] getMaster] getName]] && ![is_spare [$sink getInst]]} {
         incr enables
     }
 }
@@ -408,7 +432,8 @@ set largest 0
 foreach net [$block getNets] {
     set count 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             incr count
         }
     }
@@ -417,6 +442,269 @@ foreach net [$block getNets] {
 set enable_fanout 128
 result scan_enable [expr {$enables == $scan_flops && $largest <= $enable_fanout}] \
     "$enables scan enables reached from scan_en, at most $largest on one net (limit $enable_fanout)"
+
+# revision: each bit of CL_ID's revision field from a pair of RVT ties, one
+# on a net that reaches one read multiplexer cell of that bit alone, the
+# other open, both near that cell's input
+set revision_bits 8
+set revision_reach 3.0
+set revision_masters {u_high TIEHIx1_ASAP7_75t_R u_low TIELOx1_ASAP7_75t_R}
+set read_register u_registers.response_rdata
+
+# the data pin of the bit's read register within a few gates of the cell
+proc reaches_register {inst pattern depth} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set next [$load getInst]
+            set master [$next getMaster]
+            if {[$master isSequential]} {
+                if {[[$load getMTerm] getName] eq "D" && [string match $pattern [plain [$next getName]]]} {
+                    return 1
+                }
+            } elseif {$depth > 0 && ![$master isBlock] && [reaches_register $next $pattern [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set revision_cells [dict create]
+foreach inst $cells {
+    if {[string match u_registers.u_revision.* [plain [$inst getName]]]} {
+        dict set revision_cells [plain [$inst getName]] $inst
+    }
+}
+set revision_faults {}
+set revision_value 0
+set farthest 0.0
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set prefix "u_registers.u_revision.g_bit\[$bit\].u_bit"
+    set outputs {}
+    set drivers {}
+    foreach {cell master} $revision_masters {
+        if {![dict exists $revision_cells $prefix.$cell]} {
+            lappend revision_faults "bit $bit has no $cell"
+            continue
+        }
+        set inst [dict get $revision_cells $prefix.$cell]
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend revision_faults "bit $bit $cell is [[$inst getMaster] getName]"
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        lappend outputs $output
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            lappend drivers [list $cell $output $net]
+        }
+    }
+    if {[llength $outputs] != 2} continue
+    if {[llength $drivers] != 1} {
+        lappend revision_faults "bit $bit has [llength $drivers] cells on a loaded net"
+        continue
+    }
+    lassign [lindex $drivers 0] cell output net
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            lappend loads $iterm
+        }
+    }
+    set load_cells [lsort -unique [lmap iterm $loads { $iterm getInst }]]
+    if {[llength $load_cells] != 1 || [llength [$net getBTerms]]} {
+        lappend revision_faults "bit $bit reaches [llength $load_cells] cells and [llength [$net getBTerms]] ports"
+        continue
+    }
+    set load [lindex $load_cells 0]
+    if {[[$load getMaster] isSequential] || ![reaches_register $load "$read_register\\\[$bit\\\]*" 8]} {
+        lappend revision_faults "bit $bit reaches [plain [$load getName]], no read multiplexer cell of the bit"
+        continue
+    }
+    if {$cell eq "u_high"} {
+        set revision_value [expr {$revision_value | (1 << $bit)}]
+    }
+    foreach from $outputs {
+        lassign [pin_center $from] x0 y0
+        foreach to $loads {
+            lassign [pin_center $to] x1 y1
+            set distance [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $revision_reach} {
+                lappend revision_faults [format "bit %d %s %.2f um from %s" $bit [plain [[$from getInst] getName]] $distance [plain [$to getName]]]
+            }
+        }
+    }
+}
+result revision [expr {[llength $revision_faults] == 0}] \
+    [expr {[llength $revision_faults] ? [join [lrange $revision_faults 0 7] {, }] : [format \
+        "%d pairs of RVT ties, revision 0x%02x, each bit on one read multiplexer cell, the other cell open, at most %.2f um from its input (limit %.0f um)" \
+        $revision_bits $revision_value $farthest $revision_reach]}]
+
+# spares: the full kit in every cluster of the grid, inputs on the
+# cluster's tie, outputs open, fixed, the flop on the core clock and on no
+# chain
+set spare_kit {
+    or4   OR4x1_ASAP7_75t_R   3
+    or3   OR3x1_ASAP7_75t_R   1
+    and2  AND2x2_ASAP7_75t_R  1
+    sdfh  SDFHx1_ASAP7_75t_R  1
+    ao22  AO22x1_ASAP7_75t_R  1
+    ao21  AO21x1_ASAP7_75t_R  1
+    inv   INVx2_ASAP7_75t_R   2
+    buf   BUFx4_ASAP7_75t_R   1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2  NOR2x1_ASAP7_75t_R  2
+    xor2  XOR2x1_ASAP7_75t_R  1
+    tie   TIELOx1_ASAP7_75t_R 1
+}
+set spare_pitch 31.0
+# the grid covers the strip above the partitions
+set core_area [$block getCoreArea]
+set spare_width [um [$core_area dx]]
+set spare_height [um [expr {[$core_area yMax] - $partition_y1}]]
+set spare_clock core_clk
+
+set kit [dict create]
+foreach {kind master count} $spare_kit {
+    for {set index 0} {$index < $count} {incr index} {
+        dict set kit [expr {$kind eq "tie" ? "tie" : "${kind}_$index"}] $master
+    }
+}
+set spare_columns [expr {int(ceil($spare_width / $spare_pitch - 1e-9))}]
+set spare_rows [expr {int(ceil($spare_height / $spare_pitch - 1e-9))}]
+
+# the clock pin's net traced back through the tree's buffers and inverters
+proc clock_source {net} {
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_c(\d+)_(.+)$} [$inst getName] -> cluster member]} {
+        dict set clusters $cluster $member $inst
+    }
+}
+set spare_cells 0
+set spare_area 0.0
+set kit_faults {}
+set tie_faults {}
+set output_faults {}
+set place_faults {}
+set clock_faults {}
+dict for {cluster members} $clusters {
+    set name spare_c$cluster
+    dict for {member master} $kit {
+        if {![dict exists $members $member]} {
+            lappend kit_faults "${name}_$member missing"
+        }
+    }
+    set tie_net NULL
+    if {[dict exists $members tie]} {
+        set tie_net [[[dict get $members tie] findITerm L] getNet]
+        if {$tie_net eq "NULL"} {
+            lappend tie_faults "${name}_tie drives no net"
+        }
+    }
+    dict for {member inst} $members {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $kit $member] || [dict get $kit $member] ne $master} {
+            lappend kit_faults "[$inst getName] ($master)"
+        }
+        incr spare_cells
+        set box [$inst getBBox]
+        set spare_area [expr {$spare_area + [um [$box getDX]] * [um [$box getDY]]}]
+
+        # DEF has no FIRM, so a FIRM cell reads back as FIXED
+        if {![$inst isPlaced] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+            lappend place_faults "[$inst getName] [$inst getPlacementStatus]"
+        }
+
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$member eq "tie"} continue
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    lappend output_faults "[$inst getName]/$pin"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                if {$member eq "sdfh_0" && $pin eq "CLK"} {
+                    if {[clock_source $net] ne $spare_clock} {
+                        lappend clock_faults "[$inst getName]/CLK"
+                    }
+                } elseif {$tie_net eq "NULL" || $net ne $tie_net} {
+                    lappend tie_faults "[$inst getName]/$pin"
+                }
+            }
+        }
+    }
+
+    # the tie's net carries its own cluster's spare inputs and nothing else
+    if {$tie_net ne "NULL"} {
+        foreach iterm [$tie_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string first ${name}_ [$inst getName]] != 0} {
+                lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] on [$tie_net getName]"
+            }
+        }
+        if {[llength [$tie_net getBTerms]]} {
+            lappend tie_faults "[$tie_net getName] reaches a port"
+        }
+    }
+}
+set spare_faults {}
+set expected_clusters [expr {$spare_columns * $spare_rows}]
+if {[dict size $clusters] != $expected_clusters} {
+    lappend spare_faults "[dict size $clusters] clusters for a grid of $spare_columns x $spare_rows"
+}
+foreach {label list} [list "not of the kit or missing" $kit_faults "inputs off the tie" $tie_faults \
+        "outputs connected" $output_faults "not fixed" $place_faults "flop clock not on $spare_clock" $clock_faults] {
+    if {[llength $list]} {
+        lappend spare_faults "$label ([llength $list]): [join [lrange $list 0 4] {, }]"
+    }
+}
+if {[llength $chained_spares]} {
+    lappend spare_faults "flops on a chain ([llength $chained_spares]): [join [lrange $chained_spares 0 4] {, }]"
+}
+result spares [expr {[llength $spare_faults] == 0}] \
+    [expr {[llength $spare_faults] ? [join $spare_faults {; }] : [format \
+        "%d clusters of %d cells (%d x %d, pitch at most %.0f um), %.1f um2, inputs tied, outputs open, fixed, flops on %s and on no chain" \
+        [dict size $clusters] [dict size $kit] $spare_columns $spare_rows $spare_pitch $spare_area $spare_clock]}]
 
 if {$failures} {
     puts "cluster check: $failures failed"

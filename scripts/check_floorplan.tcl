@@ -285,24 +285,37 @@ proc sinks {net} {
     return $found
 }
 
+proc is_spare {inst} {
+    regexp {^spare_c\d+_} [$inst getName]
+}
+
 set plain 0
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match DFFHQN* $master] || [string match DFFHQx4* $master]} {
+    if {[is_spare $inst]} {
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+        }
+    } elseif {[string match DFFHQN* $master] || [string match DFFHQx4* $master]} {
         incr plain
     } elseif {[string match SDFH* $master]} {
         incr scan_flops
     }
 }
-result scan_flops [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain plain flops"
+result scan_flops [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain plain flops, $spare_flops spare flops apart"
 
+# a spare on a chain is traced through but not counted, so that the
+# message names it
 set on_chain 0
 set lengths {}
 set chain_faults {}
+set chained_spares {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set length 0
+    set spares {}
     set end ""
     while {$net ne "NULL"} {
         set next [sinks $net]
@@ -312,14 +325,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 lappend si $sink
             }
         }
-        if {[llength $si] == 1 && $length <= $scan_flops} {
-            incr length
-            set net [[[lindex $si 0] getInst] findITerm QN]
-            set net [$net getNet]
+        if {[llength $si] == 1 && $length + [llength $spares] <= $scan_flops + $spare_flops} {
+            set inst [[lindex $si 0] getInst]
+            if {[is_spare $inst]} {
+                lappend spares [$inst getName]
+            } else {
+                incr length
+            }
+            set net [[$inst findITerm QN] getNet]
             continue
         }
+        # the last flop may drive an output port beside its scan output
         foreach sink $next {
-            if {[string match *dbBTerm* $sink]} {
+            if {[string match *dbBTerm* $sink] && ($end eq "" || [$sink getName] eq "scan_out\[$chain\]")} {
                 set end [$sink getName]
             }
         }
@@ -330,6 +348,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$end ne "scan_out\[$chain\]"} {
         lappend chain_faults "chain $chain ends at [expr {$end eq {} ? {no port} : $end}] after $length flops"
     }
+    if {[llength $spares]} {
+        lappend chain_faults "chain $chain takes spare flop [join $spares {, }]"
+        lappend chained_spares {*}$spares
+    }
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result chains [expr {[llength $chain_faults] == 0 && $on_chain == $scan_flops && $spread <= 1}] \
@@ -337,7 +359,7 @@ result chains [expr {[llength $chain_faults] == 0 && $on_chain == $scan_flops &&
 
 set enables 0
 foreach sink [sinks [[$block findBTerm scan_en] getNet]] {
-    if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SE"} {
+    if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SE" && ![is_spare [$sink getInst]]} {
         incr enables
     }
 }
@@ -345,7 +367,8 @@ set largest 0
 foreach net [$block getNets] {
     set count 0
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             incr count
         }
     }
@@ -354,6 +377,157 @@ foreach net [$block getNets] {
 set enable_fanout 128
 result scan_enable [expr {$enables >= $scan_flops && $largest <= $enable_fanout}] \
     "$enables scan enables reached from scan_en, at most $largest on one net (limit $enable_fanout)"
+
+# spares: the full kit in every cluster of the grid, inputs on the
+# cluster's tie, outputs open, fixed, the flop on the core clock and on no
+# chain
+set spare_kit {
+    or4   OR4x1_ASAP7_75t_R   3
+    or3   OR3x1_ASAP7_75t_R   1
+    and2  AND2x2_ASAP7_75t_R  1
+    sdfh  SDFHx1_ASAP7_75t_R  1
+    ao22  AO22x1_ASAP7_75t_R  1
+    ao21  AO21x1_ASAP7_75t_R  1
+    inv   INVx2_ASAP7_75t_R   2
+    buf   BUFx4_ASAP7_75t_R   1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2  NOR2x1_ASAP7_75t_R  2
+    xor2  XOR2x1_ASAP7_75t_R  1
+    tie   TIELOx1_ASAP7_75t_R 1
+}
+set spare_pitch 31.0
+set spare_width $core_width
+set spare_height $core_height
+set spare_clock core_clk
+
+set kit [dict create]
+foreach {kind master count} $spare_kit {
+    for {set index 0} {$index < $count} {incr index} {
+        dict set kit [expr {$kind eq "tie" ? "tie" : "${kind}_$index"}] $master
+    }
+}
+set spare_columns [expr {int(ceil($spare_width / $spare_pitch - 1e-9))}]
+set spare_rows [expr {int(ceil($spare_height / $spare_pitch - 1e-9))}]
+
+# the clock pin's net traced back through the tree's buffers and inverters
+proc clock_source {net} {
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_c(\d+)_(.+)$} [$inst getName] -> cluster member]} {
+        dict set clusters $cluster $member $inst
+    }
+}
+set spare_cells 0
+set spare_area 0.0
+set kit_faults {}
+set tie_faults {}
+set output_faults {}
+set place_faults {}
+set clock_faults {}
+dict for {cluster members} $clusters {
+    set name spare_c$cluster
+    dict for {member master} $kit {
+        if {![dict exists $members $member]} {
+            lappend kit_faults "${name}_$member missing"
+        }
+    }
+    set tie_net NULL
+    if {[dict exists $members tie]} {
+        set tie_net [[[dict get $members tie] findITerm L] getNet]
+        if {$tie_net eq "NULL"} {
+            lappend tie_faults "${name}_tie drives no net"
+        }
+    }
+    dict for {member inst} $members {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $kit $member] || [dict get $kit $member] ne $master} {
+            lappend kit_faults "[$inst getName] ($master)"
+        }
+        incr spare_cells
+        set box [$inst getBBox]
+        set spare_area [expr {$spare_area + [um [$box getDX]] * [um [$box getDY]]}]
+
+        # DEF has no FIRM, so a FIRM cell reads back as FIXED
+        if {![$inst isPlaced] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+            lappend place_faults "[$inst getName] [$inst getPlacementStatus]"
+        }
+
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$member eq "tie"} continue
+                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    lappend output_faults "[$inst getName]/$pin"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                if {$member eq "sdfh_0" && $pin eq "CLK"} {
+                    if {[clock_source $net] ne $spare_clock} {
+                        lappend clock_faults "[$inst getName]/CLK"
+                    }
+                } elseif {$tie_net eq "NULL" || $net ne $tie_net} {
+                    lappend tie_faults "[$inst getName]/$pin"
+                }
+            }
+        }
+    }
+
+    # the tie's net carries its own cluster's spare inputs and nothing else
+    if {$tie_net ne "NULL"} {
+        foreach iterm [$tie_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string first ${name}_ [$inst getName]] != 0} {
+                lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] on [$tie_net getName]"
+            }
+        }
+        if {[llength [$tie_net getBTerms]]} {
+            lappend tie_faults "[$tie_net getName] reaches a port"
+        }
+    }
+}
+set spare_faults {}
+set expected_clusters [expr {$spare_columns * $spare_rows}]
+if {[dict size $clusters] != $expected_clusters} {
+    lappend spare_faults "[dict size $clusters] clusters for a grid of $spare_columns x $spare_rows"
+}
+foreach {label list} [list "not of the kit or missing" $kit_faults "inputs off the tie" $tie_faults \
+        "outputs connected" $output_faults "not fixed" $place_faults "flop clock not on $spare_clock" $clock_faults] {
+    if {[llength $list]} {
+        lappend spare_faults "$label ([llength $list]): [join [lrange $list 0 4] {, }]"
+    }
+}
+if {[llength $chained_spares]} {
+    lappend spare_faults "flops on a chain ([llength $chained_spares]): [join [lrange $chained_spares 0 4] {, }]"
+}
+result spares [expr {[llength $spare_faults] == 0}] \
+    [expr {[llength $spare_faults] ? [join $spare_faults {; }] : [format \
+        "%d clusters of %d cells (%d x %d, pitch at most %.0f um), %.1f um2, inputs tied, outputs open, fixed, flops on %s and on no chain" \
+        [dict size $clusters] [dict size $kit] $spare_columns $spare_rows $spare_pitch $spare_area $spare_clock]}]
 
 if {$failures} {
     puts "floorplan check: $failures failed"

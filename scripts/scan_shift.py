@@ -12,6 +12,9 @@ from pathlib import Path
 
 BENCH = "scan_shift_tb"
 EXTRA_CYCLES = 64
+# spare cells, by the name that the spare placement gives them, inside any
+# partition copy
+SPARE = re.compile(r"(^|\.)spare_c\d+_")
 
 
 def flatten(netlists, liberty, top, folder):
@@ -44,11 +47,13 @@ def trace(module, chains):
             for index, bit in enumerate(port["bits"], port.get("offset", 0)):
                 drivers[bit] = (f"{name}[{index}]", None, None)
     scan_flops = {name for name, cell in module["cells"].items() if {"SI", "SE"} <= cell["connections"].keys()}
+    spares = {name for name in scan_flops if SPARE.search(name)}
+    scan_flops -= spares
 
-    found, faults, seen = [], [], set()
+    found, faults, seen, chained_spares = [], [], set(), set()
     outputs = module["ports"].get("scan_out", {}).get("bits", [])
     if len(outputs) != chains:
-        return [], [f"scan_out has {len(outputs)} bits for {chains} chains"], len(scan_flops)
+        return [], [f"scan_out has {len(outputs)} bits for {chains} chains"], len(scan_flops), spares, chained_spares
     for chain in range(chains):
         bit = outputs[chain]
         length, inverted, start = 0, 0, None
@@ -63,7 +68,17 @@ def trace(module, chains):
             if cell is None:
                 start = name
                 break
-            if name in scan_flops and pin in ("Q", "QN"):
+            if name in spares and pin in ("Q", "QN"):
+                # traced through as a stage, so that the shift still runs
+                if name in chained_spares:
+                    faults.append(f"chain {chain}: {name} is on a chain already")
+                    break
+                faults.append(f"chain {chain}: takes spare flop {name} behind {length} flops")
+                chained_spares.add(name)
+                length += 1
+                inverted ^= pin == "QN"
+                bit = cell["connections"]["SI"][0]
+            elif name in scan_flops and pin in ("Q", "QN"):
                 if name in seen:
                     faults.append(f"chain {chain}: {name} is on a chain already")
                     break
@@ -96,7 +111,7 @@ def trace(module, chains):
         found.append((chain, length, inverted))
     if off_chain := len(scan_flops - seen):
         faults.append(f"{off_chain} of {len(scan_flops)} scan flops are on no chain")
-    return found, faults, len(scan_flops)
+    return found, faults, len(scan_flops), spares, chained_spares
 
 
 def binary(bits):
@@ -195,9 +210,13 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     module = flatten(args.netlists, args.liberty, args.top, args.out)
-    found, faults, scan_flops = trace(module, args.chains)
+    found, faults, scan_flops, spares, chained_spares = trace(module, args.chains)
     held = dict(entry.split("=") for entry in args.hold)
     print(f"{args.top}: {scan_flops} scan flops, {len(found)} of {args.chains} chains traced")
+    if chained_spares:
+        print(f"{args.top}: {len(spares)} spare flops, {len(chained_spares)} of them on a chain")
+    else:
+        print(f"{args.top}: {len(spares)} spare flops, on no chain")
     if not found:
         print(f"FAIL no chain of {args.top} to shift")
         for fault in faults:

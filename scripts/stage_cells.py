@@ -10,6 +10,7 @@ from pathlib import Path
 ORIGINS = [
     ("taps and end caps", re.compile(r"^(TAP_|PHY_)"), None),
     ("fill", re.compile(r"^FILLER_"), None),
+    ("spares", re.compile(r"^spare_c\d+_"), None),
     ("ties", None, re.compile(r"^TIE")),
     ("port buffers", re.compile(r"^(input|output)\d+$"), None),
     ("clock tree", re.compile(r"^(clkbuf|clkload|clknet|sram_clock|partition_clock_delay|axi_clock_delay)"), None),
@@ -147,14 +148,17 @@ def main():
             print(f"{path.stem:<12}{'resized or swapped':<26}{'':<10}{swapped:>8}{'':>9}")
         previous = cells
 
+    # spares are left out of the count that the estimates are held to
     counted = Counter()
     for name, master in previous.items():
         kind = kind_of(master)
         if kind not in ("tap", "fill", "macro"):
             counted[origin_of(name, master)] += 1
-    print(f"{'last stage':<12}{'counted cells':<26}{'':<10}{sum(counted.values()):>8}")
+    spares = counted.pop("spares", 0)
+    print(f"{'last stage':<12}{'counted cells':<26}{'':<10}{sum(counted.values()):>8}  (spares apart)")
     for origin, count in sorted(counted.items(), key=lambda item: -item[1]):
         print(f"{'':<12}{origin:<26}{'':<10}{count:>8}")
+    print(f"{'':<12}{'spares, not counted':<26}{'':<10}{spares:>8}")
 
     if args.hold:
         if not nets:

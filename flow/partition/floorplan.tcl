@@ -38,15 +38,23 @@ foreach inst [$block getInsts] {
 set margin 1.08
 set repair_share 0.18
 set utilization 0.53
-set aspect 2.0
 set planned_cells [expr {($cell_area + $scan_area) * (1 + $repair_share)}]
 set core_area [expr {($planned_cells + $macro_area) / $utilization}]
-set core_width [expr {floor(sqrt($core_area / $aspect) / $site_width + 1e-9) * $site_width}]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set die_width [expr {$core_width + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, planned cells %.0f um2, srams %.0f um2" \
     $cell_area $scan_area $planned_cells $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "floorplan: the netlist asks for a core of %.0f um2" $core_area]
+
+# the outline fixed at RTL freeze (Implementation plan, Status); the area
+# that the netlist asks for must stay within 1% of it
+set core_width 87.750
+set core_height 175.770
+set frozen_area [expr {$core_width * $core_height}]
+if {abs($core_area / $frozen_area - 1) > 0.01} {
+    error [format "floorplan: the netlist asks for a core of %.0f um2, more than 1%% from the frozen %.0f um2" \
+        $core_area $frozen_area]
+}
+set die_width [expr {$core_width + 2 * $margin}]
+puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height $frozen_area]
 
 set core_x0 $margin
 set core_y0 $margin
