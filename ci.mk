@@ -26,8 +26,10 @@ metal-ends-partition: $(METAL_PARTITION)/ends.tsv
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)
 
-# every level to GDS, the sign-off of the partition and then of the top, and
-# the project's own checks; a failing step does not stop the later ones
+# every level to GDS, the sign-off of the partition and then of the top, the
+# project's own checks, the floorplan checks of both levels and the spare
+# chain faults; a failing step does not stop the later ones
 .PHONY: signoff
 signoff:
-	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks
+	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks check-partition \
+		check-cluster spare-chain-faults

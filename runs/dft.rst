@@ -143,6 +143,23 @@ and the clock-gating check found 26,103 of 33,218 registers (78.6%) behind
 in the ``workload`` or ``hazards`` run on the final netlists.
 
 
+Release 2.0
+-----------
+
+Release 2.0 folds the mute registers into the RTL, so the partition's 7,202
+scan flip-flops are all stitched by location as the others are (chains 0 and
+7 of 901 flops, the rest 900), and adds spare cells to both levels. Each
+spare cluster holds one scan flip-flop (``spare_c<cluster>_sdfh_0``, 18 a
+partition and 52 at the top), clocked by the core clock with its data, scan
+input and scan enable tied low. The spares are outside the scan chains, and
+full scan covers the design's own registers alone: the stitch leaves every
+cell of the spare prefix out and traces each chain after stitching, and the
+floorplan checks and the shift check count spare flip-flops apart and fail
+on a spare in a chain. ``make spare-chain-faults`` splices a spare into a
+chain of the partition and sees all three checks fail, and pass on the
+clean input. A register added later from a spare in metal would be on no
+chain.
+
 What is not shown
 -----------------
 

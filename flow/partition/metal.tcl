@@ -77,14 +77,55 @@ proc spare_is_free {inst} {
     return 1
 }
 
+# the cluster nearest the point whose free spares hold the whole patch of
+# a lane, so that a lane's gates stand together
+proc nearest_cluster {point needed} {
+    lassign $point x y
+    set clusters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp "^${::spare_prefix}(c\\d+)_(\\w+)_\\d+\$" [$inst getName] -> cluster kind]} continue
+        if {$inst in $::used || ![spare_is_free $inst]} continue
+        dict lappend clusters $cluster $kind $inst
+    }
+    set best ""
+    dict for {cluster members} $clusters {
+        set counts [dict create]
+        set sum_x 0
+        set sum_y 0
+        foreach {kind inst} $members {
+            dict incr counts $kind
+            set box [$inst getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set complete 1
+        dict for {kind count} $needed {
+            if {![dict exists $counts $kind] || [dict get $counts $kind] < $count} {
+                set complete 0
+            }
+        }
+        if {!$complete} continue
+        set members_count [expr {[llength $members] / 2}]
+        set distance [expr {abs($sum_x / $members_count - $x) + abs($sum_y / $members_count - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cluster]
+        }
+    }
+    if {$best eq ""} {
+        error "metal: no cluster has the free spares $needed"
+    }
+    puts [format "metal: cluster %s at %.1f um" [lindex $best 1] [expr {[lindex $best 0] / 1000.0}]]
+    return [lindex $best 1]
+}
+
 set used {}
 set held_nets {}
-proc take_spare {kind point} {
+proc take_spare {kind point {cluster c*}} {
     global used
     lassign $point x y
     set best ""
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match ${::spare_prefix}c*_${kind}_* [$inst getName]]} continue
+        if {![string match ${::spare_prefix}${cluster}_${kind}_* [$inst getName]]} continue
         if {$inst in $used || ![spare_is_free $inst]} continue
         set box [$inst getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
@@ -134,10 +175,11 @@ dict for {lane register} $changed {
     # the spares nearest the changed register, whose old path is the one
     # that the patch makes longer
     set point [center [list $qualify]]
+    set cluster [nearest_cluster $point {or4 3 or3 1 and2 1}]
 
     set nibbles {}
     for {set nibble 0} {$nibble < 3} {incr nibble} {
-        set gate [take_spare or4 $point]
+        set gate [take_spare or4 $point $cluster]
         foreach input {A B C D} bit [lrange $latency [expr {4 * $nibble}] [expr {4 * $nibble + 3}]] {
             rewire $gate $input $bit
         }
@@ -145,14 +187,14 @@ dict for {lane register} $changed {
         [$gate findITerm Y] connect $net
         lappend nibbles $net
     }
-    set gate [take_spare or3 $point]
+    set gate [take_spare or3 $point $cluster]
     foreach input {A B C} net $nibbles {
         rewire $gate $input $net
     }
     set unsaturated [odb::dbNet_create $block metal_${lane}_unsaturated]
     [$gate findITerm Y] connect $unsaturated
 
-    set gate [take_spare and2 $point]
+    set gate [take_spare and2 $point $cluster]
     rewire $gate A $old_next
     rewire $gate B $unsaturated
     set next [odb::dbNet_create $block metal_${lane}_next]
