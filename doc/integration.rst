@@ -318,14 +318,15 @@ checks of both levels:
      - Owner
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - ``8p`` to ``8p + 4``, ``8p + 6``
+   * - ``8p + 1`` to ``8p + 3``, ``8p + 5`` to ``8p + 7``
      - partition ``p``
      - 900
      - same polarity
-   * - ``8p + 5``, ``8p + 7``
+   * - ``8p``, ``8p + 4``
      - partition ``p``
-     - 901 (release 1.1; 900 in release 1.0)
-     - inverted (release 1.1; same polarity in release 1.0)
+     - 901 (release 2.0; in release 1.1 chains ``8p + 5`` and ``8p + 7``,
+       and none in release 1.0)
+     - inverted
    * - 32
      - the top's AXI domain
      - 89
@@ -423,6 +424,61 @@ The analysis holds the bumps at the rail voltage, so the drop in the package
 and the board comes on top of these figures.
 
 
+
+Release 2.1
+-----------
+
+Release 2.1 changes release 2.0 in metal alone (Interface specification,
+Filter; ``CL_ID`` reads 0x4d505321). Every cell of both levels keeps its
+master, its place and its orientation, fill included; the change rewires
+ten spare cells in each partition and moves one revision bit at the top to
+its other tie cell. Integration must take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.1
+   * - masks
+     - base layers unchanged (every layer up to M1 equal in the GDS of both
+       levels); the partition changes M2 to M6 and V1 to V5 where the
+       change's nets were routed again, and the top the layers of its one
+       rerouted net (the change's record lists them)
+   * - partition GDS, final netlists, Liberty at SS, TT and FF, SPEF, SDC
+     - new
+   * - partition abstract LEF
+     - unchanged in pins and outline
+   * - top GDS, final netlists, SPEF
+     - new
+   * - top abstract LEF, bump map and grid
+     - unchanged in pins, outline and bumps
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base, laid out again from the RTL: release 1.1's hart
+mute in the RTL, spare cells at both levels and the revision field of
+``CL_ID`` (0x4d505320). Every view is new. The partition's pins, outline and
+pin order follow the same scripts as release 1.1's, so the top's pitch and
+channels stay as they were. Spare cells stand in clusters on a grid of at
+most 31 um (Implementation plan, Releases 2.0 and 2.1) and are outside the
+scan chains, so the chain lengths are those of the stitch by location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spare clusters
+     - Spare cells
+     - Scan chains
+   * - partition
+     - 18
+     - 306, 18 of them scan flip-flops on no chain
+     - 8: chains 0 and 4 of 901 flip-flops, the others of 900
+   * - top
+     - 52
+     - 884, 52 of them scan flip-flops on no chain
+     - chain 32 of 89 and chains 33 to 35 of 1,439 flip-flops
 
 Release 1.1
 -----------

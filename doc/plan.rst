@@ -780,6 +780,15 @@ The RTL is frozen. The partition's area is fixed (Partition floorplan) at
 RTL change needs a reason from a report, a review or a failing test, and is
 listed here with it.
 
-Release 1.1 changes the RTL of release 1.0 by the hart mute alone, asked for
-by chip software, as a patch applied to a copy (Release 1.1: hart mute). The
-RTL in the repository stays release 1.0's.
+Release 1.1 changed the RTL of release 1.0 by the hart mute alone, asked for
+by chip software, as a patch applied to a copy (Release 1.1: hart mute).
+
+Release 2.0 changes the RTL twice, and is frozen again after them: the hart
+mute is folded into the sources, and ``CL_ID``'s revision byte comes from
+revision cells, so that a metal change can be told from its base (Releases
+2.0 and 2.1). The floorplan now sets the partition's core to the frozen
+outline and checks that the netlist's derived area stays within 1% of it;
+the derivation alone had given a core one site narrower once the mute logic
+was in the netlist. Release 2.1's RTL change, the saturated latency and the
+metal revision 1, is a patch applied to a copy, and the RTL in the
+repository stays release 2.0's.

@@ -201,3 +201,53 @@ metal_check_settings = CHECKS=$(METAL_CHECKS) CHECK_SOURCE=$(METAL_SRC) \
 .PHONY: checks-metal
 checks-metal: $(METAL_SRC)/applied
 	@$(MAKE) --no-print-directory $(metal_check_settings) checks saturated-latency
+
+# pictures: each base level with its spares, and the changed partition with
+# the used spares and rerouted wires
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: spare-pictures metal-pictures metal-masks metal-drc-windows
+
+$(PARTITION)/spares.png: $(PARTITION)/final.gds $(PARTITION)/final.def scripts/spare_picture.py
+	@$(PYTHON_KLAYOUT) scripts/spare_picture.py $(PARTITION)/final.gds $(PARTITION)/final.def $(LAYER_PROPERTIES) $@
+
+$(CLUSTER)/spares.png: $(CLUSTER)/final.gds $(CLUSTER)/final.def scripts/spare_picture.py
+	@$(PYTHON_KLAYOUT) scripts/spare_picture.py $(CLUSTER)/final.gds $(CLUSTER)/final.def $(LAYER_PROPERTIES) $@ \
+		--size 1000 742
+
+spare-pictures: $(PARTITION)/spares.png $(CLUSTER)/spares.png
+
+$(METAL_PARTITION)/spares.png $(METAL_PARTITION)/spares_detail.png &: $(METAL_PARTITION)/final.gds \
+		$(METAL_PARTITION)/final.def $(METAL_PARTITION)/final.odb scripts/spare_picture.py
+	@$(PYTHON_KLAYOUT) scripts/spare_picture.py $(METAL_PARTITION)/final.gds $(METAL_PARTITION)/final.def \
+		$(LAYER_PROPERTIES) $(METAL_PARTITION)/spares.png --changes $(METAL_PARTITION)/metal.changes.tsv \
+		--detail $(METAL_PARTITION)/spares_detail.png
+
+metal-pictures: $(METAL_PARTITION)/spares.png
+
+# layers on which each changed level differs from the base: the partition's
+# whole layout, and the top's own layout without the partitions
+metal-masks: $(METAL_PARTITION)/final.gds $(METAL_CLUSTER)/final.gds
+	@echo "masks: mps_partition"
+	@$(PYTHON_KLAYOUT) scripts/mask_diff.py $(PARTITION)/final.gds $(METAL_PARTITION)/final.gds \
+		| tee $(METAL_PARTITION)/masks.txt
+	@echo "masks: mps_cluster, own layout"
+	@$(PYTHON_KLAYOUT) scripts/mask_diff.py $(CLUSTER)/final.top.gds $(METAL_CLUSTER)/final.top.gds \
+		| tee $(METAL_CLUSTER)/masks.txt
+
+# the DRC windows that hold the partition's change, against the sign-off
+# run's draw and the further draws named in METAL_DRC_SEEDS; each further
+# draw is a drc run of its own, with its own --out
+METAL_DRC_SEEDS ?=
+METAL_DRC_GRID := 9 18
+
+drc-partition-metal-seed%:
+	$(SIGNOFF) run signoff/mps_partition_metal.toml --only drc --seed $* -j 3 \
+		--out $(BUILD)/signoff/drc_partition_metal_seed$*
+
+metal-drc-windows:
+	@$(PYTHON_KLAYOUT) scripts/drc_windows.py $(METAL_PARTITION)/final.def $(METAL_PARTITION)/metal.changes.tsv \
+		$(CELL_LEFS) --grid $(METAL_DRC_GRID) --draws sign-off=$(BUILD)/signoff/mps_partition_metal/drc \
+		$(foreach seed,$(METAL_DRC_SEEDS),seed$(seed)=$(BUILD)/signoff/drc_partition_metal_seed$(seed)/drc) \
+		| tee $(METAL_PARTITION)/drc_windows.txt
