@@ -26,10 +26,11 @@ metal-ends-partition: $(METAL_PARTITION)/ends.tsv
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)
 
-# every level to GDS, the sign-off of the partition and then of the top, the
-# project's own checks, the floorplan checks of both levels and the spare
-# chain faults; a failing step does not stop the later ones
+# release 2.0's levels from a clean checkout to GDS, held to its digests,
+# release 2.1's metal change on them, the sign-off of the changed partition
+# and then of the top, the own checks on those runs, and the layers that the
+# change touched; a failing step does not stop the later ones
 .PHONY: signoff
 signoff:
-	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks check-partition \
-		check-cluster spare-chain-faults
+	@scripts/ci_steps $(BUILD)/signoff_steps release-2.0 signoff-partition-metal signoff-cluster-metal checks-metal \
+		metal-masks

@@ -97,8 +97,8 @@ def main():
     marks = {
         'spare': (layout.layer(1000, 0, 'spares'), 0x2060e0),
         'revision': (layout.layer(1001, 0, 'revision cells'), 0x00a040),
-        'used': (layout.layer(1002, 0, 'used spares'), 0xe00000),
         'wire': (layout.layer(1003, 0, 'rerouted wires'), 0xe000e0),
+        'used': (layout.layer(1002, 0, 'used spares'), 0xe00000),
     }
 
     def mark(kind, name):
@@ -114,8 +114,11 @@ def main():
         mark('spare', name)
     for name in revision - used:
         mark('revision', name)
+    # the used spares are drawn a little larger, over the wires
     for name in used:
         mark('used', name)
+    grown = db.Region(top.begin_shapes_rec(marks['used'][0])).sized(int(0.3 / layout.dbu))
+    top.shapes(marks['used'][0]).insert(grown)
     half = int(0.15 / layout.dbu)
     for name, segments in wires.items():
         for (x0, y0), (x1, y1) in segments:
