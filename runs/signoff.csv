@@ -35,6 +35,24 @@ mps_cluster_eco,setup_slack_ns,0.100937
 mps_cluster_eco,synth_cells,12861
 mps_cluster_eco,timed_endpoints,26513
 mps_cluster_eco,wire_length_um,297502
+mps_cluster_metal,bench_cluster_records_per_cycle,8
+mps_cluster_metal,bench_event_latency_cycles,10
+mps_cluster_metal,bench_partition_records_per_cycle,2
+mps_cluster_metal,bench_workload_window_end_ns,4888.93
+mps_cluster_metal,bench_workload_window_start_ns,1360.93
+mps_cluster_metal,cell_area_um2,3008.1
+mps_cluster_metal,core_area_um2,104401
+mps_cluster_metal,die_area_um2,105817
+mps_cluster_metal,excepted_endpoints,1151
+mps_cluster_metal,exceptions,9
+mps_cluster_metal,hold_slack_ns,0.010302
+mps_cluster_metal,max_delays_ns,1.1765
+mps_cluster_metal,period_ns,1.1765
+mps_cluster_metal,power_mw,84.7222
+mps_cluster_metal,setup_slack_ns,0.065528
+mps_cluster_metal,synth_cells,12932
+mps_cluster_metal,timed_endpoints,26513
+mps_cluster_metal,wire_length_um,297274
 mps_partition,bench_cluster_records_per_cycle,8
 mps_partition,bench_event_latency_cycles,10
 mps_partition,bench_partition_records_per_cycle,2
