@@ -207,7 +207,7 @@ checks-metal: $(METAL_SRC)/applied
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
 
-.PHONY: spare-pictures metal-pictures metal-masks metal-drc-windows
+.PHONY: spare-pictures metal-pictures metal-masks metal-drc-windows metal-drc-windows-cluster
 
 $(PARTITION)/spares.png: $(PARTITION)/final.gds $(PARTITION)/final.def scripts/spare_picture.py
 	@$(PYTHON_KLAYOUT) scripts/spare_picture.py $(PARTITION)/final.gds $(PARTITION)/final.def $(LAYER_PROPERTIES) $@
@@ -251,3 +251,11 @@ metal-drc-windows:
 		$(CELL_LEFS) --grid $(METAL_DRC_GRID) --draws sign-off=$(BUILD)/signoff/mps_partition_metal/drc \
 		$(foreach seed,$(METAL_DRC_SEEDS),seed$(seed)=$(BUILD)/signoff/drc_partition_metal_seed$(seed)/drc) \
 		| tee $(METAL_PARTITION)/drc_windows.txt
+
+# the top's change, against its sign-off run's draw
+METAL_CLUSTER_DRC_GRID := 38 29
+
+metal-drc-windows-cluster:
+	@$(PYTHON_KLAYOUT) scripts/drc_windows.py $(METAL_CLUSTER)/final.def $(METAL_CLUSTER)/metal.changes.tsv \
+		$(CELL_LEFS) --grid $(METAL_CLUSTER_DRC_GRID) --draws sign-off=$(BUILD)/signoff/mps_cluster_metal/drc \
+		| tee $(METAL_CLUSTER)/drc_windows.txt

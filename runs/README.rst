@@ -299,3 +299,64 @@ reports, the diagnosis and what followed.
      - not run
      - not measured
      - eco_hart_mute
+   * - release 2.0, first partition run
+     - partition
+     - sign-off, SIGNOFF FAIL on the die-area goal alone (core one site
+       narrower, 15,988 um2)
+     - +36.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 15,988 (die)
+     - release_2_0
+   * - release 2.0
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_2_0
+   * - release 2.0
+     - top
+     - sign-off, SIGNOFF PASS
+     - +65.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - release_2_0
+   * - own checks of release 2.0
+     - both
+     - ``make checks``, all passed
+     - +40.3 (flat)
+     - 0
+     - +6.4 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - release_2_0
+   * - release 2.1 metal change
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +6.6
+     - 0
+     - 0, and five further draws
+     - 15,998 (die)
+     - metal_revision
+   * - release 2.1 metal change
+     - top
+     - sign-off, SIGNOFF PASS
+     - +65.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - metal_revision

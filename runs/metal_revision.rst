@@ -196,6 +196,105 @@ figure of release 2.1 comes from ``make checks-metal``):
      - pass
      - pass
 
+Sign-off of the changed top
+---------------------------
+
+``make signoff-cluster-metal SIGNOFF_FLAGS=--record`` on the same sources,
+with the changed partition's GDS, views and sign-off run, finished at 16:40
+UTC: SIGNOFF PASS, 31 checks. Lines of its report::
+
+    frozen      ports 0 changes; pins 0 changes; pin_order 0 changes; outline 0 changes; base_layers 0 changes
+    goals       cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0); nets_rerouted 1 (at most 3)
+    equiv       registers: 4410 of 4410 registers' next states proved equal to the synthesised netlist
+    rtl         registers: 4410 of 4410 registers' next states proved equal to the RTL
+
+Before and after, top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 2.0
+     - release 2.1
+   * - verdict
+     - PASS
+     - PASS
+   * - placed cells
+     - 19,812
+     - 19,812
+   * - spare cells (flip-flops), area
+     - 884 (52), 96.3 um2
+     - 884 (52), 96.3 um2
+   * - utilization
+     - 68.48%
+     - 68.48%
+   * - utilization without spares
+     - 68.39%
+     - 68.39%
+   * - setup WNS, func SS
+     - 65.5 ps
+     - 65.5 ps
+   * - hold WNS, func SS
+     - 24.1 ps
+     - 23.9 ps
+   * - setup WNS, func TT
+     - 273.5 ps
+     - 273.5 ps
+   * - hold WNS, func TT
+     - 20.2 ps
+     - 20.1 ps
+   * - setup WNS, func FF
+     - 354.9 ps
+     - 354.9 ps
+   * - hold WNS, func FF
+     - 10.3 ps
+     - 10.3 ps
+   * - setup WNS, shift SS
+     - 164.3 ps
+     - 164.3 ps
+   * - hold WNS, shift SS
+     - 23.5 ps
+     - 23.4 ps
+   * - setup WNS, shift TT
+     - 503.2 ps
+     - 503.2 ps
+   * - hold WNS, shift TT
+     - 19.3 ps
+     - 19.2 ps
+   * - setup WNS, shift FF
+     - 677.3 ps
+     - 677.3 ps
+   * - hold WNS, shift FF
+     - 10.3 ps
+     - 10.3 ps
+   * - IR drop VDD, workload
+     - 0.82529 %
+     - 0.826 %
+   * - IR drop VDD, 1.25 x workload
+     - 1.032%
+     - not run
+   * - IR drop VSS, workload
+     - 0.85029 %
+     - 0.851 %
+   * - IR drop VSS, 1.25 x workload
+     - 1.063%
+     - not run
+   * - power
+     - 84.66 mW
+     - 84.72 mW
+   * - leakage
+     - 5.3 uW
+     - 5.3 uW
+   * - clock skew
+     - 18.0 ps
+     - 18.0 ps
+   * - DRC violations
+     - 0
+     - 0
+   * - LVS
+     - pass
+     - pass
+
 Layers
 ------
 
@@ -253,6 +352,15 @@ METAL_DRC_SEEDS="11 13 20 21 30"``::
 
 A drawn window is placed on the grid by the extent of its M2 and M3 shapes;
 a window cut where one side holds no shapes (an SRAM edge) places no grid
-window and counts for none of the change's. The top's change, one net beside
-its read multiplexer, was judged only as far as the top's own sign-off draw
-reached it (below).
+window and counts for none of the change's. At the top, the change (the moved revision bit's net and its pair of tie
+cells) lies in one of the 1,102 windows, and the top's sign-off draw judged
+it (``make metal-drc-windows-cluster``)::
+
+    1 of 1102 windows hold the change
+    window     holds        judged by
+    14,21      net+spare    sign-off
+    draw sign-off: 221 windows cut, 171 placed on the grid (50 not placed), 1 of the change's
+    PASS every window of the change was judged by at least one draw
+
+The 50 windows not placed lie over the partitions' abstracts, where the
+top's own layout has no M2 or M3.

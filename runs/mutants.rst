@@ -192,3 +192,14 @@ configurations:
 The mutants, coverage and gate-level checks were not rerun with the changed
 bench, and the step was not run in the four-state simulator. The fault
 harness stayed outside the repository.
+
+
+Releases 2.0 and 2.1
+--------------------
+
+The sign-off runs of release 2.0 and of release 2.1's metal configurations
+draw the same mutants and leave the same survivors: 7 and 102 in the
+partition (29 of 30, 19 of 20 control) and 14 at the top (29 of 30, 20 of
+20). No drawn mutant falls in the revision cells or in release 2.1's term
+``rec_latency[lane] != 12'hfff``; eleven hand faults of that logic are each
+caught by the changed bench (``saturated_bench.rst``).

@@ -7,8 +7,9 @@ usage: drc_windows.py FINAL.def CHANGES.tsv CELLS.lef... --grid COLUMNS ROWS --d
 The die is cut into the grid of windows that the check draws from. A
 window that a draw judged is found from the window's clipped GDS:
 the extent of its M3 shapes across and of its M2 shapes up, less the clip's
-halo; a window that holds shapes on one side alone is not placed, and counts
-for no window of the change. Exit 1 while a
+halo; a window that holds shapes on one side alone, or no M2 or M3 shapes
+(over a partition's abstract at the top), is not placed, and counts for no
+window of the change. Exit 1 while a
 window of the change is left unjudged.
 """
 
@@ -111,7 +112,8 @@ def judged(folder, die, columns, rows, halo=0.6):
             if (info.layer, info.datatype) in ((20, 0), (30, 0)):
                 boxes[info.layer] = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
         if 20 not in boxes or 30 not in boxes:
-            sys.exit(f"{path}: no M2 or M3 shapes to place the window by")
+            unplaced += 1
+            continue
         x0, x1 = boxes[30].left + halo, boxes[30].right - halo
         y0, y1 = boxes[20].bottom + halo, boxes[20].top - halo
         placed = {(column, row) for column in range(columns) for row in range(rows)
