@@ -198,10 +198,14 @@ $(CLUSTER)/%.png: $(CLUSTER)/%.odb flow/cluster/image.tcl
 	@$(cluster_env) DEF=$(CLUSTER)/$*.def IMAGE=$@ \
 		$(call CLUSTER_VIEWER_RUN,flow/cluster/image.tcl,$(CLUSTER)/$*.image.log) > /dev/null
 
+# the placed layout by default; CHECK_CLUSTER_LAYOUT names a final DEF to
+# check the spares and revision pairs there too
+CHECK_CLUSTER_LAYOUT ?= $(CLUSTER)/place.def
+
 check-cluster: $(CLUSTER)/place.odb $(CLUSTER_BUMP_MAP) scripts/check_cluster.tcl scripts/cell_report.py
 	python3 scripts/cell_report.py $(CLUSTER)/synth.v
-	python3 scripts/cell_report.py $(CLUSTER)/place.def
-	@$(cluster_env) DEF=$(CLUSTER)/place.def \
+	python3 scripts/cell_report.py $(CHECK_CLUSTER_LAYOUT)
+	@$(cluster_env) DEF=$(CHECK_CLUSTER_LAYOUT) \
 		$(call CLUSTER_VIEWER_RUN,scripts/check_cluster.tcl,$(CLUSTER)/check.log) | grep -v '^\[INFO'
 
 clean-cluster:

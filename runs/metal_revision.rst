@@ -62,7 +62,11 @@ The slacks are the patched paths' setup at the slow corner on their global
 routes, before detailed routing; no path needed repair, so no spare buffer
 or inverter was used. At the top, ``flow/cluster/metal.tcl`` moves the net
 of ``CL_ID`` bit 0 from its tie-low to its tie-high cell, whose open net goes
-the other way (2 nets with new pins).
+the other way (2 nets with new pins). The top's floorplan check on the final
+DEFs (``make check-cluster CHECK_CLUSTER_LAYOUT=...``) reads the revision
+from the ties as 0x20 on release 2.0's and 0x21 on release 2.1's, with all
+eight pairs in place, each cell within 0.68 um of its input, and every spare
+cluster whole.
 
 .. list-table::
    :header-rows: 1
