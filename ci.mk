@@ -21,8 +21,6 @@ function-partition-metal: metal-source
 saturated-latency-metal-rtl: metal-source
 	@$(MAKE) --no-print-directory CHECK_SOURCE=$(METAL_SRC) saturated-latency-rtl
 
-metal-ends-partition: $(METAL_PARTITION)/ends.tsv
-
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)
 

@@ -77,6 +77,9 @@ $(METAL_PARTITION)/ends.tsv: $(PARTITION)/synth.v $(METAL_PARTITION)/synth.v scr
 		$@.tmp $(METAL_PARTITION_ENDS)
 	@mv $@.tmp $@
 
+.PHONY: metal-ends-partition
+metal-ends-partition: $(METAL_PARTITION)/ends.tsv
+
 # the change on the base's routed partition
 metal_partition_env = $(partition_backend_env) RESULTS=$(METAL_PARTITION) STAGE=metal \
 	INPUT=$(PARTITION)/final.odb METAL_ENDS=$(METAL_PARTITION)/ends.tsv
