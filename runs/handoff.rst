@@ -1,6 +1,28 @@
 Hand-off
 ========
 
+Release 2.0
+-----------
+
+``make handoff`` ran in the release clone of commit ``b17a1a4``, after its
+``make signoff``, and built ``build/handoff/`` from both levels' release
+sign-off runs (``build/signoff/mps_partition``, ``build/signoff/mps_cluster``)
+and the own checks of the same runs, in 172 seconds, ending at 17:38 UTC on
+2026-12-26. It ran no layout stage. Lines of its comparison::
+
+    PASS mps_partition: 47 of 47 recorded inputs equal the checkout and build
+    PASS mps_cluster: 57 of 57 recorded inputs equal the checkout and build
+    PASS MANIFEST lists 157 files with their sha256
+    PASS mps_partition: 17 of 17 figures of reports/report.json equal runs/signoff.csv
+    PASS mps_cluster: 18 of 18 figures of reports/report.json equal runs/signoff.csv
+    PASS mps_cluster.lef has the 1554 pins of the signed-off layout
+    handoff compare: PASS, 0 of 45 items differ
+
+The constraints read back alone give the runs' slacks, for example::
+
+    mps_cluster.func.SS.sdc reads alone, clocks core_clk, axi_clk, setup 65.53, hold 24.05, output setup 126.11, output hold 130.22 as the run
+    mps_partition.shift.FF.sdc reads alone, clocks core_clk, setup 4840.85, hold 6.40, output setup 4840.85, output hold 60.19 as the run
+
 Release 1.1
 -----------
 
