@@ -231,7 +231,7 @@ metal-pictures: $(METAL_PARTITION)/spares.png
 
 # layers on which each changed level differs from the base: the partition's
 # whole layout, and the top's own layout without the partitions
-metal-masks: $(METAL_PARTITION)/final.gds $(METAL_CLUSTER)/final.gds
+metal-masks: $(PARTITION)/final.gds $(CLUSTER)/final.gds $(METAL_PARTITION)/final.gds $(METAL_CLUSTER)/final.gds
 	@echo "masks: mps_partition"
 	@$(PYTHON_KLAYOUT) scripts/mask_diff.py $(PARTITION)/final.gds $(METAL_PARTITION)/final.gds \
 		| tee $(METAL_PARTITION)/masks.txt
