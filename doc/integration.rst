@@ -442,8 +442,8 @@ its other tie cell. Integration must take again:
    * - masks
      - base layers unchanged (every layer up to M1 equal in the GDS of both
        levels); the partition changes M2 to M6 and V1 to V5 where the
-       change's nets were routed again, and the top the layers of its one
-       rerouted net (the change's record lists them)
+       change's nets were routed again, and the top's own layout M2, M3, V1
+       and V2 on its one rerouted net (``make metal-masks``)
    * - partition GDS, final netlists, Liberty at SS, TT and FF, SPEF, SDC
      - new
    * - partition abstract LEF
