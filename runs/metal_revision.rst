@@ -94,7 +94,7 @@ Sign-off of the changed partition
 ---------------------------------
 
 ``make signoff-partition-metal SIGNOFF_FLAGS=--record`` on commit
-``fb7cd42``'s sources, finished at 15:47 UTC: SIGNOFF PASS, 29 checks.
+``a645a39``'s sources, finished at 15:47 UTC: SIGNOFF PASS, 29 checks.
 Lines of its report::
 
     frozen      ports 0 changes; pins 0 changes; pin_order 0 changes; outline 0 changes; base_layers 0 changes
