@@ -1,6 +1,28 @@
 Hand-off
 ========
 
+Release 2.1
+-----------
+
+``make handoff`` ran in the release clone of commit ``1b93c83``, after its
+``make signoff``, and built ``build/handoff/`` from both changed levels'
+release sign-off runs (``build/signoff/mps_partition_metal``,
+``build/signoff/mps_cluster_metal``) and the own checks of the same runs, in
+177 seconds, ending at 19:18 UTC on 2026-12-26. It ran no layout stage. Lines
+of its comparison::
+
+    PASS mps_partition: 48 of 48 recorded inputs equal the checkout and build
+    PASS mps_cluster: 58 of 58 recorded inputs equal the checkout and build
+    PASS MANIFEST lists 157 files with their sha256
+    PASS mps_partition: 17 of 17 figures of reports/report.json equal runs/signoff.csv
+    PASS mps_cluster: 18 of 18 figures of reports/report.json equal runs/signoff.csv
+    handoff compare: PASS, 0 of 45 items differ
+
+The constraints read back alone give the runs' slacks, for example::
+
+    mps_partition.func.SS.sdc reads alone, clocks core_clk, setup 40.31, hold 21.33, output setup 207.85, output hold 134.67 as the run
+    mps_cluster.func.SS.sdc reads alone, clocks core_clk, axi_clk, setup 65.53, hold 23.87, output setup 126.11, output hold 130.22 as the run
+
 Release 2.0
 -----------
 
