@@ -13,7 +13,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic",
                  "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+7",
-                 "+test=registers +next=mute", "+test=drops", "+test=spill", "+test=mbist",
+                 "+test=registers +next=mute", "+test=drops +next=saturated", "+test=spill", "+test=mbist",
                  "+test=mbist_fault +sram_fault=u_partition3.g_bank[3].u_lat_bank", "+test=reservoir",
                  "+test=hazards", "+test=random +seed=3"]
   },

@@ -42,8 +42,8 @@ module mps_cluster_registers (
 
   localparam int COUNTERS = 5;
 
-  // base revision 2, metal revision 0
-  localparam logic [7:0] REVISION = 8'h20;
+  // base revision 3, metal revision 0
+  localparam logic [7:0] REVISION = 8'h30;
 
   logic                      accept;
   logic                      cluster_access;

@@ -101,7 +101,7 @@ module mps_ingress #(
     for (int lane = 0; lane < 2; lane++) begin
       rec_accepted[lane] = rec_valid[lane] && !blocked;
       rec_qualify[lane] = rec_accepted[lane] && enable && !mute[rec_hart[lane]] && level_mask[rec_level[lane]]
-                          && rec_latency[lane] >= min_latency;
+                          && rec_latency[lane] >= min_latency && rec_latency[lane] != 12'hfff;
       rec_hist_bank[lane] = BANK_BITS'({1'b0, rec_hist_select[lane]} % 4'(NUM_BANKS));
       rec_lat_bank[lane] = BANK_BITS'({1'b0, rec_lat_select[lane]} % 4'(NUM_BANKS));
 
