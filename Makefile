@@ -117,7 +117,3 @@ clean-partition:
 	rm -rf $(PARTITION)
 
 FORCE:
-
-# release 2.1, as a change to release 2.0 in metal alone (after the level rules,
-# whose names it uses)
-include flow/metal.mk

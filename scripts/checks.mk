@@ -5,7 +5,8 @@ CHECKS := build/checks
 
 .PHONY: checks flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary stage-cells
 
-checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures clock-gating mute-timing
+checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures clock-gating mute-timing \
+	saturated-latency
 
 # final layouts, as the sign-off run of each level writes them; a placed
 # layout can stand in with CHECK_STAGE=placed and these paths overridden
@@ -212,15 +213,12 @@ mute-timing: mute-timing-rtl
 	@tail -2 $(MUTE_TIMING)/netlist.log
 
 # a record of the saturated latency is filtered at every MIN_LATENCY, at the
-# partition's own ports; the testbench comes with the metal patches, so
-# CHECK_SOURCE names their copy
+# partition's own ports: on the RTL, then on the final netlist
 SATURATED_LATENCY = $(CHECKS)/saturated_latency
 SATURATED_BENCH = $(CHECK_SOURCE)/tb/mps_partition_saturated_tb.sv
 
 .PHONY: saturated-latency saturated-latency-rtl
 saturated-latency-rtl: check-models
-	@test -f $(SATURATED_BENCH) \
-		|| { echo "saturated-latency: $(SATURATED_BENCH) is missing; make metal-source and set CHECK_SOURCE=build/metal/src"; exit 1; }
 	@mkdir -p $(SATURATED_LATENCY)
 	@echo "saturated latency: mps_partition, RTL in $(CHECK_SOURCE)"
 	@$(CHECK_SIMULATOR) mps_partition_saturated_tb $(SATURATED_BENCH) $(CHECK_PARTITION_RTL) $(CHECK_MODELS) \

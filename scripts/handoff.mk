@@ -9,12 +9,12 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_BUMPS := signoff/mps_cluster.bumps.toml
 
-# release 2.1: both changed levels, with their sign-off runs and own checks
-HANDOFF_RUN_mps_partition := build/signoff/mps_partition_metal
-HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster_metal
-HANDOFF_PARTITION = $(METAL_PARTITION)
-HANDOFF_CLUSTER_GDS = $(METAL_CLUSTER)/final.gds
-HANDOFF_CHECKS = $(METAL_CHECKS)
+# both levels, with their sign-off runs and own checks
+HANDOFF_RUN_mps_partition := build/signoff/mps_partition
+HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster
+HANDOFF_PARTITION = $(PARTITION)
+HANDOFF_CLUSTER_GDS = $(CLUSTER)/final.gds
+HANDOFF_CHECKS = $(CHECKS)
 
 # the folder is made from the signed-off runs, the views and GDS that they
 # read and the own checks' reports; none of these is a prerequisite, so

@@ -110,4 +110,19 @@ spare-chain-shift: spare-chain-copies check-models
 	@$(call spare_chain_case,shift.clean,pass,$(call spare_chain_shift,$(SPARE_CHAIN)/netlist.clean.v,$(SPARE_CHAIN)/shift.clean))
 	@$(call spare_chain_case,shift.spliced,fail,$(call spare_chain_shift,$(SPARE_CHAIN)/netlist.spliced.v,$(SPARE_CHAIN)/shift.spliced))
 
+# pictures of each level with its spares marked
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: spare-pictures
+
+$(PARTITION)/spares.png: $(PARTITION)/final.gds $(PARTITION)/final.def scripts/spare_picture.py
+	@$(PYTHON_KLAYOUT) scripts/spare_picture.py $(PARTITION)/final.gds $(PARTITION)/final.def $(LAYER_PROPERTIES) $@
+
+$(CLUSTER)/spares.png: $(CLUSTER)/final.gds $(CLUSTER)/final.def scripts/spare_picture.py
+	@$(PYTHON_KLAYOUT) scripts/spare_picture.py $(CLUSTER)/final.gds $(CLUSTER)/final.def $(LAYER_PROPERTIES) $@ \
+		--size 1000 742
+
+spare-pictures: $(PARTITION)/spares.png $(CLUSTER)/spares.png
+
 .DEFAULT_GOAL := $(spare_checks_default_goal)
