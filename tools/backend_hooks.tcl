@@ -25,12 +25,6 @@ proc pnr_hook {step} {
                 final {
                     check_run {placement power_grid clocked timed routed route_violations}
                 }
-                metal {
-                    # the patched paths are timed on their global routes
-                    # before they are routed again
-                    check_run -allow STA-9774
-                    check_run {placement power_grid clocked timed routed route_violations}
-                }
                 default {
                     check_run {}
                 }

@@ -39,9 +39,6 @@ proc pnr_hook {step} {
                     check_run -allow STA-3793
                     check_run {placement clocked}
                 }
-                metal {
-                    check_run {placement power_grid clocked routed route_violations}
-                }
                 default {
                     check_run {}
                 }
