@@ -877,7 +877,7 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
    * - 0x000
      - CL_ID
      - RO
-     - 0x4d505320
+     - 0x4d505330
      - bits 31:8 0x4d5053; bits 7:4 base revision; bits 3:0 metal revision
    * - 0x004
      - CL_CTRL
@@ -977,6 +977,9 @@ layers change and the metal revision when a change is made in metal alone.
    * - 2.1
      - 0x4d505321
      - metal revision 1: records of latency 4,095 filtered
+   * - 3.0
+     - 0x4d505330
+     - base revision 3: the filter of release 2.1 in the base layers
 
 Releases 1.0 and 1.1 predate the field and read the same value, so software
 cannot tell them apart by ``CL_ID``; bits 7:4 read 0 in both.

@@ -771,6 +771,27 @@ used spare, and further draws with seeds of their own are made until each
 of them has been judged.
 
 
+Base revision 3: release 2.1 folded in
+--------------------------------------
+
+The next base is laid out again at both levels from sources that hold
+release 2.1's change. It makes two RTL changes, and no others:
+
+- Release 2.1's filter is folded into the RTL, the reference model and the
+  testbench, where release 2.1 kept it as patches applied to a copy. A
+  record of latency 4,095 is filtered whatever ``MIN_LATENCY`` holds and is
+  counted in ``RECORDS_OFFERED`` and ``RECORDS_FILTERED`` (Interface
+  specification, Filter).
+- ``CL_ID`` reads 0x4d505330: base revision 3, metal revision 0, from the
+  same revision cells (Interface specification, Cluster registers).
+
+The floorplan, spare kit, spare grid, power grid and constraints of release
+2.0 stay as they are, at the 850 MHz targets. Release 2.1's metal stage and
+its configurations left the tree with the fold, since they changed release
+2.0's databases; release 2.1 builds from its own commit. The layouts of
+this base at 850 MHz are the baseline that a faster speed grade is compared
+with.
+
 Status
 ------
 
@@ -792,3 +813,7 @@ the derivation alone had given a core one site narrower once the mute logic
 was in the netlist. Release 2.1's RTL change, the saturated latency and the
 metal revision 1, is a patch applied to a copy, and the RTL in the
 repository stays release 2.0's.
+
+The next base folds release 2.1's filter into the sources and raises the
+base revision to 3 (Base revision 3: release 2.1 folded in). These are its
+only RTL changes.
