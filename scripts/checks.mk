@@ -189,26 +189,30 @@ stage-cells:
 		| tee $(CHECKS)/stage_cells_mps_cluster.txt
 
 # the edge on which a CTRL write reaches the filter, at the partition's own
-# ports: on the RTL, then on the final netlist
+# ports: on the RTL, then on the final netlist, each record checked against
+# the reference model
 CHECK_PARTITION_RTL = $(sort $(wildcard $(CHECK_SOURCE)/rtl/common/*.sv)) $(sort $(wildcard $(CHECK_SOURCE)/rtl/partition/*.sv))
 CHECK_SOURCE := .
+PERIOD_NS := 1.1765
+PARTITION_BENCH_MODEL = $(CHECK_SOURCE)/tb/mps_tb_pkg.sv
 MUTE_TIMING = $(CHECKS)/mute_timing
+MUTE_BENCH = $(PARTITION_BENCH_MODEL) $(CHECK_SOURCE)/tb/mps_partition_mute_tb.sv
 
 .PHONY: mute-timing mute-timing-rtl
 mute-timing-rtl: check-models
 	@mkdir -p $(MUTE_TIMING)
-	@echo "mute timing: mps_partition, RTL in $(CHECK_SOURCE)"
-	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(CHECK_SOURCE)/tb/mps_partition_mute_tb.sv $(CHECK_PARTITION_RTL) $(CHECK_MODELS) \
-		> $(MUTE_TIMING)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/rtl.log \
+	@echo "mute timing: mps_partition, RTL in $(CHECK_SOURCE), period $(PERIOD_NS) ns"
+	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(MUTE_BENCH) $(CHECK_PARTITION_RTL) $(CHECK_MODELS) \
+		+period_ns=$(PERIOD_NS) > $(MUTE_TIMING)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/rtl.log \
 		|| { tail -20 $(MUTE_TIMING)/rtl.log; exit 1; }
 	@tail -2 $(MUTE_TIMING)/rtl.log
 
 mute-timing: mute-timing-rtl
 	@test -f $(CHECK_PARTITION_NETLIST) \
 		|| { echo "mute-timing: $(CHECK_PARTITION_NETLIST) is missing"; exit 1; }
-	@echo "mute timing: mps_partition, $(CHECK_PARTITION_NETLIST)"
-	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(CHECK_SOURCE)/tb/mps_partition_mute_tb.sv $(CHECK_PARTITION_NETLIST) $(CHECK_MODELS) \
-		> $(MUTE_TIMING)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/netlist.log \
+	@echo "mute timing: mps_partition, $(CHECK_PARTITION_NETLIST), period $(PERIOD_NS) ns"
+	@$(CHECK_SIMULATOR) mps_partition_mute_tb $(MUTE_BENCH) $(CHECK_PARTITION_NETLIST) $(CHECK_MODELS) \
+		+period_ns=$(PERIOD_NS) > $(MUTE_TIMING)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(MUTE_TIMING)/netlist.log \
 		|| { tail -20 $(MUTE_TIMING)/netlist.log; exit 1; }
 	@tail -2 $(MUTE_TIMING)/netlist.log
 
