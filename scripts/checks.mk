@@ -217,25 +217,26 @@ mute-timing: mute-timing-rtl
 	@tail -2 $(MUTE_TIMING)/netlist.log
 
 # a record of the saturated latency is filtered at every MIN_LATENCY, at the
-# partition's own ports: on the RTL, then on the final netlist
+# partition's own ports: on the RTL, then on the final netlist, each record
+# checked against the reference model
 SATURATED_LATENCY = $(CHECKS)/saturated_latency
-SATURATED_BENCH = $(CHECK_SOURCE)/tb/mps_partition_saturated_tb.sv
+SATURATED_BENCH = $(PARTITION_BENCH_MODEL) $(CHECK_SOURCE)/tb/mps_partition_saturated_tb.sv
 
 .PHONY: saturated-latency saturated-latency-rtl
 saturated-latency-rtl: check-models
 	@mkdir -p $(SATURATED_LATENCY)
-	@echo "saturated latency: mps_partition, RTL in $(CHECK_SOURCE)"
+	@echo "saturated latency: mps_partition, RTL in $(CHECK_SOURCE), period $(PERIOD_NS) ns"
 	@$(CHECK_SIMULATOR) mps_partition_saturated_tb $(SATURATED_BENCH) $(CHECK_PARTITION_RTL) $(CHECK_MODELS) \
-		> $(SATURATED_LATENCY)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(SATURATED_LATENCY)/rtl.log \
+		+period_ns=$(PERIOD_NS) > $(SATURATED_LATENCY)/rtl.log 2>&1 && grep -qx 'BENCH PASS' $(SATURATED_LATENCY)/rtl.log \
 		|| { tail -20 $(SATURATED_LATENCY)/rtl.log; exit 1; }
 	@tail -2 $(SATURATED_LATENCY)/rtl.log
 
 saturated-latency: saturated-latency-rtl
 	@test -f $(CHECK_PARTITION_NETLIST) \
 		|| { echo "saturated-latency: $(CHECK_PARTITION_NETLIST) is missing"; exit 1; }
-	@echo "saturated latency: mps_partition, $(CHECK_PARTITION_NETLIST)"
+	@echo "saturated latency: mps_partition, $(CHECK_PARTITION_NETLIST), period $(PERIOD_NS) ns"
 	@$(CHECK_SIMULATOR) mps_partition_saturated_tb $(SATURATED_BENCH) $(CHECK_PARTITION_NETLIST) $(CHECK_MODELS) \
-		> $(SATURATED_LATENCY)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(SATURATED_LATENCY)/netlist.log \
+		+period_ns=$(PERIOD_NS) > $(SATURATED_LATENCY)/netlist.log 2>&1 && grep -qx 'BENCH PASS' $(SATURATED_LATENCY)/netlist.log \
 		|| { tail -20 $(SATURATED_LATENCY)/netlist.log; exit 1; }
 	@tail -2 $(SATURATED_LATENCY)/netlist.log
 
