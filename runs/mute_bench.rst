@@ -259,18 +259,180 @@ target failed on both. The message is the first error of each run.
        filtered and qualifying 18, 6, 9 and 3, expected 18, 6, 3 and 9,
        which fits no landing edge from 1229 to 1238``
 
+Record by record
+----------------
+
+The partition bench now checks every record against the reference model
+(``partition_model`` of the bench package), as the cluster bench does for
+each partition, in place of the counts. The model takes every edge, idle ones
+too. Each ``CTRL`` write is scheduled in the model on the
+edge after the one that takes the request, which is the edge that the
+specification says must raise ``cfg_resp_valid``, so the model does not learn
+the landing edge from the partition. The bench notes each record's fate in
+the model (filtered, processed or dropped) and its hart.
+
+Both lanes of one edge carry the same PC and page, with latencies drawn in
+two different buckets. Their operations then combine in both tables, and
+with ``HIST_THRESHOLD`` at 0 and ``LAT_THRESHOLD`` at 1 each edge makes at
+most one latency event, whose bucket counts show which of its two records
+were processed. The output passes one event a cycle, so none is lost. The
+checks are:
+
+* Each event must be one that the model made, with its count and detail. It
+  must be launched four edges after its records' sample plus ``evt_wait``,
+  because the cluster's seven cycles include the merge's buffer and output
+  register.
+* With the traffic stopped, each record must appear in its edge's event
+  exactly when the model processed it. On a miss, the bench also lists the
+  landing edges that the events fit.
+* Every counter (``RECORDS_*``, ``EVENTS_*``, ``RES_SKIPPED_h``) must equal
+  the model's, ``RES_SEEN_h`` must lie in the model's range, and each hart's
+  ``RES_SEEN`` + ``RES_SKIPPED`` must equal the model's qualifying records
+  of that hart. ``CTRL`` must read back the written value, and each write
+  must be answered on the edge after the one that takes the request.
+
+The clock period is read from ``+period_ns`` and is 1.1765 ns when the
+plusarg is absent. Every time-out is counted in edges, so no other figure
+depends on the period. ``make mute-timing`` passes ``PERIOD_NS`` (default
+1.1765) as the plusarg.
+
+The netlist run read the routed netlist of release 2.1's partition from its
+sign-off run (``build/signoff/mps_partition_metal/layout/final.v``, 31,465
+cells, the same function as the sources), copied to
+``build/partition_final.v`` and named with ``CHECK_PARTITION_NETLIST``::
+
+    make CHECK_PARTITION_NETLIST=build/partition_final.v mute-timing saturated-latency
+    make CHECK_PARTITION_NETLIST=build/partition_final.v PERIOD_NS=1.0 mute-timing saturated-latency
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Period (ns)
+     - Result
+     - Last edge
+   * - RTL
+     - 1.1765
+     - BENCH PASS, 36 writes, 772 records, 288 events
+     - 2,455
+   * - RTL
+     - 1.0
+     - BENCH PASS, 36 writes, 772 records, 288 events
+     - 2,455
+   * - routed netlist, zero delay
+     - 1.1765
+     - BENCH PASS, 36 writes, 772 records, 288 events
+     - 2,455
+   * - routed netlist, zero delay
+     - 1.0
+     - BENCH PASS, 36 writes, 772 records, 288 events
+     - 2,455
+
+::
+
+    mute 00 to 01, lanes straight: landing edge 310, 22 records as the model, events fit landing edge 310
+    mute 11 to 01, lanes straight: landing edge 622, 20 records as the model, events fit landing edge 622
+    36 mute writes, 772 records and 288 events checked at period 1.1765 ns, finished at edge 2455
+    BENCH PASS
+
+The RTL also passed with eight seeds at each period, and the netlist with
+three seeds at 1.0 ns. The bench also passed in Verilator on the RTL at both
+periods.
+
+Each fault below was applied to a copy of the RTL under ``build/faults``,
+and ``make mute-timing-rtl`` was run with ``CHECK_SOURCE`` at the copy. The
+count-based bench of the section above was run by hand on the same copies.
+The message is the first error of the new bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Fault
+     - Count-based bench
+     - This bench
+     - Message
+   * - register between ``mute`` and the filter in ``mps_ingress.sv`` (one
+       edge late)
+     - fails
+     - fails
+     - ``event that the model did not make: p0 lat pc=dcc749cbcd58 ...
+       count=2 detail=000100010000 wait=0, from record of hart 0 on lane 0
+       sampled at edge 310 (latency 97) filtered, ...``, then ``mute 00 to
+       01, lanes straight: 1 of 22 records differ from the model, and the
+       events fit landing edge 311``
+   * - lane 1 filtered by lane 0's hart (``mute[rec_hart[0]]``)
+     - fails
+     - fails
+     - ``mute 00 to 01, lanes straight: record of hart 1 on lane 1 sampled at
+       edge 310 (latency 285) is processed in the model, but not processed
+       by its edge's event``
+   * - the two lanes' harts swapped after the filter (reservoir and skip
+       counts)
+     - fails
+     - fails
+     - ``mute 00 to 01, lanes straight: RES_SKIPPED_0 reads 7, the model 0``
+   * - ``evt_wait`` one higher
+     - passes
+     - fails
+     - ``event launched 4 edges after its records' sample with evt_wait 1:
+       p0 lat pc=3f97de1909b3 ...``
+
+The lane fault was also put into a copy of the routed netlist (the input
+buffer of ``rec1_hart`` driven from ``rec0_hart``). ``make mute-timing``
+with ``CHECK_PARTITION_NETLIST`` at that copy passed the RTL step and failed
+the netlist step with the same message.
+
+Delays
+~~~~~~
+
+The cell models carry specify blocks with zero path delays and timing checks
+with zero limits, and the simulator can annotate SDF. The targets run the
+netlist with specify blocks off, so their netlist case has no delays. As a
+trial outside the targets, SDF was written by the timer from the routed
+netlist, the sign-off's SS and FF parasitics and the Liberty views of the
+check targets. Every cell and macro instance was annotated. The SRAM views
+have one corner only, so their delays are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delays
+     - Period (ns)
+     - Mute bench
+     - Saturated bench
+     - Timing check violations
+   * - SS, maximum
+     - 1.1765
+     - BENCH PASS
+     - BENCH PASS
+     - 0
+   * - FF, minimum
+     - 1.1765
+     - BENCH PASS
+     - BENCH PASS
+     - 0
+   * - FF, minimum
+     - 1.0
+     - BENCH PASS
+     - BENCH PASS
+     - 0
+   * - SS, maximum
+     - 1.0
+     - BENCH FAIL, ``event with unknown fields`` at edge 311
+     - BENCH FAIL, ``event with unknown fields`` at edge 284
+     - setup, at the register file of ``g_bank[0].u_lat_bank``
+
+At SS the partition is signed off at 1.1765 ns, so the failure at 1.0 ns is
+expected and says nothing of the RTL. The benches change their inputs and
+sample the outputs at the falling edge, so in a delayed run each port gets
+half a period, near its budget at SS.
+
 Not checked
 -----------
 
-The partition bench checks the landing edge by counts. A fault that
-filtered one record of a hart before the edge and passed one of the same
-hart after it would keep the counts. The netlist run has no delays. The
-bench is not one of the sign-off's bench runs, and ``mute-timing`` is run
-by hand, outside ``checks-eco``.
-
-In traffic, the counters are read one per transfer, so the identity of the
-four is checked on the design's values only with the traffic stopped. A
-counter that lags the others by a cycle would stay inside the window of
-each read.
-
-The gate-level runs of the sign-off (``gatesim``) were not run.
+The mute bench makes no record drops, because the two lanes of an edge
+combine, and it does not read the reservoir. Neither bench is one of the
+sign-off's bench runs. The targets run the netlist without delays, and the
+delayed runs above were made by hand. The gate-level runs of the sign-off
+(``gatesim``) were not run.

@@ -257,12 +257,137 @@ with ``CHECK_SOURCE`` at a copy without the fault, so the RTL step passed and
 the netlist step failed. The bench also passed with eight seeds in Verilator
 on the patched RTL.
 
+Record by record
+----------------
+
+The partition bench now checks every record against the reference model
+(``partition_model`` of the bench package) in place of the counts. The model
+takes every edge, and the bench notes each record's fate
+in the model (filtered, processed or dropped), its lane and its hart.
+
+Both lanes now carry a record once every eight cycles, 96 times per setting,
+with the latencies, lanes and harts of the earlier bench. The two records of
+one cycle are kept in different banks of each table, because a bank holds one
+event and its second event a cycle later is lost unless the arbiter passes
+the first on that edge. No event is then lost, and the reservoir model
+stays exact. A last setting, crowded, sends both lanes on every cycle for 128
+cycles with ``MIN_LATENCY`` at 0 and every key in one bank of each table. The
+queues fill, and lane 1 is dropped unless it is filtered. Latency events are
+off in that setting, so the histogram bank makes at most one event a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Check
+   * - ``evt_*``
+     - Each event must come from a processed record, be the model's event
+       with its count and detail, and be launched four edges after its
+       record's sample plus ``evt_wait``. After the setting, each processed
+       record must have made one event in each table (in the histogram table
+       alone when crowded), and every other record none.
+   * - ``RECORDS_OFFERED``, ``RECORDS_FILTERED`` in traffic
+     - Each read must equal the model's count of the records sampled up to
+       one edge from three before the request to three before the answer.
+   * - counters, traffic stopped
+     - ``RECORDS_*``, ``EVENTS_*`` and ``RES_SKIPPED_h`` equal the model's,
+       ``RES_SEEN_h`` equals the model's while it is exact, and each hart's
+       ``RES_SEEN`` + ``RES_SKIPPED`` equals its qualifying records in the
+       model.
+   * - reservoir
+     - With both harts frozen and drained, all 256 words are read. Each slot
+       must equal the model's, or, after the crowded setting, where the model
+       is not exact, hold a qualifying record of its hart, and the model then
+       takes the readout.
+
+The clock period is read from ``+period_ns`` and is 1.1765 ns when the
+plusarg is absent. Every time-out is counted in edges. ``make
+saturated-latency`` passes ``PERIOD_NS`` (default 1.1765) as the plusarg.
+
+The netlist run read the routed netlist of release 2.1's partition from its
+sign-off run (``build/signoff/mps_partition_metal/layout/final.v``, 31,465
+cells, the same function as the sources), copied to
+``build/partition_final.v`` and named with ``CHECK_PARTITION_NETLIST``. Both
+the RTL and the netlist passed at 1.1765 ns and at 1.0 ns, each with 5
+settings, 1,024 records, 708 events and 800 reads in traffic, last edge
+14,140. The RTL also passed with eight seeds at each period and the netlist
+with three seeds at 1.0 ns, and the bench passed in Verilator on the RTL at
+both periods.
+
+::
+
+    MIN_LATENCY 0: 192 offered, 72 filtered, 60 and 60 qualifying, 0 dropped, 240 events
+    MIN_LATENCY 4095: 192 offered, 192 filtered, 0 and 0 qualifying, 0 dropped, 0 events
+    MIN_LATENCY 4094: 192 offered, 144 filtered, 24 and 24 qualifying, 0 dropped, 96 events
+    MIN_LATENCY 0: 192 offered, 72 filtered, 60 and 60 qualifying, 0 dropped, 240 events
+    MIN_LATENCY 0, crowded: 256 offered, 96 filtered, 80 and 80 qualifying, 28 dropped, 132 events
+    5 settings, 1024 records, 708 events and 800 reads in traffic checked at period 1.1765 ns, finished at edge 14140
+    BENCH PASS
+
+The netlist runs of the targets have no delays. Runs with SDF from the
+sign-off's parasitics are described in the record of the mute bench
+(Testbench for the hart mute, Delays).
+
+Each fault below was applied to a copy of the RTL under ``build/faults``,
+and ``make saturated-latency-rtl`` was run with ``CHECK_SOURCE`` at the copy.
+The earlier bench was run by hand on the same copies. The message is the
+first error of the new bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Fault
+     - Earlier bench
+     - This bench
+     - Message
+   * - term dropped (``!= 12'hfff``)
+     - fails
+     - fails
+     - ``event from a filtered record pc=21468dd1e795 of hart 0 on lane 0
+       sampled at edge 280 (latency 4095, MIN_LATENCY 0): p0 hist ...``
+   * - term on lane 0 only
+     - fails
+     - fails
+     - ``event from a filtered record pc=d1088f89ab1b of hart 0 on lane 1
+       sampled at edge 312 (latency 4095, MIN_LATENCY 0): p0 lat ...``
+   * - lane 1 needs room also when lane 0 is filtered (``mps_bank_arbiter.sv``)
+     - passes
+     - fails
+     - ``event from a dropped record pc=a637f1ddb3eb of hart 1 on lane 1
+       sampled at edge 11905 (latency 1467, MIN_LATENCY 0): p0 hist ...``
+   * - ``RECORDS_FILTERED`` counted one edge late
+     - passes
+     - fails
+     - ``MIN_LATENCY 0: RECORDS_FILTERED reads 18 in traffic, the model 19 to
+       19 (request at edge 475)``
+   * - latency bit 0 cleared in the reservoir word
+     - passes
+     - fails
+     - ``MIN_LATENCY 0: hart 0 slot 0 holds bff6b79b452e3369
+       000003eee8499393, the model bff7b79b452e3369 000003eee8499393``
+   * - the two lanes' harts swapped after the filter
+     - fails
+     - fails
+     - ``MIN_LATENCY 0: RES_SEEN_0 reads 24, the model 54``
+   * - ``evt_wait`` one higher
+     - passes
+     - fails
+     - ``event launched 4 edges after its record's sample with evt_wait 1:
+       p0 hist pc=b79b452e3369 ...``
+
+The two mute faults of the mute bench's record pass this bench, which mutes
+no hart. A copy of the routed netlist with lane 1's hart taken from
+``rec0_hart`` failed the netlist step of ``make saturated-latency`` with
+``MIN_LATENCY 0: RES_SEEN_0 reads 42, the model 54``.
+
 Not run
 -------
 
-The sign-off's ``gatesim`` was not run, and the partition bench was not run
-on a routed netlist of release 2.1. The netlist runs have no delays. The
-saturated-latency targets are run by hand and are not part of ``checks``,
-because the bench exists only in the patched copy. The events of the cluster
-test are checked against the model, but with the hot table's queue full the
-hot table is checked by its invariants alone.
+The sign-off's ``gatesim`` was not run. The saturated-latency targets run the
+netlist without delays. The crowded setting is the only one with record
+drops, and the reservoir model there keeps the slots' records but not their
+places. The events of the cluster test are checked against the model, but
+with the hot table's queue full the hot table is checked by its invariants
+alone.
