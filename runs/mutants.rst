@@ -203,3 +203,169 @@ partition (29 of 30, 19 of 20 control) and 14 at the top (29 of 30, 20 of
 20). No drawn mutant falls in the revision cells or in release 2.1's term
 ``rec_latency[lane] != 12'hfff``; eleven hand faults of that logic are each
 caught by the changed bench (``saturated_bench.rst``).
+
+
+Sources after the fold of release 2.1
+-------------------------------------
+
+With release 2.1 folded into the sources (the ingress filters a record of
+latency 4,095, and ``CL_ID`` reads 0x4d505330), the mutants check was run at
+both levels on 26 December 2026, from the root of the checkout::
+
+    signoff run signoff/mps_partition.toml -j 4 --only mutants --out build/mutants_partition
+    signoff run signoff/mps_cluster.toml -j 4 --only mutants --out build/mutants_cluster
+
+Both passed, in 202 s and 520 s. The draw and its survivors are those of
+releases 2.0 and 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Replaced as proved
+   * - partition
+     - 29 of 30
+     - 19 of 20
+     - 95
+   * - top
+     - 29 of 30
+     - 20 of 20
+     - 95, 103
+
+::
+
+    note: survivor 7 (all): rtl/partition/mps_lat_key.sv:11: g_bank[3].u_lat_bank.u_key.hash[7] inverted (Yosys's $xor, pin Y, bit 7 of 9)
+    note: survivor 102 (control): rtl/partition/mps_partition_registers.sv:235: '!rst_n' stuck at 0, in the logic of u_registers.u_response_gate.enable
+    note: survivor 14 (all): rtl/common/mps_mbist.sv:44: u_hot_table.gen_bank[0].u_bank.u_sram.bist_pattern inverted
+
+No test was added, because none of the three changes an output of the
+cluster, which is all that the bench sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Mutant
+     - Level
+     - Reason
+     - Shown by
+   * - 7
+     - partition
+     - The inverted bit is bit 4 of the index that ``mps_lat_key`` gives
+       the operation being started, which sets both the read address and
+       the write address of that operation and the key that forwarding
+       compares. Bank 3's latency table is therefore only renumbered.
+       Initialization, after reset and after every BIST run, writes every
+       word through its own index, and records are blocked until it ends.
+     - Cluster outputs equal in every cycle of the 12 runs of the
+       partition's bench list.
+   * - 102
+     - partition
+     - ``cfg_rdata`` keeps its old value through a partition reset instead
+       of 0, and differs only while ``cfg_resp_valid`` is low. The top
+       loads it only with ``cfg_resp_valid`` (below).
+     - A structural read of the top's RTL, a proof on the two register
+       blocks, and cluster outputs equal in every cycle of the 12 runs.
+   * - 14
+     - top
+     - The pattern feeds both the BIST writes and the compare of hot-table
+       SRAM 0, so March C- runs with the opposite data. It still reads
+       both values at every word, and the table is initialized after every
+       BIST run. ``mbist_fail`` changes only with ``mbist_done``.
+     - Cluster outputs equal in every cycle of the 12 runs of the top's
+       bench list, and of an ``mbist_fault`` run with the stuck bit in
+       that SRAM, in which BIST still reports the fault.
+
+Where the top reads cfg_rdata
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition, ``cfg_resp_valid`` and ``cfg_rdata`` are loaded on the
+same condition, ``respond``, so they change together. Only the reset branch
+of ``cfg_rdata`` sits behind the mutated term
+(``rtl/partition/mps_partition_registers.sv``, lines 229 to 245)::
+
+    cfg_resp_valid <= respond;
+    ...
+    .enable      (respond || !rst_n),
+    ...
+    always_ff @(posedge response_clk) begin
+      if (!rst_n) begin
+        cfg_rdata <= '0;
+      end else begin
+        cfg_rdata <= read_value;
+
+In the top, each partition's ``cfg_rdata`` is wired only to
+``u_registers`` (``rtl/cluster/mps_cluster.sv``, lines 245, 293, 331, 369
+and 407). There it has one reader, a register enabled by the same
+partition's ``cfg_resp_valid``, and the response takes that register only
+in the next cycle, when ``partition_answer`` is set
+(``rtl/cluster/mps_cluster_registers.sv``, lines 99 to 101, 119 and 129
+to 130)::
+
+    end else if (waiting && partition_answer[waiting_partition]) begin
+      response <= 1'b1;
+      response_rdata <= partition_rdata[waiting_partition];
+    ...
+        partition_answer[p] <= cfg_resp_valid[p];
+    ...
+      if (cfg_resp_valid[p]) begin
+        partition_rdata[p] <= cfg_rdata[p];
+
+The top's RTL was also read by Yosys, with the partition as a black box, and
+flattened. The cone one step from the partitions' ``cfg_rdata`` holds four
+cells and nothing else, each a ``$dffe`` on ``core_clk`` whose ``EN`` is
+``cfg_resp_valid[p]`` and whose ``Q`` is ``u_registers.partition_rdata[p]``.
+
+A proof then covered the two register blocks together. Two copies of
+``mps_cluster_registers`` were built, one answered by partition 0's
+``mps_partition_registers`` and the other by a copy with the mutant, with
+every other input free and shared (both resets, ``scan_en`` and the other
+partitions' responses included) and every register starting at 0. Each clock
+gate was modelled as a latch and an AND gate, with the clock as an input.
+The property was that every output of both blocks is equal in both copies.
+ABC's ``dprove`` proved it in 7 s, and a cover reached a ``cfg_rdata`` that
+differs between the copies in step 5. On a wrong top, in which
+``response_rdata`` took ``cfg_rdata`` directly in the cycle after
+``cfg_resp_valid``, the same proof failed in frame 9. A copy of the top in
+which ``partition_rdata`` loads in every cycle still proved equal, because
+the response reads it only in the cycle after ``cfg_resp_valid``.
+
+Traces
+~~~~~~
+
+The three mutants were run from the sign-off's mutated RTL with a copy of
+the harness that printed every cluster output, and partition 0's event,
+BIST and response ports, in every cycle. Each of the twelve runs of the
+level's bench list was run with ``+verilator+seed+1 +verilator+rand+reset+1``
+as the mutant check runs it, with and without the mutant. All runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Runs compared
+     - Cluster outputs
+     - Partition 0's ports
+   * - 7
+     - the 12 runs of the partition's bench list
+     - equal in every cycle
+     - equal in every cycle
+   * - 102
+     - the 12 runs of the partition's bench list
+     - equal in every cycle
+     - ``cfg_rdata`` differs in 115 cycles of ``reset_minimum``, 14 of
+       ``drops`` with ``saturated``, and 14 of ``hazards``, always with
+       ``cfg_resp_valid`` low in both runs; the other ports are equal
+   * - 14
+     - the 12 runs of the top's bench list, and ``mbist_fault`` with
+       ``+sram_fault=u_hot_table.gen_bank[0]``
+     - equal in every cycle, and BIST reports the fault
+     - not traced (the top's mutated RTL is flat)
+
+A bench of the partition alone, which could see ``cfg_rdata`` at its port,
+was not written, so mutant 102 stays a survivor of the partition's report.
+Mutants 7 and 14 were not proved, since the sign-off's own proof of them
+stays undecided. The proof and trace harnesses stayed outside the
+repository.
