@@ -340,6 +340,8 @@ the harness that printed every cluster output, and partition 0's event,
 BIST and response ports, in every cycle. Each of the twelve runs of the
 level's bench list was run with ``+verilator+seed+1 +verilator+rand+reset+1``
 as the mutant check runs it, with and without the mutant. All runs passed.
+As a check of the comparison, partition mutant 0 (caught by ``hazards``)
+gave 2,068 differing lines of cluster outputs in that run.
 
 .. list-table::
    :header-rows: 1
