@@ -790,6 +790,18 @@ Events update the table in the order in which they were merged. Every
 read-modify-write of an entry ends before any other operation reads that
 entry, so no update is lost.
 
+An event is offered to the hot-table queue in the cycle in which it is on
+``evt_*``. It is counted in ``HOT_DROPPED`` if 8 events are queued at the start
+of that cycle, also when one of them leaves the queue in the same cycle. The
+oldest queued event leaves the queue and starts its read-modify-write in the
+first cycle in which it is queued at the start of the cycle and its SRAM has
+started no operation in the two cycles before. At most one event starts in a
+cycle, in merge order, so an event waits for its own SRAM even while the other
+SRAM is idle. An event that finds the queue empty and its SRAM idle starts in
+the cycle after it is on ``evt_*``. Each SRAM starts one operation every three
+cycles at most, so the hot table takes at most two events every three cycles,
+and one every three cycles when they all fall in one SRAM.
+
 Aging sweep and spill
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -851,11 +863,15 @@ Details of the sweep:
 - ``CL_STATUS.sweep_busy`` falls and ``SWEEPS`` counts at the last write-back of
   a sweep; the padded last batch may be sent after that.
 - The sweep also waits for staging room while ``spill_enable`` is 0.
-- The hot-table queue is full with 8 events at the start of a cycle; a pop in
-  that cycle makes no room for the same cycle. Events that arrive while the
-  hot table initializes wait in the queue or are counted in ``HOT_DROPPED``.
-- Each SRAM does one read-modify-write at a time, three cycles long, so the
-  hot table takes at most two events every three cycles.
+- Events that arrive while the hot table initializes wait in the queue or are
+  counted in ``HOT_DROPPED``.
+- A sweep step also starts an operation on its SRAM. A step on SRAM 1 waits
+  only for SRAM 1 to be idle, and a step on SRAM 0 can also wait for staging
+  room and for the previous step to finish. When the oldest event and a step
+  wait for the same idle SRAM, the one that lost the previous such contest
+  starts. The cycle in which a sweep starts after it is requested, and the
+  cycles in which a step on SRAM 0 waits, are free, so an event offered while a
+  sweep runs can be kept or dropped wherever these choices allow both.
 
 
 Cluster registers
