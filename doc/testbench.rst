@@ -1,0 +1,325 @@
+Testbench
+=========
+
+The cluster testbench (``mps_cluster_tb``) drives ``mps_cluster`` at its ports
+and nowhere else. It is written from the Interface specification and checks
+every output against a reference model, so a run passes only when the design
+gives what the specification allows. One source serves the RTL and the
+netlists of both levels, and one of its runs is the peak workload that
+measures the sustained rates and gives the activity for power analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mps_cluster_tb.sv``
+     - harness: ports, clocks, record lanes, AXI4-Lite master, mesh stop,
+       output monitors, watchdog
+   * - ``tb/mps_bench_pkg.sv``
+     - tests (class ``mps_bench``) and the state that they share with the
+       harness
+   * - ``tb/mps_tb_pkg.sv``
+     - reference model: ``partition_model`` (filter, reservoir, both tables,
+       events, counters) and ``cluster_model`` (event merge, hot table, aging,
+       spill)
+
+
+Structure
+---------
+
+Harness
+~~~~~~~
+
+Inputs are driven at the falling edge of ``core_clk`` and outputs are sampled
+a quarter period later, when every signal holds what the next rising edge
+sees. The harness counts rising edges of ``core_clk`` (``edge_count``), and
+every time, delay and limit of the tests is given in these edges.
+
+The record lanes take a planned bundle of eight records per cycle from the
+test, or one from a generator: the peak workload (two qualifying misses per
+core and cycle in distinct banks of both tables) or random traffic at a given
+rate. Each bundle is also given to the partition models, so that every
+event on ``evt_*`` is matched to the records that made it. No event may leave
+before 7 cycles, and ``evt_wait`` must give the cycles beyond 7 (from 15 on,
+any value from 15 to that number, up to 31). The latency test holds the worst
+case without contention to 10 cycles.
+
+The AXI4-Lite master keeps one write and one read in flight, with optional
+delays on each channel and on ``bready`` and ``rready``. It drops every
+transfer while ``axi_rst_n`` is low. A transfer that gets no answer within
+3,000 cycles of its valid is reported and abandoned.
+
+The mesh stop holds each spill write for ``mesh_delay`` cycles in one of
+``mesh_slots`` slots and then returns its credit. It follows the link reset
+as the Interface specification gives it, and it checks each write's address,
+beats and entries against the cluster model.
+
+The AXI monitor checks in every ``axi_clk`` cycle that no handshake output is
+unknown, that responses hold until taken and that ``axi_rdata`` holds between
+read responses. The reset rules below are checked in every cycle, with
+cycles counted in ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Must hold
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - low from the start of an AXI-domain reset until 4 cycles after its
+       release, and from 4 cycles after the start of a core-domain reset
+       until 2 cycles after its release
+   * - ``evt_valid``
+     - low from 3 cycles after the start of a core-domain reset; an event in
+       the 6 cycles after the start must belong to a record taken before it
+   * - ``spill_link_reset``
+     - high from 3 cycles after the start of a core-domain reset, low again
+       within 6 cycles of its release
+   * - ``spill_valid``
+     - low while ``spill_link_reset`` is high
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model is stepped with the records that the harness drives and with every
+register write that is answered OKAY. Where the specification leaves an
+outcome open (which records a hart samples once the model has lost its exact
+reservoir state, the edge at which a write lands while records flow, events
+dropped at a full hot-table queue), the model keeps the bounds of what is
+allowed and the tests check against those bounds. Tests read every counter
+at the end of each phase and compare it with the model.
+
+Clocks
+~~~~~~
+
+The period of ``core_clk`` is read from ``+period_ns`` (1.1765 ns if it is
+not given). ``axi_clk`` toggles at every rising edge of ``core_clk``, so it
+runs at half the core clock with coincident rising edges. Each edge is placed
+at its own multiple of the half period, because a half period of 0.58825 ns
+would otherwise round to 0.588 ns at every edge and the run would be 0.04%
+fast. Nothing else in the bench depends on the period, since every limit is
+counted in edges.
+
+Watchdog
+~~~~~~~~
+
+Each test sets ``deadline``, an edge count that it cannot reach when the
+design works (a test chained with ``+next`` counts from its own start). A run
+that passes it fails with ``watchdog: test NAME still running``. A run also
+stops at its 25th error. A run passes when its last line is ``BENCH PASS``.
+
+
+Sign-off runs
+-------------
+
+The sign-off builds the bench with Verilator and runs it once for each
+plusargs entry below, with ``+verilator+seed+1`` before the entry and
+``+period_ns=1.1765`` after it. Both levels have the same list. At the
+partition level the same runs test all four copies of ``mps_partition``, and
+``dut.u_partition0`` is the copy whose activity gives the partition's power.
+A test chained with ``+next`` runs after the first in the same simulation,
+without a new reset unless it makes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+   * - ``+test=workload``
+     - peak workload for 3,600 cycles with aging sweeps and spill bursts:
+       at least 6 records a cycle for the cluster and 1.5 for each partition,
+       every counter against the model; prints the window read by power
+       analysis
+   * - ``+test=latency``
+     - event latency without contention (worst case printed, at most 10
+       cycles), round-robin merge order, ``evt_wait`` under bank conflicts and
+       merge contention
+   * - ``+test=reset_traffic``
+     - each reset alone in random traffic with transfers outstanding, then
+       eight resets of minimum length from random states (see Reset tests)
+   * - ``+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+7``
+     - power-up from random register and memory contents, resets of minimum
+       length alone and together in every cycle of a transfer, records across
+       the end of initialization, the reset synchronizer bypass in test mode
+   * - ``+test=registers +next=mute``
+     - reset values, read and write of every field, read-only and unlisted
+       offsets, DECERR and SLVERR, clear on write of each counter; then the
+       hart mute bits in traffic and across a core reset
+   * - ``+test=drops +next=saturated``
+     - flooded banks and queue drops, combining, filtering, event drops,
+       reservoir skips; then records of saturated latency under every
+       ``MIN_LATENCY``
+   * - ``+test=spill``
+     - sweeps and spill writes with no, one and many credits, credit
+       overflow, core resets of minimum length in mid-burst, periodic aging
+   * - ``+test=mbist``
+     - memory BIST started with operations queued, records ignored during the
+       run, tables and reservoir initialized again after it
+   * - ``+test=mbist_fault +sram_fault=...``
+     - one SRAM model with a stuck bit (a latency bank of partition 3 at the
+       top, a histogram bank at the partition level): ``mbist_fail`` rises
+       with ``mbist_done``, configuration and counters are kept
+   * - ``+test=reservoir``
+     - reservoir contents against the model, uniform sampling, freeze and
+       drain, seeds, readout while records arrive
+   * - ``+test=hazards``
+     - back-to-back hits on one entry, queue fill and drain, tag replacement
+       and aliases, count saturation, hot-table sweeps against events on the
+       same entries
+   * - ``+test=random +seed=3``
+     - random configuration and traffic in twelve rounds, counter reads in
+       traffic, sweeps and readouts between rounds
+
+The twelve runs took 12.3 s together in the top level's bench run of
+2026-12-26 (the sum of the wall times in their logs), within the 40 s that
+the sign-off allows.
+
+
+Partition-alone benches
+-----------------------
+
+Two short benches drive ``mps_partition`` alone, in the four-state simulator,
+on the RTL and on the final partition netlist. ``mps_partition_mute_tb``
+checks the edge at which a mute write lands against the counters
+(``make mute-timing``, or ``make mute-timing-rtl`` for the RTL alone), and
+``mps_partition_saturated_tb`` checks that records of saturated latency
+(4,095) are filtered whatever ``MIN_LATENCY`` holds (``make saturated-latency`` and
+``make saturated-latency-rtl``). Both run at the fixed period of 1.1765 ns
+and write their logs in ``build/checks``.
+
+
+Reset tests
+-----------
+
+The rules come from the Interface specification, sections Minimum reset
+lengths, A reset of one domain alone and AXI4-Lite transfers. The minimum
+length is 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``axi_clk`` cycles
+for ``axi_rst_n``, and every reset of minimum length in the bench holds the
+input low for exactly 8 rising edges of ``core_clk``. The readiness and
+output rules of the table in Harness apply to every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Task
+     - Checked
+   * - core reset alone
+     - reset_traffic
+     - ``core_reset_around``
+     - a transfer accepted before the reset is answered SLVERR, registers
+       and counters return to their reset values
+   * - AXI reset alone
+     - reset_traffic
+     - ``axi_reset_around``
+     - core-domain registers and counters are unchanged, a transfer of the
+       old epoch is never answered, the next read gets its own data
+   * - core reset in traffic
+     - reset_traffic, spill, registers (mute)
+     - ``core_reset_around``, ``test_spill``, ``test_mute``
+     - random records at 25% load on every lane, spill writes in flight at
+       the first and at the last beat, mute bits in traffic; only records
+       taken before the reset make events
+   * - AXI reset in traffic
+     - reset_traffic
+     - ``axi_reset_around``
+     - eight reads cut at 0 to 7 cycles after acceptance while records flow,
+       and a write that may land or not
+   * - access in the first cycle after a core reset
+     - reset_minimum, reset_traffic
+     - ``reset_in_transfer``, ``core_reset_around``
+     - records on every lane at the edge that first sees ``core_rst_n``
+       high are not counted; a partition write and a ``CL_ID`` read waiting
+       from that cycle are answered OKAY and the write lands
+   * - access in the first cycle after an AXI reset
+     - reset_minimum, reset_traffic
+     - ``reset_in_transfer``, ``axi_reset_around``
+     - a write and a read raised in the first ``axi_clk`` cycle after the
+       release (the earliest that AXI4 allows) are answered OKAY
+   * - minimum length, core reset alone
+     - reset_minimum
+     - ``reset_in_transfer`` (kind 0), ``minimum_core_reset``,
+       ``init_boundary``
+     - configuration and counters cleared; ``spill_link_reset`` timing in
+       functional and test mode; records across the end of initialization
+   * - minimum length, AXI reset alone
+     - reset_minimum
+     - ``reset_in_transfer`` (kind 1)
+     - a write cut before acceptance does not land; core state is kept
+   * - minimum length, both together
+     - reset_minimum
+     - ``power_on(8)``, ``reset_in_transfer`` (kind 2), the overlapping pair
+       in ``test_reset_minimum``
+     - as for each alone; the AXI reset also starting 3 cycles later and
+       ending 3 cycles later than the core reset
+   * - random start state
+     - reset_minimum, reset_traffic
+     - ``power_on(8)``, ``random_minimum_resets``
+     - power-up with random contents of every register and memory
+       (``+verilator+rand+reset+2``) and both resets of minimum length, no
+       reservoir slot valid afterwards; eight resets of minimum length of a
+       random kind at random points of random traffic and thresholds, each
+       with a transfer cut in a random cycle
+   * - each cycle of a transfer between the clocks
+     - reset_minimum
+     - ``reset_in_transfer``
+     - a read and a write of a partition register for each cycle from the
+       rise of valid (4 cycles before acceptance) to 2 cycles after the
+       answer, for each kind of reset: 90 resets; a transfer accepted during
+       a core reset is answered SLVERR, one accepted after it OKAY
+
+In ``reset_in_transfer`` a transfer that is accepted before a core reset
+and not yet answered may be answered OKAY only when the core domain had 2 or
+more cycles to answer it, otherwise SLVERR. A write that an AXI reset cuts after acceptance may land or
+not, and the tests read the register back and give the model what it holds.
+
+
+Period
+------
+
+The sign-off runs the bench at the functional period with
+``+period_ns=1.1765``. The bench must serve a faster grade (1.0 ns, with
+``axi_clk`` at half the core clock) without change, so rates and latencies
+are counted in cycles and only the workload window is printed in ns.
+
+Every delay, time-out, watchdog, figure and use of ``$realtime`` in
+``tb/mps_cluster_tb.sv`` and ``tb/mps_bench_pkg.sv`` was checked. The three
+delays (half periods and the quarter-period sample) follow ``+period_ns``, the
+two ``$realtime`` figures are the workload window, and every time-out is in
+edges. The half-period rounding described in Clocks was the only fault.
+
+The runs below used the bench binary of a sign-off bench run of this commit
+(``signoff run signoff/mps_cluster.toml -j 4 --only design,bench``), started
+with the command line of each run's ``.cmd`` file and ``+period_ns``
+changed, on 2026-12-26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (workload run)
+     - ``+period_ns=1.1765``
+     - ``+period_ns=1.0``
+   * - ``cluster_records_per_cycle``
+     - 8.000
+     - 8.000
+   * - ``partition_records_per_cycle``
+     - 2.000
+     - 2.000
+   * - ``event_latency_cycles`` (latency run)
+     - 10
+     - 10
+   * - ``workload_window_start_ns``
+     - 1361.505
+     - 1157.250
+   * - ``workload_window_end_ns``
+     - 4891.004
+     - 4157.250
+   * - window length, ns
+     - 3529.499
+     - 3000.000
+
+The window length scales by 0.84998, within 1 ps of 1.0/1.1765. Every one
+of the twelve runs passes at ``+period_ns=1.0`` and ends at the same edge as
+at 1.1765 ns. Before the clock fix the window at 1.1765 ns was 3528.000 ns
+long, 3,000 cycles of 1.176 ns.
