@@ -39,6 +39,19 @@ check_chains {32 33 34 35} scan_in scan_out
 
 buffer_ports -inputs -outputs
 
+# the repair below may rebuffer a port's net and drop its buffer, which left
+# the reset synchronizer's first stage on core_rst_n itself; sign-off asks
+# for a buffer on every input port
+set port_buffers {}
+foreach port [all_inputs] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+        lappend port_buffers [get_cells -of_objects $loads]
+    }
+}
+puts "place: [llength $port_buffers] input ports keep their buffers"
+set_dont_touch $port_buffers
+
 # settle the chain wires and place the port buffers
 global_placement -timing_driven -incremental -density $density
 
