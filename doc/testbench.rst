@@ -84,9 +84,12 @@ Reference model
 The model is stepped with the records that the harness drives and with every
 register write that is answered OKAY. Where the specification leaves an
 outcome open (which records a hart samples once the model has lost its exact
-reservoir state, the edge at which a write lands while records flow, events
-dropped at a full hot-table queue), the model keeps the bounds of what is
-allowed and the tests check against those bounds. Tests read every counter
+reservoir state, the edge at which a write lands while records flow, the
+order of a sweep step and an event on one hot-table entry, and the cycles in
+which a running sweep takes the SRAM ports), the model keeps every outcome
+that is allowed and the tests check against all of them. The model steps the
+hot-table queue and both hot-table SRAMs cycle by cycle, so it knows which
+merged events find the queue full, or, while a sweep runs, which may. Tests read every counter
 at the end of each phase and compare it with the model.
 
 Clocks
@@ -148,7 +151,7 @@ without a new reset unless it makes one.
    * - ``+test=drops +next=saturated``
      - flooded banks and queue drops, combining, filtering, event drops,
        reservoir skips; then records of saturated latency under every
-       ``MIN_LATENCY``
+       ``MIN_LATENCY``, ending with a sweep that spills the whole hot table
    * - ``+test=spill``
      - sweeps and spill writes with no, one and many credits, credit
        overflow, core resets of minimum length in mid-burst, periodic aging
@@ -168,7 +171,8 @@ without a new reset unless it makes one.
        same entries
    * - ``+test=random +seed=3``
      - random configuration and traffic in twelve rounds, counter reads in
-       traffic, sweeps and readouts between rounds
+       traffic, sweeps and readouts between rounds; the hot table, its
+       drops and conflicts compared exactly to the end
 
 The twelve runs took 12.3 s together in the top level's bench run of
 2026-12-26 (the sum of the wall times in their logs), within the 40 s that
@@ -179,13 +183,19 @@ Partition-alone benches
 -----------------------
 
 Two short benches drive ``mps_partition`` alone, in the four-state simulator,
-on the RTL and on the final partition netlist. ``mps_partition_mute_tb``
-checks the edge at which a mute write lands against the counters
+on the RTL and on the final partition netlist (without cell delays).
+``mps_partition_mute_tb`` checks the edge at which a mute write lands
 (``make mute-timing``, or ``make mute-timing-rtl`` for the RTL alone), and
 ``mps_partition_saturated_tb`` checks that records of saturated latency
-(4,095) are filtered whatever ``MIN_LATENCY`` holds (``make saturated-latency`` and
-``make saturated-latency-rtl``). Both run at the fixed period of 1.1765 ns
-and write their logs in ``build/checks``.
+(4,095) are filtered whatever ``MIN_LATENCY`` holds (``make
+saturated-latency`` and ``make saturated-latency-rtl``). Both step the
+partition model of the bench package on every edge and check record by
+record: each record's fate (filtered, processed or dropped) and the events
+that it makes, the counters, and in the saturated bench the reservoir slots.
+Both read ``+period_ns`` as the cluster bench does (make passes
+``PERIOD_NS``, 1.1765 unless given) and write their logs in
+``build/checks``. Their run records are Testbench for the hart mute and
+Testbench for the saturated latency.
 
 
 Reset tests
@@ -289,10 +299,13 @@ delays (half periods and the quarter-period sample) follow ``+period_ns``, the
 two ``$realtime`` figures are the workload window, and every time-out is in
 edges. The half-period rounding described in Clocks was the only fault.
 
-The runs below used the bench binary of a sign-off bench run of this commit
-(``signoff run signoff/mps_cluster.toml -j 4 --only design,bench``), started
-with the command line of each run's ``.cmd`` file and ``+period_ns``
-changed, on 2026-12-26.
+The runs below used the bench binary of the top's function run of commit
+``c27026e`` (``make function-cluster``, 2026-12-26), started with the
+command line of each run's ``.cmd`` file and ``+period_ns`` changed. The
+partition-alone benches were run the same way at both periods (``make
+mute-timing-rtl saturated-latency-rtl`` with and without ``PERIOD_NS=1.0``,
+commit ``2bd3613``), and each checked the same records and events and
+finished at the same edge at both.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +333,6 @@ changed, on 2026-12-26.
      - 3000.000
 
 The window length scales by 0.84998, within 1 ps of 1.0/1.1765. Every one
-of the twelve runs passes at ``+period_ns=1.0`` and ends at the same edge as
-at 1.1765 ns. Before the clock fix the window at 1.1765 ns was 3528.000 ns
+of the twelve runs passes at ``+period_ns=1.0``, and its log differs from the
+run at 1.1765 ns only in times and in the sign-off's own clock lines. Before the clock fix the window at 1.1765 ns was 3528.000 ns
 long, 3,000 cycles of 1.176 ns.
