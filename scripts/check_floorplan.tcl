@@ -57,9 +57,11 @@ foreach inst [$block getInsts] {
 # floorplan plans it with an allowance for the repair, hold and port buffers
 # that come after placement. The floorplan's own figures (its log) must give
 # the target, and the placed layout must hold at least the scan netlist and
-# its srams, and leave the target's room for what follows
+# its srams, and leave the target's room for what follows. The core is the
+# outline frozen at RTL freeze, which the netlist's derived area must match
+# within 1%, so the planned utilization may differ from the target by as much
 set target_utilization 53.0
-set plan_tolerance 0.1
+set plan_tolerance [expr {0.01 * $target_utilization}]
 set used 0.0
 foreach inst [concat $macros $cells] {
     set box [$inst getBBox]
