@@ -318,14 +318,14 @@ checks of both levels:
      - Owner
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - ``8p + 1`` to ``8p + 3``, ``8p + 5`` to ``8p + 7``
+   * - ``8p``, ``8p + 2``, ``8p + 3``, ``8p + 5`` to ``8p + 7``
      - partition ``p``
      - 900
      - same polarity
-   * - ``8p``, ``8p + 4``
+   * - ``8p + 1``, ``8p + 4``
      - partition ``p``
-     - 901 (release 2.0; in release 1.1 chains ``8p + 5`` and ``8p + 7``,
-       and none in release 1.0)
+     - 901 (base revision 3; chains ``8p`` and ``8p + 4`` in release 2.0,
+       ``8p + 5`` and ``8p + 7`` in release 1.1, none in release 1.0)
      - inverted
    * - 32
      - the top's AXI domain
@@ -424,6 +424,18 @@ The analysis holds the bumps at the rail voltage, so the drop in the package
 and the board comes on top of these figures.
 
 
+
+Base revision 3
+---------------
+
+Base revision 3 lays out both levels again from sources that hold release
+2.1's filter (Interface specification, Filter; ``CL_ID`` reads 0x4d505330).
+It is not a release. Every view is new. The partition's outline, pins and pin
+order come from the same scripts as release 2.0's, so the top's pitch and
+channels stay as they were, and the spare clusters stand on the same grid.
+The stitch by location gives partition chains ``8p + 1`` and ``8p + 4`` of
+901 flip-flops (``8p`` and ``8p + 4`` in release 2.0), so test patterns
+must be generated again; the top's chains keep their lengths.
 
 Release 2.1
 -----------

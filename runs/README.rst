@@ -360,3 +360,43 @@ reports, the diagnosis and what followed.
      - 0
      - 105,817 (die)
      - metal_revision
+   * - base revision 3, first top run
+     - top
+     - sign-off, SIGNOFF FAIL (port_buffers on ``core_rst_n``)
+     - +92.4
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - base_3
+   * - base revision 3
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +20.5
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - base_3
+   * - base revision 3
+     - top
+     - sign-off, SIGNOFF PASS
+     - +57.9
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - base_3
+   * - own checks of base revision 3
+     - both
+     - ``make checks``, all passed
+     - +20.5 (flat)
+     - 0
+     - +6.0 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - base_3

@@ -1,6 +1,27 @@
 Hand-off
 ========
 
+Base revision 3
+---------------
+
+``make handoff`` ran in the working tree after the recorded ``make signoff``
+of base revision 3, from both levels' sign-off runs
+(``build/signoff/mps_partition``, ``build/signoff/mps_cluster``) and the own
+checks of the same runs, in 157 seconds, ending at 22:25 UTC on 2026-12-26.
+It ran no layout stage. Lines of its comparison::
+
+    manifest: build/handoff/MANIFEST, 157 files
+    PASS mps_partition: 47 of 47 recorded inputs equal the checkout and build
+    PASS mps_cluster: 57 of 57 recorded inputs equal the checkout and build
+    PASS MANIFEST names the run of mps_partition that is handed off
+    PASS MANIFEST names the run of mps_cluster that is handed off
+    PASS MANIFEST lists 157 files with their sha256
+    PASS mps_partition: 17 of 17 figures of reports/report.json equal runs/signoff.csv
+    PASS mps_cluster: 18 of 18 figures of reports/report.json equal runs/signoff.csv
+    handoff compare: PASS, 0 of 45 items differ
+
+It is not a release; no clean clone was made.
+
 Release 2.1
 -----------
 

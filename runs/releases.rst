@@ -1,0 +1,190 @@
+Release runs
+============
+
+Each release was cloned afresh under the project's folder, with ``build/``
+linked to an empty folder, and ``make signoff SIGNOFF_FLAGS=--release`` was
+run there at the release's commit, with the Makefile of that commit. What
+integration takes again for each release is in the integration notes.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ``1b93c83``. ``make signoff SIGNOFF_FLAGS=--release``
+ran in its clean clone from 17:58 UTC on 2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``release-2.0``: release 2.0's levels rebuilt to their final DEFs from
+       the committed files, against the digests of its release
+     - both equal byte for byte
+     - 111 s
+   * - ``signoff-partition-metal``: the endpoint step and the metal stage on
+       the rebuilt partition, and ``signoff run --release``
+     - SIGNOFF PASS, 30 checks, ``lock``, ``frozen``, ``goals`` and ``record`` passing; the changed DEF equal byte for byte to the change run's
+     - 17 minutes
+   * - ``signoff-cluster-metal``: the top's metal stage, GDS with the changed
+       partition, and ``signoff run --release``
+     - SIGNOFF PASS, 32 checks, ``lock``, ``frozen``, ``goals``, ``levels`` and ``record`` passing
+     - 32 minutes
+   * - ``checks-metal``: the own checks and the partition-alone benches on
+       both changed runs
+     - all passed: flat timing, scan shift, unknown outputs, utilization and threshold voltages, clock trees, IR at 1.25 times, bench figures and the register test on the final netlists, clock gating, the mute bits' landing edge and the saturated latency on the patched RTL and the changed partition's netlist
+     - 19 minutes
+   * - ``metal-masks``: the layers that differ from the base
+     - the partition differs on M2 to M6 and V1 to V5, the top's own layout on M2, M3, V1 and V2; every layer up to M1 equal
+     - 340 s
+
+The whole run took 76 minutes, ending at 19:14 UTC. ``make handoff`` in the
+same clone then built the hand-off folder from the changed levels' release
+runs in 177 seconds, and its comparison passed (0 of 45 items differ; the
+run record Hand-off, Release 2.1). The release's changed DEFs of both levels
+are byte for byte those of the change runs. What integration must take
+again is listed in the integration notes (Release 2.1). Commits after
+``1b93c83`` change documents alone.
+
+An earlier clone of commit ``d596e2e`` passed the first four steps (both
+changed levels SIGNOFF PASS in release mode, the own checks all passing)
+and failed ``metal-masks``, whose rule did not build the base's GDS that it
+compares; in that clone the base GDS was then built and ``make metal-masks``
+and ``make handoff`` passed (0 of 45 items differ), and commit ``1b93c83``
+adds the missing prerequisite. ``make metal-masks`` lists the layers; the
+sign-off's ``frozen`` check with ``base_layers`` is what judges that the
+base layers stand.
+
+The CI command (``.ci/run``) passed 12 of 12 steps on a fresh clone of commit
+``9ef340e`` with an empty home, in 14.1 minutes beside the release runs. An
+earlier CI run of commit ``921dfca`` failed its changed-endpoint step, whose
+rule the CI include named before the metal rules had set their folders;
+``9ef340e`` fixed it.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``b17a1a4``. ``make signoff SIGNOFF_FLAGS=--release``
+ran in its clean clone from 16:17 to 17:35 UTC on 2026-12-26 (78 minutes,
+beside the runs of release 2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``signoff-partition``: the partition to GDS from the committed files,
+       and ``signoff run --release``
+     - SIGNOFF PASS, 29 checks, ``lock`` and ``record`` passing
+     - 19 minutes
+   * - ``signoff-cluster``: the top to GDS, and ``signoff run --release``
+     - SIGNOFF PASS, 31 checks, ``lock``, ``record`` and ``levels`` passing
+     - 37 minutes
+   * - ``checks``: the own checks on both runs
+     - all passed (the same figures as the recorded runs')
+     - 21 minutes
+   * - ``check-partition``, ``check-cluster``, ``spare-chain-faults``
+     - all passed
+     - 1 minute
+
+Both final DEFs equal the recorded runs' byte for byte, and their digests
+are ``runs/release_2_0.sha256`` (``make release-2.0``; the check was seen to
+fail on a DEF changed by one line). ``make handoff`` in the same clone
+passed its comparison (0 of 45 items differ, 172 s; the run record
+Hand-off, Release 2.0). An earlier clone of commit ``a645a39`` passed every
+check but the top's ``record`` item, whose committed figures were still
+release 1.1's, because the top's recorded run had not yet ended when that
+commit was made.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``79c3b19``. It was cloned afresh under the project's
+folder, with ``build/`` linked to an empty folder, and ``make signoff
+SIGNOFF_FLAGS=--release`` was run there from 11:40 UTC on 2026-12-26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``release-1.0``: release 1.0's levels rebuilt to GDS from the
+       committed files, their final DEFs against release 1.0's digests
+     - both equal byte for byte
+     - 107 s
+   * - ``signoff-partition-eco``: the change on the rebuilt partition, and
+       ``signoff run --release`` of the changed partition
+     - SIGNOFF PASS, 30 checks, ``lock`` and ``record`` passing; the DEF
+       equal byte for byte to the change run's
+     - 17 minutes
+   * - ``signoff-cluster-eco``: ``signoff run --release`` of the top with
+       the changed partition
+     - SIGNOFF PASS, 32 checks, ``lock``, ``record`` and ``levels``
+       passing
+     - 29 minutes
+   * - ``checks-eco``: the own checks and the mute bits' landing edge on
+       both runs
+     - all passed: flat timing, scan shift, unknown outputs, utilization
+       and threshold voltages, clock trees, IR at 1.25 times, bench figures
+       and clock gating on the final netlists, and the landing edge on the
+       patched RTL and the changed partition's netlist
+     - 18 minutes
+
+The whole run took 66 minutes, ending at 12:46 UTC. ``make handoff`` in the
+same clone then built the hand-off folder from the changed levels' release
+runs in 171 seconds, and its comparison passed (0 of 45 items differ; the
+run record Hand-off, Release 1.1). The release's changed partition DEF is
+byte for byte the one of the change run. What integration must take again
+is listed in the integration notes (Release 1.1).
+
+The four further ``drc`` draws on the changed partition (``--seed`` 11 to
+14, each with its own ``--out``) were made on the change run's layout, whose
+DEF the release reproduced. Each judged 36 of 162 windows and found 0 judged
+markers (``runs/eco_hart_mute.rst``). The CI command (``.ci/run``) passed 10
+of 10 steps on a fresh clone of the same commit with an empty home, in 12.6
+minutes while the release ran beside it, and again on commit ``60b35fc``,
+which differs from the release in documents alone, in 14.7 minutes.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``43013cd``. It was cloned afresh, with ``build/``
+linked to an empty folder, and ``make signoff SIGNOFF_FLAGS=--release`` was
+run there from 06:49 UTC on 2026-12-26: every level was rebuilt from the
+committed files to GDS, then ``signoff run --release`` judged the partition
+(SIGNOFF PASS, 29 checks, finished at 07:11 after 22 minutes) and the top
+(SIGNOFF PASS, 31 checks, finished at 07:43 after 32 minutes), both
+with their ``lock`` and ``record`` items passing (the locked limits equal,
+the figures equal to ``runs/signoff.csv``), and the own checks
+ran (all passed, 17 minutes); the whole run took 71 minutes. ``make handoff`` in the same clone built the hand-off
+folder from those runs in 158 seconds, and its comparison passed (0 of 45
+items differ; the run record Hand-off, Release 1.0). The release's final
+DEF of each level is byte for byte the one of the recorded runs, and its GDS
+differs only in the date fields of the structures.
+
+DRC is judged on windows drawn at random. Beside the sign-off runs' own
+draw, four further draws of the ``drc`` check were made on each level's
+layout of the recorded runs, whose DEF the release reproduced (``signoff
+run ... --only drc --seed N``, each with its own ``--out``, 05:33 to 07:10
+UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows judged
+     - Judged markers
+   * - partition
+     - sign-off run, and ``--seed`` 11, 12, 13, 14
+     - 36 of 162 in each
+     - 0 in each
+   * - top
+     - sign-off run, and ``--seed`` 11, 12, 13, 14
+     - 221 of 1,102 in each
+     - 0 in each
+
+Draws can overlap, and the whole die was not checked at either level.
+
