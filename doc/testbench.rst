@@ -174,7 +174,7 @@ without a new reset unless it makes one.
        traffic, sweeps and readouts between rounds; the hot table, its
        drops and conflicts compared exactly to the end
 
-The twelve runs took 12.3 s together in the top level's bench run of
+The twelve runs took 14.0 s together in the top level's recorded sign-off run of
 2026-12-26 (the sum of the wall times in their logs), within the 40 s that
 the sign-off allows.
 

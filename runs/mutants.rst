@@ -366,8 +366,14 @@ gave 2,068 differing lines of cluster outputs in that run.
      - equal in every cycle, and BIST reports the fault
      - not traced (the top's mutated RTL is flat)
 
-A bench of the partition alone, which could see ``cfg_rdata`` at its port,
-was not written, so mutant 102 stays a survivor of the partition's report.
+The Interface specification leaves ``cfg_rdata`` free while
+``cfg_resp_valid`` is low, so no bench checks it there, the partition-alone
+benches included, and mutant 102 stays a survivor of the partition's report.
 Mutants 7 and 14 were not proved, since the sign-off's own proof of them
 stays undecided. The proof and trace harnesses stayed outside the
 repository.
+
+The recorded sign-off runs of base revision 3 (``base_3.rst``), with the
+completed testbench, drew the same mutants and counted the same: 29 of 30
+and 19 of 20 at the partition (survivors 7 and 102), 29 of 30 and 20 of 20
+at the top (survivor 14), as did the CI's function steps of the merged bench.
