@@ -344,9 +344,9 @@ Filter
 A valid record is counted in ``RECORDS_OFFERED`` when the partition is out of
 reset and initialized. It qualifies when ``CTRL.enable`` is 1, its hart is
 not muted (``CTRL.mute``, bit 3 for hart 0 and bit 4 for hart 1),
-``LEVEL_MASK[level]`` is 1 and ``latency >= MIN_LATENCY``. From release 2.1
-a record whose latency is all ones (4,095, the core's saturated count) never
-qualifies, whatever ``MIN_LATENCY`` holds. Otherwise it is
+``LEVEL_MASK[level]`` is 1, ``latency >= MIN_LATENCY`` and its latency is not
+all ones (4,095, the core's saturated count, filtered from release 2.1 on
+whatever ``MIN_LATENCY`` holds). A record that does not qualify is
 counted in ``RECORDS_FILTERED`` and has no other effect: it reaches neither
 the reservoir nor the tables, and makes no event. Every qualifying record is
 offered to the reservoir of its hart and to both tables.
@@ -798,7 +798,8 @@ first cycle in which it is queued at the start of the cycle and its SRAM has
 started no operation in the two cycles before. At most one event starts in a
 cycle, in merge order, so an event waits for its own SRAM even while the other
 SRAM is idle. An event that finds the queue empty and its SRAM idle starts in
-the cycle after it is on ``evt_*``. Each SRAM starts one operation every three
+the cycle after it is on ``evt_*``, unless a sweep step starts on that SRAM in
+the cycle in which the event is on ``evt_*``. Each SRAM starts one operation every three
 cycles at most, so the hot table takes at most two events every three cycles,
 and one every three cycles when they all fall in one SRAM.
 
@@ -864,14 +865,18 @@ Details of the sweep:
   a sweep; the padded last batch may be sent after that.
 - The sweep also waits for staging room while ``spill_enable`` is 0.
 - Events that arrive while the hot table initializes wait in the queue or are
-  counted in ``HOT_DROPPED``.
+  counted in ``HOT_DROPPED``. The initialization's writes are not operations
+  in the queue's rule: the oldest queued event can start in the cycle after
+  the last of them.
 - A sweep step also starts an operation on its SRAM. A step on SRAM 1 waits
-  only for SRAM 1 to be idle, and a step on SRAM 0 can also wait for staging
-  room and for the previous step to finish. When the oldest event and a step
-  wait for the same idle SRAM, the one that lost the previous such contest
-  starts. The cycle in which a sweep starts after it is requested, and the
-  cycles in which a step on SRAM 0 waits, are free, so an event offered while a
-  sweep runs can be kept or dropped wherever these choices allow both.
+  only for SRAM 1 to be idle. A step on SRAM 0 also waits until the previous
+  step's read-modify-write has ended and for staging room. When the oldest
+  event and a step wait for the same idle SRAM, the one that lost the previous
+  such contest starts; after a core-domain reset the event wins the first
+  contest. The cycle in which a sweep starts after it is requested, and the
+  cycles in which a step on SRAM 0 waits for staging room, are free, so an
+  event offered while a sweep runs, or after it until the queue is next empty,
+  can be kept or dropped wherever these choices allow both.
 
 
 Cluster registers
@@ -1049,7 +1054,9 @@ value. While BIST runs, records are ignored and not counted. When it ends,
 the tables, reservoir and hot table are initialized again as after reset.
 
 Memory BIST is started only while the cluster is idle: no records, no sweep
-and no spill. A sweep that runs when BIST starts is dropped without padding,
+and no spill, and no event on ``evt_*`` in the 32 cycles before, so that the
+hot-table queue has drained. Events still queued when BIST starts may be
+lost or may update the table after its initialization. A sweep that runs when BIST starts is dropped without padding,
 the staging buffer is emptied, and the credit count and ``SPILL_WRPTR`` are
 kept.
 
