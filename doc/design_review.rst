@@ -591,3 +591,121 @@ rows are the cases that the change request itself named.
      - medium
      - As R2-4.
      - As R2-4.
+
+Review of base revision 3
+-------------------------
+
+The change (Implementation plan, Base revision 3: release 2.1 folded in, the
+folded RTL, and the hot-table queue's rule added to the Interface
+specification, Hot table and Details of the sweep) was read against the
+requirements alone. The reader built the cluster bench and a directed bench
+of its own with an independent model of the queue rule written from the
+text, and compared it with the RTL's pops, drops and queue occupancy in
+every cycle: 17 runs, about 45,000 offered events, sweeps idle and running,
+both SRAMs, record rates from 0.5% to 60% a lane and credit rates from 20% to
+100%, with no mismatch. Six directed single-record cases of the filter
+(latency 4,095 with ``MIN_LATENCY`` 0 and 4,095, muted, ``LEVEL_MASK`` 0,
+disabled; 4,094 at 4,094) counted as the text says. The faults it found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - BIST raised three cycles after the last event, with 7 events in the
+       hot-table queue: 5 were still queued at ``mbist_done`` and updated the
+       table after its initialization (a sweep then spilled 4 entries of
+       events merged before BIST), and 2 were counted nowhere. The text only
+       covered events that arrive during the initialization.
+     - medium
+     - The BIST section now asks for no event on ``evt_*`` in the 32 cycles
+       before BIST starts, so that the queue has drained (8 events at three
+       cycles each), and states that events still queued may be lost or may
+       update the table after the initialization. The RTL is unchanged.
+     - The reader's directed run. The bench's BIST runs send no events then;
+       the queue model leaves BIST out.
+   * - R3-2
+     - After the initialization, whether its writes count as operations of
+       the queue's rule decided one drop (``HOT_DROPPED`` 164 against 165).
+     - low
+     - The text says they do not: the oldest queued event can start in the
+       cycle after the last initialization write, as the RTL does.
+     - The reader's directed run; reached only as in R3-1.
+   * - R3-3
+     - The first contest between a sweep step and an event after reset was
+       undefined, and the two readings dropped different events at once.
+     - low
+     - After a core-domain reset the event wins the first contest, as the
+       RTL's reset value gives.
+     - The reference model now starts from that turn state after a core
+       reset. No check tells the turn state after a reset apart: a model
+       started from the other one passed the whole bench.
+   * - R3-4
+     - "An event that finds the queue empty and its SRAM idle starts in the
+       cycle after": false when a sweep step starts on that SRAM in the same
+       cycle (the event started two cycles later).
+     - low
+     - The sentence names that exception.
+     - The reader's directed run.
+   * - R3-5
+     - Two runs that differ only in spill credits left different queue
+       states when ``sweep_busy`` fell, and an event offered two cycles
+       later was dropped in one and kept in the other, though the text fixed
+       the fate of every event offered after the sweep.
+     - medium
+     - The freedom holds for events offered while a sweep runs or after it
+       until the queue is next empty.
+     - The reference model already keeps it until the queue empties.
+   * - R3-6
+     - The freedom of an SRAM 0 step covered its wait for the previous step,
+       which is exact, and bounded no wait: a mutant whose SRAM 0 steps wait
+       whenever the oldest event is for SRAM 0 completed no sweep in 6,000
+       cycles of SRAM 0 traffic and passed the bench's spill, hazards,
+       workload and random runs.
+     - medium
+     - The text states the wait for the previous step's read-modify-write
+       and leaves only the wait for staging room free.
+     - Open: the reference model still treats every cycle of an SRAM 0
+       step's wait as free, so the bench does not see such a starved sweep.
+   * - R3-7
+     - "Otherwise it is counted in RECORDS_FILTERED" followed the sentence on
+       latency 4,095, so read literally it named records of other latencies.
+     - low
+     - The qualifying rule lists the saturated latency among its terms, and
+       a record that does not qualify is counted in ``RECORDS_FILTERED``.
+     - The saturated test and the partition-alone saturated bench.
+   * - R3-8
+     - The requirements keep an ECO's frozen RTL and scripts so that make
+       rebuilds its database; the fold removed release 2.1's patches and
+       metal flow from the tree.
+     - medium
+     - None: base revision 3 is a new base, asked for as such, with its RTL
+       frozen again after the fold, as release 2.0 folded release 1.1. The
+       ECO releases 1.1 and 2.1 keep their RTL, scripts and patches in their
+       own commits, where ``make signoff`` rebuilds them (README, Releases).
+     - The release runs of 1.1 and 2.1.
+   * - R3-9
+     - The bench did not check the turn-taking rule: a mutant in which the
+       previous winner wins again passed every run of the cluster bench,
+       while a queue-rule mutant that makes room in the same cycle was
+       caught (``HOT_DROPPED reads 211, expected 220``).
+     - medium
+     - The hazards run ends with a sweep, spill off, against one event a
+       cycle on SRAM 1 for 3,456 cycles, each a conflict on an entry placed
+       before. With spill off no SRAM 0 step waits for staging room, so the
+       turns alone set the sweep's pace (an index every 9 cycles): the sweep
+       must end within the stream, and ``HOT_DROPPED`` must be within 2 of
+       the count that the turns give (2,552 on the RTL). The reference
+       model's own range is too wide there to decide it.
+     - The hazards run; the mutant fails it with ``sweep still running after
+       3458 cycles of events on hot-table SRAM 1`` and ``HOT_DROPPED reads
+       2296 ... expected 2552``.
+
+The mutant of R3-6 is not caught by the new step either, because its events
+all fall in SRAM 1. The reader's directed bench and its fault copies stayed
+outside the repository.

@@ -168,7 +168,9 @@ without a new reset unless it makes one.
    * - ``+test=hazards``
      - back-to-back hits on one entry, queue fill and drain, tag replacement
        and aliases, count saturation, hot-table sweeps against events on the
-       same entries
+       same entries; last, after a core reset, a sweep with spill off against
+       one event a cycle on hot-table SRAM 1, whose length and
+       ``HOT_DROPPED`` follow from the turn-taking rule
    * - ``+test=random +seed=3``
      - random configuration and traffic in twelve rounds, counter reads in
        traffic, sweeps and readouts between rounds; the hot table, its

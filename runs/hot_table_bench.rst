@@ -130,3 +130,31 @@ What is left
 - The ``sweep_close`` calls of ``hazards``, ``spill`` and ``registers`` pass
   no closing edge, so the model lets those sweeps run until the next event:
   safe, but less tight than in the random run and the saturated test.
+
+Contests
+--------
+
+A review of the queue's rule (Design review, Review of base revision 3)
+found that no run checked the turn-taking between sweep steps and events: a
+copy of the RTL in which the previous winner of a contest wins again
+(``sweep_turn <= !grant_event``) passed every run. During a sweep the
+model's range for ``HOT_DROPPED`` is too wide to notice (0 to 3,447 for
+3,456 events). The specification now says that the event wins the first
+contest after a core-domain reset, and the model starts from that turn
+state. The ``hazards`` run ends with a step (``sweep_contests``) that
+resets the core, places an entry at each of the 256 SRAM 1 positions, and
+then, with spill off, runs a sweep against one record a cycle for 3,456
+cycles whose events all fall on those positions as conflicts. With spill off
+no SRAM 0 step waits for staging room, so the turns on SRAM 1 set the pace:
+the sweep must end inside the stream (it took 2,314 cycles, about 9 a
+index), and ``HOT_DROPPED`` must be within 2 of the count that the turns
+give (2,552). On the mutant::
+
+    ERROR edge 38615: sweep still running after 3458 cycles of events on hot-table SRAM 1
+    ERROR edge 39731: HOT_DROPPED reads 2296 after a sweep against 3456 events on SRAM 1, expected 2552
+
+With spill turned on by hand the step fails with ``256 entries spilled by a
+sweep with spill_enable at 0``. A model started from the other turn state
+still passes the whole bench, so the turn state after a reset is not told
+apart by any check; nor is an SRAM 0 step that waits longer than the rule
+allows while events are queued for SRAM 0 (Design review, R3-6).
