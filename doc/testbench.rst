@@ -176,8 +176,8 @@ without a new reset unless it makes one.
        traffic, sweeps and readouts between rounds; the hot table, its
        drops and conflicts compared exactly to the end
 
-The twelve runs took 14.0 s together in the top level's recorded sign-off run of
-2026-12-26 (the sum of the wall times in their logs), within the 40 s that
+The twelve runs took 16.0 s together in the top level's recorded sign-off run of
+2026-12-26 on commit ``e9d2a82`` (the sum of the wall times in their logs), within the 40 s that
 the sign-off allows.
 
 

@@ -5,10 +5,12 @@ Base revision 3
 ---------------
 
 ``make handoff`` ran in the working tree after the recorded ``make signoff``
-of base revision 3, from both levels' sign-off runs
+of base revision 3 on commit ``e6de9cd``, from both levels' sign-off runs
 (``build/signoff/mps_partition``, ``build/signoff/mps_cluster``) and the own
-checks of the same runs, in 157 seconds, ending at 22:25 UTC on 2026-12-26.
-It ran no layout stage. Lines of its comparison::
+checks of the same runs, in 157 seconds, ending at 22:25 UTC on 2026-12-26,
+and again after the recorded runs of commit ``e9d2a82``, in 181 seconds,
+ending at 00:54 UTC on 2026-12-27, with the same result.
+It ran no layout stage. Lines of its first comparison::
 
     manifest: build/handoff/MANIFEST, 157 files
     PASS mps_partition: 47 of 47 recorded inputs equal the checkout and build
