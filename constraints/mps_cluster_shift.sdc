@@ -53,8 +53,9 @@ set resets [get_ports {core_rst_n axi_rst_n}]
 # counted against it
 set_input_delay -clock core_clk 0 $resets
 # the resets are asynchronous and, with the synchronizers bypassed, reach
-# the logic straight; their paths are bounded to one functional period
-set_max_delay -ignore_clock_latency 1176.5 -from $resets
+# the logic straight; their paths are bounded to one functional period of
+# the 1.0 GHz grade, which serves both grades
+set_max_delay -ignore_clock_latency 1000 -from $resets
 # an asynchronous reset has no hold relation to the clock
 set_false_path -hold -from $resets
 # the bypassed resets also gate the axi ready outputs, but the tester holds

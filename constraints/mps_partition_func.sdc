@@ -1,3 +1,4 @@
+# functional mode of the 850 MHz grade
 source /opt/signoff/sdc.tcl
 
 create_clock -name core_clk -period 1176.5 [get_ports core_clk]
