@@ -46,13 +46,13 @@ $(VIEWS)/%.lib: $(VIEWS)/%.lib.key
 PARTITION_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PARTITION_SRAM_LIBS := $(PARTITION_SRAMS:%=$(VIEWS)/%.lib)
 PARTITION_SRAM_LEFS := $(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef)
-PARTITION_SDC := constraints/mps_partition_func.sdc constraints/mps_partition_shift.sdc constraints/mps_partition_clock.sdc
+PARTITION_SDC := $(PARTITION_FUNC_SDC) constraints/mps_partition_shift.sdc constraints/mps_partition_clock.sdc
 PARTITION_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
 
 partition_env = DESIGN=mps_partition RESULTS=$(PARTITION) \
 	SLOW_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" \
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)" \
-	FUNC_SDC=constraints/mps_partition_func.sdc \
+	FUNC_SDC=$(PARTITION_FUNC_SDC) \
 	SIGNAL_LAYERS=M2-M6 PNR_HOOKS=$(PNR_HOOKS)
 
 $(PARTITION)/synth.key: $(PARTITION_SRAM_LIBS) FORCE
@@ -63,7 +63,7 @@ $(PARTITION)/synth.v $(PARTITION)/stages &: $(PARTITION)/synth.key
 	@echo "synthesis: mps_partition"
 	@DESIGN=mps_partition RESULTS=$(PARTITION) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" RTL_FILES="$(PARTITION_RTL)" \
-	SYNTH_SDC=constraints/mps_partition_func.sdc \
+	SYNTH_SDC=$(PARTITION_FUNC_SDC) \
 		$(call SYNTH_RUN,$(PARTITION)) > $(PARTITION)/synth.log 2>&1 \
 		|| { tail -20 $(PARTITION)/synth.log; exit 1; }
 	@grep -h -A5 '^cells ' $(PARTITION)/synth.log

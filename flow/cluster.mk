@@ -31,7 +31,7 @@ define placed_view
 	@echo "timing model: $(PARTITION_VIEWS)/mps_partition_$(1).lib"
 	@INPUT=$(PARTITION)/place.odb VIEW=$(PARTITION_VIEWS)/mps_partition_$(1).lib LIBRARY=mps_partition_$(1) \
 	THREADS=$(CLUSTER_THREADS) CORNER_LIBS="$(placed_view_libs_$(1)) $(PARTITION_SRAM_LIBS)" \
-	FUNC_SDC=constraints/mps_partition_func.sdc \
+	FUNC_SDC=$(PARTITION_FUNC_SDC) \
 		$(call CLUSTER_PNR_RUN,flow/cluster/partition_liberty.tcl,$(PARTITION_VIEWS)/placed.$(1).log) > /dev/null \
 		|| { tail -20 $(PARTITION_VIEWS)/placed.$(1).log; exit 1; }
 endef
@@ -53,7 +53,7 @@ views-partition-placed: $(PARTITION_VIEWS)/placed.done
 CLUSTER_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/cluster/*.sv))
 CLUSTER_SRAM_LIBS := $(CLUSTER_SRAMS:%=$(VIEWS)/%.lib)
 CLUSTER_SRAM_LEFS := $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef)
-CLUSTER_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
+CLUSTER_SDC := $(CLUSTER_FUNC_SDC) constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
 CLUSTER_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
 
 # the partitions are black boxes with their slow view, read last because
@@ -67,7 +67,7 @@ BUMP_SIZE := 25
 cluster_env = DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) \
 	SLOW_LIBS="$(CLUSTER_LIBS)" \
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)" \
-	FUNC_SDC=constraints/mps_cluster_func.sdc \
+	FUNC_SDC=$(CLUSTER_FUNC_SDC) \
 	SIGNAL_LAYERS=M2-M7 PNR_HOOKS=$(PNR_HOOKS) BUMP_PITCH=$(BUMP_PITCH) BUMP_SIZE=$(BUMP_SIZE)
 
 $(CLUSTER)/synth.key: $(CLUSTER_SRAM_LIBS) $(PARTITION_VIEWS_BUILT) FORCE
@@ -79,7 +79,7 @@ $(CLUSTER)/synth.v: $(CLUSTER)/synth.key
 	@echo "synthesis: mps_cluster"
 	@DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(CLUSTER_LIBS)" RTL_FILES="$(CLUSTER_RTL)" \
-	SYNTH_SDC=constraints/mps_cluster_func.sdc \
+	SYNTH_SDC=$(CLUSTER_FUNC_SDC) \
 		$(call SYNTH_RUN,$(CLUSTER)) > $(CLUSTER)/synth.log 2>&1 \
 		|| { tail -20 $(CLUSTER)/synth.log; exit 1; }
 	@grep -h -A5 '^cells ' $(CLUSTER)/synth.log
@@ -111,7 +111,7 @@ place-cluster: $(CLUSTER)/place.odb
 # each corner with the partition's view of its own; hold in shift is
 # repaired in a stage of its own between the tree and the route
 
-CLUSTER_BACKEND_SDC := constraints/mps_cluster_func.sdc constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
+CLUSTER_BACKEND_SDC := $(CLUSTER_FUNC_SDC) constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
 CLUSTER_BACKEND_FLOW := flow/common/corners.tcl flow/common/straps.tcl flow/common/scan_order.tcl flow/cluster/clock_tree.tcl flow/cluster/report.tcl $(CLUSTER_BACKEND_HOOKS)
 CLUSTER_PARTITION_VIEWS = $(PARTITION_LEF) $(PARTITION_VIEWS)/mps_partition_slow.lib $(PARTITION_VIEWS)/mps_partition_fast.lib
 
@@ -210,3 +210,13 @@ check-cluster: $(CLUSTER)/place.odb $(CLUSTER_BUMP_MAP) scripts/check_cluster.tc
 
 clean-cluster:
 	rm -rf $(CLUSTER)
+
+# worst setup path of each group of the plan at a stage, with wires
+# estimated from the placement (PATH_GROUPS_STAGE=place, cts or route)
+PATH_GROUPS_STAGE ?= cts
+
+.PHONY: path-groups-cluster
+path-groups-cluster: $(CLUSTER)/$(PATH_GROUPS_STAGE).odb flow/common/path_groups.tcl
+	@$(cluster_backend_env) STAGE=$(PATH_GROUPS_STAGE).groups INPUT=$< REPORT=$(CLUSTER)/$(PATH_GROUPS_STAGE).groups.tsv \
+		$(call CLUSTER_BACKEND_RUN,flow/common/path_groups.tcl,$(CLUSTER)/$(PATH_GROUPS_STAGE).groups.log) \
+		| grep -E ' ps |^path groups|Error' || { tail -5 $(CLUSTER)/$(PATH_GROUPS_STAGE).groups.log; exit 1; }

@@ -7,7 +7,7 @@ FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_GDS = $(VT_TAGS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
 
-BACKEND_SDC := constraints/mps_partition_func.sdc constraints/mps_partition_clock.sdc
+BACKEND_SDC := $(PARTITION_FUNC_SDC) constraints/mps_partition_clock.sdc
 BACKEND_FLOW := flow/common/corners.tcl flow/common/straps.tcl flow/common/scan_order.tcl flow/common/report.tcl $(BACKEND_HOOKS)
 
 # setup at the slow corner, hold at the slow and the fast one
@@ -51,7 +51,7 @@ PARTITION_VIEWS_BUILT := $(PARTITION_VIEWS)/final.done
 $(PARTITION_VIEWS)/func.sdc: $(BACKEND_SDC)
 	@mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' constraints/mps_partition_clock.sdc > $(@D)/clock.sdc
-	sed -e 's|constraints/mps_partition_clock.sdc|$(@D)/clock.sdc|' constraints/mps_partition_func.sdc > $@
+	sed -e 's|constraints/mps_partition_clock.sdc|$(@D)/clock.sdc|' $(PARTITION_FUNC_SDC) > $@
 
 LIBS_slow = $(SLOW_LIBS)
 LIBS_typical = $(TYPICAL_CELL_LIBS)
@@ -95,3 +95,13 @@ views-partition: $(PARTITION_VIEWS_BUILT)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-partition: final-partition
 	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS)
+
+# worst setup path of each group of the plan at a stage, with wires
+# estimated from the placement (PATH_GROUPS_STAGE=place, cts or route)
+PATH_GROUPS_STAGE ?= cts
+
+.PHONY: path-groups-partition
+path-groups-partition: $(PARTITION)/$(PATH_GROUPS_STAGE).odb flow/common/path_groups.tcl
+	@$(partition_backend_env) STAGE=$(PATH_GROUPS_STAGE).groups INPUT=$< REPORT=$(PARTITION)/$(PATH_GROUPS_STAGE).groups.tsv \
+		$(call BACKEND_RUN,flow/common/path_groups.tcl,$(PARTITION)/$(PATH_GROUPS_STAGE).groups.log) \
+		| grep -E ' ps |^path groups|Error' || { tail -5 $(PARTITION)/$(PATH_GROUPS_STAGE).groups.log; exit 1; }
