@@ -1,38 +1,64 @@
 # the including makefile keeps its own default goal
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS := build/checks
+# one layout is signed off at two grades, 850 MHz and 1.0 GHz; the checks
+# that depend on the period read the grade's sign-off runs, constraints and
+# bench, and write to a folder of the grade's own
+CHECK_GRADE ?= 850
+ifeq ($(CHECK_GRADE),850)
+GRADE_SUFFIX :=
+PERIOD_NS := 1.1765
+else ifeq ($(CHECK_GRADE),1ghz)
+GRADE_SUFFIX := _1ghz
+PERIOD_NS := 1.0
+else
+$(error CHECK_GRADE is 850 or 1ghz, not $(CHECK_GRADE))
+endif
 
-.PHONY: checks flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary stage-cells
+CHECKS := build/checks$(GRADE_SUFFIX)
 
-checks: flat-timing scan-shift unknown-outputs cell-share clock-tree ir-drop bench-figures clock-gating mute-timing \
-	saturated-latency
+.PHONY: checks checks-1ghz flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary \
+	stage-cells
+
+CHECKS_BY_GRADE := flat-timing clock-tree ir-drop bench-figures mute-timing saturated-latency
+
+# every check at 850 MHz, then those that depend on the period at 1.0 GHz
+checks: $(CHECKS_BY_GRADE) scan-shift unknown-outputs cell-share clock-gating
+
+checks-1ghz:
+	@$(MAKE) --no-print-directory CHECK_GRADE=1ghz $(CHECKS_BY_GRADE)
 
 # final layouts, as the sign-off run of each level writes them; a placed
 # layout can stand in with CHECK_STAGE=placed and these paths overridden
 CHECK_STAGE := final
-CHECK_PARTITION_RUN := build/signoff/mps_partition
-CHECK_CLUSTER_RUN := build/signoff/mps_cluster
+CHECK_PARTITION_RUN := build/signoff/mps_partition$(GRADE_SUFFIX)
+CHECK_CLUSTER_RUN := build/signoff/mps_cluster$(GRADE_SUFFIX)
 CHECK_PARTITION_NETLIST := $(CHECK_PARTITION_RUN)/layout/final.v
 CHECK_CLUSTER_NETLIST := $(CHECK_CLUSTER_RUN)/layout/final.v
 CHECK_PARTITION_DEF := $(CHECK_PARTITION_RUN)/layout/final.def
 CHECK_CLUSTER_DEF := $(CHECK_CLUSTER_RUN)/layout/final.def
 CHECK_PARTITION_SPEF_slow := $(CHECK_PARTITION_RUN)/parasitics/SS.spef
 CHECK_PARTITION_SPEF_fast := $(CHECK_PARTITION_RUN)/parasitics/FF.spef
+CHECK_PARTITION_SPEF_typical := $(CHECK_PARTITION_RUN)/parasitics/TT.spef
 CHECK_CLUSTER_SPEF_slow := $(CHECK_CLUSTER_RUN)/parasitics/SS.spef
 CHECK_CLUSTER_SPEF_fast := $(CHECK_CLUSTER_RUN)/parasitics/FF.spef
+CHECK_CLUSTER_SPEF_typical := $(CHECK_CLUSTER_RUN)/parasitics/TT.spef
+
+# each mode's constraints at the grade; shift is the same at both
+check_sdc = constraints/$(1)_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
 
 # the design and sign-off configuration that the runs above come from
-CHECK_PARTITION_DESIGN := designs/mps_partition.json
-CHECK_CLUSTER_DESIGN := designs/mps_cluster.json
-CHECK_PARTITION_CONFIG := signoff/mps_partition.toml
-CHECK_CLUSTER_CONFIG := signoff/mps_cluster.toml
+CHECK_PARTITION_DESIGN := designs/mps_partition$(GRADE_SUFFIX).json
+CHECK_CLUSTER_DESIGN := designs/mps_cluster$(GRADE_SUFFIX).json
+CHECK_PARTITION_CONFIG := signoff/mps_partition$(GRADE_SUFFIX).toml
+CHECK_CLUSTER_CONFIG := signoff/mps_cluster$(GRADE_SUFFIX).toml
 
 # every threshold voltage that the budget allows, so that no cell of a
 # layout is left without a view
 CHECK_SRAM_VIEWS := $(PARTITION_SRAMS:%=build/views/%.lib) $(CLUSTER_SRAMS:%=build/views/%.lib)
 CHECK_LIBS_slow := $(sort $(foreach lib,$(SLOW_LIBS),$(lib) $(subst _RVT_,_SLVT_,$(lib)))) $(CHECK_SRAM_VIEWS)
 CHECK_LIBS_fast := $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
+CHECK_LIBS_typical := $(subst _SS_,_TT_,$(CHECK_LIBS_slow))
 CHECK_LEFS := $(sort $(CELL_LEFS) $(subst _R_1x,_SL_1x,$(CELL_LEFS))) \
 	$(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef) $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef)
 
@@ -45,7 +71,7 @@ CHECK_MODES := func shift
 define flat_timing_run
 $(CHECKS)/flat_timing/$(1)_$(2).summary: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
 		$(CHECK_PARTITION_SPEF_$(2)) $(CHECK_CLUSTER_SPEF_$(2)) $(CHECK_SRAM_VIEWS) \
-		constraints/mps_cluster_$(1).sdc constraints/mps_cluster_clock.sdc \
+		$(call check_sdc,mps_cluster,$(1)) constraints/mps_cluster_clock.sdc \
 		scripts/flat_timing.tcl scripts/read_levels.tcl
 	@mkdir -p $$(@D)
 	@echo "flat timing: $(1) at $(2)"
@@ -53,7 +79,7 @@ $(CHECKS)/flat_timing/$(1)_$(2).summary: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUS
 	TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
 	LIBS="$(CHECK_LIBS_$(2))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
 	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(2)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
-	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=constraints/mps_cluster_$(1).sdc \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(call check_sdc,mps_cluster,$(1)) \
 		$(CHECK_TIMER) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 \
 		|| { tail -3 $$(basename $$@).log; exit 1; }
 endef
@@ -64,44 +90,57 @@ flat-timing: $(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timi
 	@cat $^
 
 # clock trees of each level: the partition alone, and the top with every
-# partition copy read flat
+# partition copy read flat, in each mode at each corner. Besides skew and
+# insertion, every register on a port path must stand within 45 ps of the
+# mean arrival, inside the 5% of the 1.0 GHz period that the port skew
+# allows, and the clock pins' slew is reported at every corner and held to
+# 60 ps at the typical one
 
 CHECK_PARTITION_MAX_SKEW_PS := 40
 CHECK_PARTITION_MAX_INSERTION_PS := 350
 CHECK_CLUSTER_MAX_SKEW_PS := 60
 CHECK_CLUSTER_MAX_INSERTION_PS := 650
+CHECK_MAX_PORT_OFFSET_PS := 45
+CHECK_MAX_CLOCK_SLEW_PS := 60
 
 define clock_tree_run
-$(CHECKS)/clock_tree/mps_partition_$(1).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(1)) \
-		$(CHECK_SRAM_VIEWS) constraints/mps_partition_func.sdc constraints/mps_partition_clock.sdc \
+$(CHECKS)/clock_tree/mps_partition_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(2)) \
+		$(CHECK_SRAM_VIEWS) $(call check_sdc,mps_partition,$(1)) constraints/mps_partition_clock.sdc \
 		scripts/clock_tree.tcl scripts/read_levels.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=mps_partition CORNER=$(1) STAGE=$(CHECK_STAGE) REPORT=$$@ \
+	@LEVEL=mps_partition MODE=$(1) CORNER=$(2) STAGE=$(CHECK_STAGE) REPORT=$$@ \
 	TOP=mps_partition PARTITION=mps_partition PARTITION_COPIES=0 \
-	LIBS="$(CHECK_LIBS_$(1))" NETLISTS=$(CHECK_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
-	SDC=constraints/mps_partition_func.sdc \
+	LIBS="$(CHECK_LIBS_$(2))" NETLISTS=$(CHECK_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
+	SDC=$(call check_sdc,mps_partition,$(1)) \
 	MAX_SKEW_PS=$(CHECK_PARTITION_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_PARTITION_MAX_INSERTION_PS) \
+	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) MAX_CLOCK_SLEW_PS=$(if $(filter typical,$(2)),$(CHECK_MAX_CLOCK_SLEW_PS)) \
 		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
 		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
 
-$(CHECKS)/clock_tree/mps_cluster_$(1).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
-		$(CHECK_PARTITION_SPEF_$(1)) $(CHECK_CLUSTER_SPEF_$(1)) $(CHECK_SRAM_VIEWS) \
-		constraints/mps_cluster_func.sdc constraints/mps_cluster_clock.sdc \
+$(CHECKS)/clock_tree/mps_cluster_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
+		$(CHECK_PARTITION_SPEF_$(2)) $(CHECK_CLUSTER_SPEF_$(2)) $(CHECK_SRAM_VIEWS) \
+		$(call check_sdc,mps_cluster,$(1)) constraints/mps_cluster_clock.sdc \
 		scripts/clock_tree.tcl scripts/read_levels.tcl
 	@mkdir -p $$(@D)
-	@LEVEL=mps_cluster CORNER=$(1) STAGE=$(CHECK_STAGE) REPORT=$$@ \
+	@LEVEL=mps_cluster MODE=$(1) CORNER=$(2) STAGE=$(CHECK_STAGE) REPORT=$$@ \
 	TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
-	LIBS="$(CHECK_LIBS_$(1))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
-	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(1)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
-	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=constraints/mps_cluster_func.sdc \
+	LIBS="$(CHECK_LIBS_$(2))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
+	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(2)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(call check_sdc,mps_cluster,$(1)) \
 	MAX_SKEW_PS=$(CHECK_CLUSTER_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_CLUSTER_MAX_INSERTION_PS) \
+	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) MAX_CLOCK_SLEW_PS=$(if $(filter typical,$(2)),$(CHECK_MAX_CLOCK_SLEW_PS)) \
 		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
 		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
 endef
 
-$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_tree_run,$(corner))))
+CHECK_CLOCK_CORNERS := slow typical fast
 
-clock-tree: $(foreach level,mps_partition mps_cluster,$(CHECK_CORNERS:%=$(CHECKS)/clock_tree/$(level)_%.rpt))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),$(eval $(call clock_tree_run,$(mode),$(corner)))))
+
+CHECK_CLOCK_TREE_REPORTS = $(foreach level,mps_partition mps_cluster,$(foreach mode,$(CHECK_MODES), \
+	$(CHECK_CLOCK_CORNERS:%=$(CHECKS)/clock_tree/$(level)_$(mode)_%.rpt)))
+
+clock-tree: $(CHECK_CLOCK_TREE_REPORTS)
 	@cat $^
 
 # utilization and threshold voltages
@@ -193,7 +232,6 @@ stage-cells:
 # the reference model
 CHECK_PARTITION_RTL = $(sort $(wildcard $(CHECK_SOURCE)/rtl/common/*.sv)) $(sort $(wildcard $(CHECK_SOURCE)/rtl/partition/*.sv))
 CHECK_SOURCE := .
-PERIOD_NS := 1.1765
 PARTITION_BENCH_MODEL = $(CHECK_SOURCE)/tb/mps_tb_pkg.sv
 MUTE_TIMING = $(CHECKS)/mute_timing
 MUTE_BENCH = $(PARTITION_BENCH_MODEL) $(CHECK_SOURCE)/tb/mps_partition_mute_tb.sv
