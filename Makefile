@@ -91,10 +91,13 @@ synth-partition: $(PARTITION)/synth.v
 
 place-partition: $(PARTITION)/place.odb
 
-SIGNOFF_PARTITION := signoff/mps_partition.toml
+# the layout is signed off at both grades; the early check takes the
+# 1.0 GHz grade, for which the layout is built
+SIGNOFF_PARTITION := signoff/mps_partition_1ghz.toml
+SIGNOFF_PARTITION_GRADES := signoff/mps_partition.toml signoff/mps_partition_1ghz.toml
 
 early-partition: $(PARTITION)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(THREADS) --early $(PARTITION)/place.def --out $(BUILD)/signoff/mps_partition.early
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(THREADS) --early $(PARTITION)/place.def --out $(BUILD)/signoff/mps_partition_1ghz.early
 
 image-partition: $(PARTITION)/place.png
 

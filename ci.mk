@@ -15,10 +15,11 @@ function-cluster:
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)
 
-# every level to GDS, the sign-off of the partition and then of the top, the
-# project's own checks, the floorplan checks of both levels and the spare
-# chain faults; a failing step does not stop the later ones
+# every level to GDS, the sign-off of the partition and then of the top,
+# each at both grades, the project's own checks at 850 MHz and those that
+# depend on the period at 1.0 GHz, the floorplan checks of both levels and
+# the spare chain faults; a failing step does not stop the later ones
 .PHONY: signoff
 signoff:
-	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks check-partition \
+	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks checks-1ghz check-partition \
 		check-cluster spare-chain-faults

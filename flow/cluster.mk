@@ -179,17 +179,22 @@ $(CLUSTER_BUMP_MAP): $(CLUSTER)/grid.odb scripts/bump_map.tcl
 
 bumps-cluster: $(CLUSTER_BUMP_MAP)
 
-SIGNOFF_CLUSTER := signoff/mps_cluster.toml
+# the layout is signed off at both grades; the early check takes the
+# 1.0 GHz grade, for which the layout is built
+SIGNOFF_CLUSTER := signoff/mps_cluster_1ghz.toml
+SIGNOFF_CLUSTER_GRADES := signoff/mps_cluster.toml signoff/mps_cluster_1ghz.toml
 
 # the top's check of its levels reads the partition's own sign-off run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-cluster: final-cluster $(CLUSTER_BUMP_MAP)
-	@test -f $(BUILD)/signoff/mps_partition/report.json \
-		|| { echo "signoff-cluster: the partition has no sign-off run; make signoff-partition first"; exit 1; }
-	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_BACKEND_THREADS) $(SIGNOFF_FLAGS)
+	@for run in mps_partition mps_partition_1ghz; do \
+		test -f $(BUILD)/signoff/$$run/report.json \
+		|| { echo "signoff-cluster: the partition has no sign-off run $$run; make signoff-partition first"; exit 1; }; \
+	done
+	@scripts/signoff_grades $(SIGNOFF) $(CLUSTER_BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_CLUSTER_GRADES)
 
 early-cluster: $(CLUSTER)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/mps_cluster.early
+	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/mps_cluster_1ghz.early
 
 image-cluster: $(CLUSTER)/place.png
 

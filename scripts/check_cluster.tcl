@@ -570,7 +570,7 @@ set spare_kit {
     xor2  XOR2x1_ASAP7_75t_R  1
     tie   TIELOx1_ASAP7_75t_R 1
 }
-set spare_pitch 31.0
+set spare_pitch 17.2
 # the grid covers the strip above the partitions
 set core_area [$block getCoreArea]
 set spare_width [um [$core_area dx]]

@@ -397,7 +397,7 @@ set spare_kit {
     xor2  XOR2x1_ASAP7_75t_R  1
     tie   TIELOx1_ASAP7_75t_R 1
 }
-set spare_pitch 31.0
+set spare_pitch 17.2
 set spare_width $core_width
 set spare_height $core_height
 set spare_clock core_clk

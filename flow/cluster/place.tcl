@@ -8,8 +8,8 @@ set density 0.55
 # first placement, to find where the scan flops lie
 global_placement -timing_driven -density $density
 
-# spares on a grid of at most 31 um over the strip above the partitions,
-# before the stitch, which leaves them out
+# spares on a grid of at most 17.2 um over the strip above the partitions
+# (Implementation plan, Spare grid), before the stitch, which leaves them out
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 set strip [list [expr {double([$core xMin]) / $dbu}] [expr {double($strip_y0) / $dbu}] \
     [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
-place_spares [list $strip] 31.0 [[$block findBTerm core_clk] getNet]
+place_spares [list $strip] 17.2 [[$block findBTerm core_clk] getNet]
 
 # the axi domain gets a chain of its own, apart from the core domain's
 set axi_clock [[[$block findInst u_axi_clock_mux.u_mux] findITerm Y] getNet]

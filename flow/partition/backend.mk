@@ -92,9 +92,10 @@ gds-partition: $(PARTITION)/final.gds
 
 views-partition: $(PARTITION_VIEWS_BUILT)
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# the one layout at both grades, side by side; SIGNOFF_FLAGS=--record
+# writes the runs' figures to runs/signoff.csv
 signoff-partition: final-partition
-	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS)
+	@scripts/signoff_grades $(SIGNOFF) $(BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_PARTITION_GRADES)
 
 # worst setup path of each group of the plan at a stage, with wires
 # estimated from the placement (PATH_GROUPS_STAGE=place, cts or route)

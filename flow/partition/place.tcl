@@ -7,14 +7,14 @@ set density 0.58
 # first placement, to find where the scan flops lie
 global_placement -timing_driven -density $density
 
-# spares on a grid of at most 31 um over the core, before the stitch,
-# which leaves them out
+# spares on a grid of at most 17.2 um over the core (Implementation plan,
+# Spare grid), before the stitch, which leaves them out
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
     expr {double($value) / [$block getDbUnitsPerMicron]}
 }]
-place_spares [list $core_box] 31.0 [[$block findBTerm core_clk] getNet]
+place_spares [list $core_box] 17.2 [[$block findBTerm core_clk] getNet]
 
 scan_stitch 8 scan_in scan_out
 check_chains {0 1 2 3 4 5 6 7} scan_in scan_out
