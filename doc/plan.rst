@@ -792,6 +792,142 @@ its configurations left the tree with the fold, since they changed release
 this base at 850 MHz are the baseline that a faster speed grade is compared
 with.
 
+Release 3.0: a 1.0 GHz speed grade
+----------------------------------
+
+Release 3.0 is a faster grade of the same part. One layout of each level is
+built for 1.0 GHz and signed off twice from the same files: at 1.0 GHz with
+the grade's limits and at 850 MHz with the specified ones. It keeps the
+outlines, pin sides, port list, register map, the 39 SRAMs at
+``NUM_BANKS = 4`` and the cycle timing at every port and register. The RTL is
+base revision 3's, unchanged; ``CL_ID`` reads 0x4d505330.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 GHz grade
+     - 850 MHz grade
+   * - ``core_clk`` in ``func``
+     - 1,000 ps
+     - 1,176.5 ps
+   * - ``axi_clk`` in ``func``, divided by two in phase
+     - 2,000 ps
+     - 2,353 ps
+   * - ``core_clk`` in ``shift``
+     - 10 ns
+     - 10 ns
+   * - uncertainty, setup and hold
+     - 35 and 10 ps
+     - 35 and 10 ps
+   * - top record inputs ``core*_rec*``
+     - 470 ps outside, 495 ps left inside
+     - 470 ps outside, 671.5 ps inside
+   * - top north edge ``evt_*``, ``spill_*``
+     - 590 ps outside each way, 375 ps inside
+     - 590 ps, 551.5 ps inside
+   * - AXI4-Lite ``axi_*``
+     - 1,060 ps outside, 905 ps inside
+     - 1,060 ps, 1,258 ps inside
+   * - partition record inputs
+     - 500 ps outside (the top's 470 ps and about 30 ps of its port buffer and
+       wire), 465 ps inside
+     - 500 ps, 641.5 ps inside
+   * - partition north edge, both ways
+     - 500 ps outside, 465 ps inside
+     - 590 ps outside, 551.5 ps inside
+   * - reset bound (``set_max_delay`` from the reset ports)
+     - 1,000 ps in ``func``; 1,000 ps in ``shift`` for both grades
+     - 1,176.5 ps in ``func``
+
+The port budgets stay in picoseconds: the other side's clock-to-output and
+wire do not shrink with the period, so a share of the period would loosen
+the delays that the chip asks for (review case G1). The partition's north
+edge is a boundary inside the cluster, and its split is the project's: at
+850 MHz the outside took 590 of the 1,141.5 ps left after uncertainty
+(51.7%), and the same share of 965 ps is 499 ps, taken as 500 ps. The top's
+side of those paths, the merge buffers beside the partitions' north pins and
+the wires to them, is timed in the top's sign-off against the partitions'
+views and in the flat timing of the cluster. Each grade has its own
+functional constraints (``constraints/*_func.sdc`` at 850 MHz and
+``constraints/*_func_1ghz.sdc``); the shift constraints serve both. The
+exceptions are the same at both grades, each with the reason and proof that
+the 850 MHz constraints give.
+
+Bank loop
+~~~~~~~~~
+
+The read-modify-write closes in one cycle from the SRAM's read data to its
+write port (Pipeline and latency). The SRAM's clock-to-output takes about
+240 ps at SS with the 10% derate and its write setup 50 ps, so with 35 ps of
+uncertainty the loop's logic and wire have about 675 ps at 1.0 GHz, against
+about 850 ps at 850 MHz; with the 55 ps of write setup that the 850 MHz
+budget took, 670 against 846.5 ps. No stage can be added: a second cycle
+would stall back-to-back hits to one entry. If the trial placement had shown
+the loop negative with SLVT on it, the threshold compare and the forwarding
+select would have been computed in parallel with the adders (review case
+G2). The trial showed it positive (below), so the RTL is unchanged.
+
+Means
+~~~~~
+
+- SLVT by slack only. Synthesis maps to LVT and RVT. Layout's timing repair
+  may swap a combinational cell to SLVT where a path needs it; the SLVT
+  sequential view is never read, the clock tree names LVT buffers, and clock
+  gates are kept as synthesized, so no flip-flop, clock buffer or clock gate
+  is SLVT. The flip-flops stay the RVT scan flops of base revision 3. SLVT is
+  held to at most 28% of the cluster's cells by the project's cell-share
+  check, at each level and for the cluster.
+- No useful skew. The tree builder's skew bound stays (partition 40 ps, top
+  60 ps, insertion 350 and 650 ps), and every register on a port path must
+  stand within 45 ps of the mean arrival, inside the port skew of 5% of the
+  1.0 GHz period (review case G3). The project's clock-tree check measures
+  both, and the clock pins' slew, in both modes at SS, TT and FF, at both
+  grades; sign-off's ``clocks`` does the same for its own limits.
+- Hold is met at FF with 10 ps of uncertainty at both grades; hold does not
+  depend on the period, so one repair serves both.
+- IR drop: at 1.0 GHz the partition's share is 0.8% and the top's 1.6% at the
+  workload's power, with the SRAM powers of the memory table scaled by
+  1000/850 (1.18 mW each two-port bank, 1.41 mW the 256x64, 2.35 mW each
+  256x128, 2.12 mW the 64x256); at 850 MHz the same layout keeps 0.6% and
+  1.8%. Both grades keep 3% per rail at 1.25 times. The workload at 1.0 GHz
+  runs with ``+period_ns=1.0``.
+- Spares as in base revision 3, on a grid re-derived for 1.0 GHz (Spare
+  grid, below).
+
+Spare grid at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivation of the Spare grid is repeated with the 1.0 GHz partition's
+slack. The first 1.0 GHz layout of the partition (the trial's, with the
+850 MHz grid), timed by its 1.0 GHz sign-off at SS, gives over its 7,202
+register data pins a median of 308 ps and a tenth percentile of 141 ps (at
+base revision 3 and 850 MHz, 399 and 153 ps). With the change's own two
+levels at 90 ps and 10 ps kept for the repair, 41 ps remain for the wire:
+``k c D + r c D^2 / 2 = 41`` ps gives D = 34.4 um, and P <= 17.2 um.
+
+- Partition: the core as 6 x 11, pitch 14.6 x 16.0 um: 66 clusters, 1,122
+  cells, 122.2 um2, 0.8% of the core.
+- Top: the strip above the partitions as 22 x 6, pitch 17.1 x 16.0 um: 132
+  clusters, 2,244 cells, 244.4 um2.
+
+The kit, its placement and its naming are those of base revision 3.
+
+Trial placement
+~~~~~~~~~~~~~~~
+
+The baseline RTL was placed at 1.0 ns with SLVT allowed, before any fix,
+and the worst setup path of each group was read at placement (ideal clocks)
+and after the tree and its repair (``make path-groups-partition`` and
+``path-groups-cluster``; the run record of the 1.0 GHz trial placement). All
+groups are positive at both points; the worst after the tree are the bank
+loop (+4.2 ps), the top's north outputs (+17.1 ps) and the top's
+``scan_en`` into the partitions (+9.8 ps). No group needed an RTL change,
+and routing went ahead.
+
 Status
 ------
 
@@ -817,3 +953,7 @@ repository stays release 2.0's.
 The next base folds release 2.1's filter into the sources and raises the
 base revision to 3 (Base revision 3: release 2.1 folded in). These are its
 only RTL changes.
+
+Release 3.0, the 1.0 GHz grade, changes no RTL: base revision 3 met 1.0 GHz
+at the trial placement with SLVT allowed (Release 3.0: a 1.0 GHz speed
+grade).
