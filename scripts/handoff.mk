@@ -1,8 +1,10 @@
 # the including makefile keeps its own default goal
 handoff_default_goal := $(.DEFAULT_GOAL)
 
-HANDOFF := build/handoff
-HANDOFF_LOGS := build/handoff.logs
+# one hand-off for each grade, from the grade's sign-off runs and checks:
+# build/handoff at 850 MHz and build/handoff_1ghz at 1.0 GHz
+HANDOFF := build/handoff$(GRADE_SUFFIX)
+HANDOFF_LOGS := build/handoff$(GRADE_SUFFIX).logs
 HANDOFF_JOBS := 4
 HANDOFF_LEVELS := mps_partition mps_cluster
 HANDOFF_MODES := func shift
@@ -10,8 +12,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_BUMPS := signoff/mps_cluster.bumps.toml
 
 # both levels, with their sign-off runs and own checks
-HANDOFF_RUN_mps_partition := build/signoff/mps_partition
-HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster
+HANDOFF_RUN_mps_partition := build/signoff/mps_partition$(GRADE_SUFFIX)
+HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster$(GRADE_SUFFIX)
 HANDOFF_PARTITION = $(PARTITION)
 HANDOFF_CLUSTER_GDS = $(CLUSTER)/final.gds
 HANDOFF_CHECKS = $(CHECKS)
@@ -34,8 +36,9 @@ handoff_copies = \
 			$(HANDOFF_RUN_$(level))/ir/$(rail).$(kind):$(level)/reports/ir/$(rail).$(kind))) \
 		$(foreach report,$(handoff_checks_$(level)),$(report):$(level)/reports/checks/$(notdir $(report))))
 
-handoff_checks_mps_partition = $(CHECK_CORNERS:%=$(HANDOFF_CHECKS)/clock_tree/mps_partition_%.rpt)
-handoff_checks_mps_cluster = $(CHECK_CORNERS:%=$(HANDOFF_CHECKS)/clock_tree/mps_cluster_%.rpt) $(HANDOFF_CHECKS)/ir_drop.txt \
+handoff_checks_mps_partition = $(filter $(HANDOFF_CHECKS)/clock_tree/mps_partition_%,$(CHECK_CLOCK_TREE_REPORTS))
+handoff_checks_mps_cluster = $(filter $(HANDOFF_CHECKS)/clock_tree/mps_cluster_%,$(CHECK_CLOCK_TREE_REPORTS)) \
+	$(HANDOFF_CHECKS)/ir_drop.txt \
 	$(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(HANDOFF_CHECKS)/flat_timing/$(mode)_%.summary))
 
 handoff_sessions = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
@@ -45,9 +48,13 @@ handoff_needed = $(foreach copy,$(handoff_copies),$(firstword $(subst :, ,$(copy
 	$(foreach session,$(handoff_sessions),$(session)/sta.tcl $(session)/effective.sdc $(session)/setup.rpt $(session)/hold.rpt) \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_RUN_$(level))/layout/final.odb)
 
-.PHONY: handoff handoff-files
+.PHONY: handoff handoff-grade handoff-files
 
 handoff:
+	@$(MAKE) --no-print-directory CHECK_GRADE=850 handoff-grade
+	@$(MAKE) --no-print-directory CHECK_GRADE=1ghz handoff-grade
+
+handoff-grade:
 	@rm -rf $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_LOGS) && date +%s > $(HANDOFF_LOGS)/start
 	@missing=0; \
 	for file in $(handoff_needed); do \

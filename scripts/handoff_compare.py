@@ -33,8 +33,10 @@ def views_read(partition, cluster_gds):
 
 # outputs of the own checks, copied as they are
 CHECKS = {
-    "mps_partition": ["clock_tree/mps_partition_slow.rpt", "clock_tree/mps_partition_fast.rpt"],
-    "mps_cluster": ["clock_tree/mps_cluster_slow.rpt", "clock_tree/mps_cluster_fast.rpt", "ir_drop.txt"]
+    "mps_partition": [f"clock_tree/mps_partition_{mode}_{corner}.rpt" for mode in MODES
+                      for corner in ("slow", "typical", "fast")],
+    "mps_cluster": [f"clock_tree/mps_cluster_{mode}_{corner}.rpt" for mode in MODES
+                    for corner in ("slow", "typical", "fast")] + ["ir_drop.txt"]
     + [f"flat_timing/{mode}_{corner}.summary" for mode in MODES for corner in ("slow", "fast")],
 }
 
