@@ -42,7 +42,7 @@ set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # scan and memory test, west edge; the partitions' own test ports take
-# 590 ps, so the top's leave the rest of the cycle to its wires
+# 500 ps at this grade, so the top's leave the rest of the cycle to its wires
 set test_inputs [get_ports {scan_en scan_in[*] mbist_start}]
 set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
 set_input_delay {*}$core -max 200 $test_inputs

@@ -15,7 +15,7 @@ set_input_delay {*}$outside -min 0 $records
 
 # events, configuration, reset and test, north edge: the boundary splits
 # the cycle as at 850 MHz, 500 ps outside and 465 inside (Implementation
-# plan, Speed grade 1.0 GHz)
+# plan, Release 3.0, Clocks and budgets)
 set north_inputs [get_ports {evt_ready cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] core_rst_n scan_en test_mode scan_in[*] mbist_start}]
 set_input_delay {*}$outside -max 500 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs

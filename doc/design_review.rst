@@ -709,3 +709,117 @@ disabled; 4,094 at 4,094) counted as the text says. The faults it found:
 The mutant of R3-6 is not caught by the new step either, because its events
 all fall in SRAM 1. The reader's directed bench and its fault copies stayed
 outside the repository.
+
+Review of release 3.0, the 1.0 GHz grade
+----------------------------------------
+
+The change (Implementation plan, Release 3.0: a 1.0 GHz speed grade, with
+the grade's limits, functional constraints and sign-off configurations) was
+read against the requirements alone. The reader recomputed the budgets at
+both grades, compared each constraint file with the plan, and read the
+reports of the first 1.0 GHz layouts and of their sign-off runs; two timing
+sessions of its own measured the register slack behind the spare grid
+(median 308.3 ps and tenth percentile 141.4 ps on the trial layout, 312.7
+and 159.9 ps on the layout that followed). The first three cases were set
+before the layout; the others are the reader's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets written as shares of the period would loosen the port
+       delays at 1.0 GHz: 40% of 1,000 ps for the records is 400 ps, against
+       the 470 ps that the other side's clock-to-output and wire take.
+     - high
+     - The budgets stay in picoseconds in both grades' constraints and
+       limits (470, 590 and 1,060 ps; the partition's records 500 ps).
+     - The top's ``slack`` and ``clocks`` at both grades.
+   * - G2
+     - The bank loop leaves about 675 ps for logic and wire at 1.0 GHz, and
+       no stage may be added; an estimate from the 850 MHz layout put it near
+       -136 ps.
+     - medium
+     - The trial placement reported the loop with SLVT allowed first: +56.5
+       ps placed and +4.2 ps after the tree and repair, so the RTL was not
+       restructured.
+     - The run record of the trial placement at 1.0 GHz, and the partition's
+       ``slack`` at 1.0 GHz (the loop is its worst path).
+   * - G3
+     - Useful skew at a port register breaks the port-skew bound, 5% of the
+       period, 50 ps at 1.0 GHz.
+     - medium
+     - No useful skew; every register on a port path within 45 ps of the
+       mean.
+     - ``clocks`` at both grades, and the project's clock-tree check in both
+       modes at SS, TT and FF.
+   * - G4
+     - Pin positions move with each layout: against base revision 3, the
+       1.0 GHz layout moved all 904 ``core*_rec*`` pins of the top (median
+       11.0 um, at most 32.4 um), 151 ``evt_*`` and 108 ``axi_*`` pins, and
+       461 of the partition's 477 pins; ``axi_clk`` and ``axi_rst_n``
+       changed places. The pin placer sets them along the fixed sides, and
+       the integration notes' pin map matched neither layout.
+     - high
+     - Not fixed in release 3.0: sides, port list and outline are kept, not
+       positions. Freezing the positions means placing every pin of both
+       levels from a committed list and laying both levels out again. The
+       pin map of the integration notes is regenerated from release 3.0's
+       layout, and integration takes it again.
+     - Listed as open in the README; ``make pin-map``.
+   * - G5
+     - The plan's bank-loop figures disagreed: 820 ps in Pipeline and
+       latency against 1,176.5 - 240 - 55 - 35 = 846.5 ps, and both 50 and
+       55 ps of write setup; the timer takes 50 ps.
+     - low
+     - One figure, 50 ps: 851.5 ps at 850 MHz and 675 ps at 1.0 GHz.
+     - The plan.
+   * - G6
+     - The spare grid's detour: 41 ps gives D = 34.1 um, under the 34.4 um
+       that the plan took, and the top's 17.06 um pitch then breaks
+       ``P <= D / 2``.
+     - low
+     - The plan now states the tenth percentile as 141.4 ps (41.4 ps, D =
+       34.4 um) and the rule as the two pitches adding to at most D, which
+       both grids meet (30.6 and 33.1 um) with either figure.
+     - The plan; the floorplan checks count the grid.
+   * - G7
+     - The plan said the flip-flops stay RVT; the repair sized 159 of the
+       partition's scan flip-flops and 70 of the top's to LVT.
+     - low
+     - The plan says that the repair may size a flip-flop to LVT, never to
+       SLVT.
+     - The project's cell-share check counts SLVT.
+   * - G8
+     - Comments at the top said that the partitions' test ports take 590 ps
+       at 1.0 GHz (500 ps there), and the partition's 1.0 GHz constraints
+       cited a section title that does not exist.
+     - low
+     - Comments and citation corrected.
+     - None needed.
+   * - G9
+     - The top's tree builder aims at 60 ps of skew, while at 1.0 GHz the
+       port registers must stand within 50 ps of the mean, and in ``func``
+       every register is on a port path (``scan_en``); a tree within 60 ps
+       could fail ``clocks``.
+     - low
+     - The target stays; the project's clock-tree check holds every port
+       register to 45 ps of the mean, so such a tree fails before sign-off.
+     - The project's clock-tree check at both grades.
+   * - G10
+     - The Timing budgets section, the integration notes' clock table and the
+       interface's clock rows gave 850 MHz alone.
+     - low
+     - Each now names the 1.0 GHz grade or points to the grade's budgets.
+     - None needed.
+
+The reader found sound: the budgets at both grades (outside, inside and
+uncertainty add to the period in every row), the constraint files against
+the plan, the 850 MHz sign-off judging 850 MHz (0.6% IR, 1.1765 ns, the
+850 MHz SRAM powers), hold equal at both grades, port skew, IR drop at both
+grades, the reset bound, the SLVT share and the bench period.

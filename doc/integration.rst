@@ -149,10 +149,12 @@ Clocks
      - Frequency
      - Requirement at the cluster's pins
    * - ``core_clk``
-     - 850 MHz (1,176.5 ps) in function, at most 100 MHz in scan shift
+     - 850 MHz (1,176.5 ps) in function, or 1.0 GHz (1,000 ps) in the 1.0 GHz
+       grade, at most 100 MHz in scan shift
      - the reference
    * - ``axi_clk``
-     - 425 MHz, ``core_clk`` divided by two outside the cluster
+     - 425 MHz, or 500 MHz in the 1.0 GHz grade, ``core_clk`` divided by two
+       outside the cluster
      - each rising edge on a rising edge of ``core_clk``, within 20 ps of it
 
 Register data passes between the two clocks on coincident edges without

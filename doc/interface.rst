@@ -28,14 +28,16 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - both
-     - Core clock, 850 MHz (period 1.1765 ns) in functional mode, 100 MHz in
+     - Core clock, 850 MHz (period 1.1765 ns) in functional mode, or
+       1.0 GHz (1.000 ns) in the 1.0 GHz grade of release 3.0, and 100 MHz in
        scan shift.
    * - ``axi_clk``
      - top
-     - AXI4-Lite clock, 425 MHz. It is divided by two from ``core_clk``
-       outside the cluster, and each of its rising edges coincides with a
-       rising edge of ``core_clk``. The skew between the two clock ports must
-       stay within 20 ps (see Clock skew at the ports).
+     - AXI4-Lite clock, 425 MHz (500 MHz in the 1.0 GHz grade). It is
+       divided by two from ``core_clk`` outside the cluster, and each of its
+       rising edges coincides with a rising edge of ``core_clk``. The skew
+       between the two clock ports must stay within 20 ps (see Clock skew at
+       the ports).
    * - ``core_rst_n``
      - top: asynchronous, active low; partition: synchronous, active low
      - Resets the core domain. At the top it is synchronized to ``core_clk``

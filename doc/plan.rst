@@ -133,8 +133,9 @@ The read-modify-write of a bank closes in one cycle from the SRAM's read data
 to its write port. The forwarding select is computed a cycle earlier from
 registered addresses, so the loop holds the counters, the threshold compare and
 a 2:1 mux. Of the 1,176.5 ps period, the SRAM's clock-to-output takes about
-240 ps with the 10% derate and its write setup 55 ps, which leaves about
-820 ps for the logic and wire of the loop, less 35 ps of uncertainty.
+240 ps with the 10% derate and its write setup 50 ps, which leaves about
+850 ps for the logic and wire of the loop once 35 ps of uncertainty are
+taken (675 ps at 1.0 GHz).
 
 Two records of one cycle that cross both thresholds make four events, which
 leave one a cycle at edges 7 to 10. The bound is 10, so no stage can be added
@@ -359,6 +360,9 @@ Timing budgets
      - 1,060 ps input and output delay against ``axi_clk`` at its port
    * - shift
      - 10 ns period; scan ports have their own budgets in ``shift``
+
+These are the 850 MHz grade's budgets. The 1.0 GHz grade's are given in
+Release 3.0 (Clocks and budgets).
 
 Clock trees
 ~~~~~~~~~~~
@@ -862,10 +866,10 @@ Bank loop
 
 The read-modify-write closes in one cycle from the SRAM's read data to its
 write port (Pipeline and latency). The SRAM's clock-to-output takes about
-240 ps at SS with the 10% derate and its write setup 50 ps, so with 35 ps of
-uncertainty the loop's logic and wire have about 675 ps at 1.0 GHz, against
-about 850 ps at 850 MHz; with the 55 ps of write setup that the 850 MHz
-budget took, 670 against 846.5 ps. No stage can be added: a second cycle
+240 ps at SS with the 10% derate (239.8 ps in the timing reports) and its
+write setup 50 ps, so with 35 ps of uncertainty the loop's logic and wire
+have about 675 ps at 1.0 GHz, against 851.5 ps at 850 MHz. No stage can be
+added: a second cycle
 would stall back-to-back hits to one entry. If the trial placement had shown
 the loop negative with SLVT on it, the threshold compare and the forwarding
 select would have been computed in parallel with the adders (review case
@@ -878,7 +882,8 @@ Means
   may swap a combinational cell to SLVT where a path needs it; the SLVT
   sequential view is never read, the clock tree names LVT buffers, and clock
   gates are kept as synthesized, so no flip-flop, clock buffer or clock gate
-  is SLVT. The flip-flops stay the RVT scan flops of base revision 3. SLVT is
+  is SLVT. The repair may size a scan flip-flop from RVT to LVT (159 in the
+  partition and 70 at the top in the first layout of this grade). SLVT is
   held to at most 28% of the cluster's cells by the project's cell-share
   check, at each level and for the cluster.
 - No useful skew. The tree builder's skew bound stays (partition 40 ps, top
@@ -904,10 +909,15 @@ Spare grid at 1.0 GHz
 The derivation of the Spare grid is repeated with the 1.0 GHz partition's
 slack. The first 1.0 GHz layout of the partition (the trial's, with the
 850 MHz grid), timed by its 1.0 GHz sign-off at SS, gives over its 7,202
-register data pins a median of 308 ps and a tenth percentile of 141 ps (at
-base revision 3 and 850 MHz, 399 and 153 ps). With the change's own two
-levels at 90 ps and 10 ps kept for the repair, 41 ps remain for the wire:
-``k c D + r c D^2 / 2 = 41`` ps gives D = 34.4 um, and P <= 17.2 um.
+register data pins a median of 308.3 ps and a tenth percentile of 141.4 ps
+(at base revision 3 and 850 MHz, 398.6 and 152.6 ps). With the change's own
+two levels at 90 ps and 10 ps kept for the repair, 41.4 ps remain for the
+wire: ``k c D + r c D^2 / 2 = 41.4`` ps gives D = 34.4 um. The detour to the
+nearest cluster and back is at most the sum of the grid's two pitches, so
+the pitches must add to at most D; the script's bound of 17.2 um on each
+pitch gives that for a square grid, and the grids below add to 30.6 and
+33.1 um. (Rounding the slack to 141 ps gives D = 34.1 um, which both grids
+still meet.)
 
 - Partition: the core as 6 x 11, pitch 14.6 x 16.0 um: 66 clusters, 1,122
   cells, 122.2 um2, 0.8% of the core.

@@ -51,8 +51,8 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 lib = { typical = "build/views/fakeram7_64x256.lib" }
 
-# test ports in func: the partitions take 590 ps of the cycle, so the top's
-# wiring to them gets what is left
+# test ports in func: the partitions take 500 ps of the cycle at this grade,
+# so the top's wiring to them gets what is left
 [[timing.port]]
 name = ["scan_*", "mbist_*"]
 modes = ["func"]
