@@ -279,3 +279,34 @@ saturated-latency: saturated-latency-rtl
 	@tail -2 $(SATURATED_LATENCY)/netlist.log
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# leakage of each level at SS and TT, from the final netlists (a report,
+# not a check); the cluster is read flat with its four partitions
+CHECK_LEAKAGE_CORNERS := slow typical
+
+define leakage_run
+$(CHECKS)/leakage/mps_partition_$(1).txt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(1)) scripts/leakage.tcl \
+		scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=mps_partition CORNER=$(1) STAGE=$(CHECK_STAGE) TOP=mps_partition PARTITION=mps_partition PARTITION_COPIES=0 \
+	LIBS="$(CHECK_LIBS_$(1))" NETLISTS=$(CHECK_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
+	SDC=$(call check_sdc,mps_partition,func) \
+		$(CHECK_TIMER) scripts/leakage.tcl > $$@.log 2>&1 || { tail -3 $$@.log; exit 1; }
+	@grep -h '^leakage ' $$@.log > $$@
+
+$(CHECKS)/leakage/mps_cluster_$(1).txt: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
+		$(CHECK_PARTITION_SPEF_$(1)) $(CHECK_CLUSTER_SPEF_$(1)) scripts/leakage.tcl scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=mps_cluster CORNER=$(1) STAGE=$(CHECK_STAGE) TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
+	LIBS="$(CHECK_LIBS_$(1))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
+	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(1)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(call check_sdc,mps_cluster,func) \
+		$(CHECK_TIMER) scripts/leakage.tcl > $$@.log 2>&1 || { tail -3 $$@.log; exit 1; }
+	@grep -h '^leakage ' $$@.log > $$@
+endef
+
+$(foreach corner,$(CHECK_LEAKAGE_CORNERS),$(eval $(call leakage_run,$(corner))))
+
+.PHONY: leakage
+leakage: $(foreach level,mps_partition mps_cluster,$(CHECK_LEAKAGE_CORNERS:%=$(CHECKS)/leakage/$(level)_%.txt))
+	@cat $^
