@@ -44,7 +44,7 @@ proc figures {values} {
 # open here to measure the arrivals behind them
 set held_gates 0
 if {$mode eq "shift"} {
-    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] -filter "direction == input"] {
         if {[get_property $pin lib_pin_name] eq "SE"} {
             set_case_analysis 0 $pin
             incr held_gates
