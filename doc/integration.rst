@@ -49,7 +49,7 @@ Pin map
 Every signal pin is 0.024 x 0.084 um, on M5 on the north and south edges
 and on M4 on the west edge, at a 0.432 um pitch except on the south edge. The
 east edge has no pins. The table is read from the routed top's DEF by
-``make pin-map``.
+``make pin-map``, from release 3.0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -62,22 +62,22 @@ east edge has no pins. The table is read from the routed top's DEF by
    * - south (y = 0)
      - ``core0_rec0_*``, ``core0_rec1_*``
      - 226
-     - x = 31.980 to 61.452
+     - x = 29.676 to 63.468
      - M5
    * - south
      - ``core1_rec0_*``, ``core1_rec1_*``
      - 226
-     - x = 125.868 to 155.340
+     - x = 123.564 to 157.356
      - M5
    * - south
      - ``core2_rec0_*``, ``core2_rec1_*``
      - 226
-     - x = 219.756 to 249.228
+     - x = 217.452 to 251.244
      - M5
    * - south
      - ``core3_rec0_*``, ``core3_rec1_*``
      - 226
-     - x = 313.644 to 343.116
+     - x = 311.340 to 345.132
      - M5
    * - north (y = 280.260)
      - ``evt_*``
@@ -94,7 +94,7 @@ east edge has no pins. The table is read from the routed top's DEF by
        ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
        ``scan_out[35:0]``, ``mbist_*``
      - 195
-     - y = 185.196 to 275.484
+     - y = 185.196 to 269.004
      - M4
    * - top face
      - ``VDD``, ``VSS``
@@ -104,11 +104,14 @@ east edge has no pins. The table is read from the routed top's DEF by
 
 On the west edge the router's pin placer mixed the groups over the band
 above the partitions, so their ranges overlap. The single pins are at y =
-212.844 (``test_mode``), 213.276 (``core_rst_n``), 214.572 (``axi_rst_n``),
-215.004 (``axi_clk``), 265.116 (``core_clk``) and 265.548 um (``scan_en``).
+212.844 (``test_mode``), 214.140 (``core_rst_n``), 214.572 (``axi_rst_n``),
+215.004 (``axi_clk``), 265.116 (``scan_en``) and 265.548 um (``core_clk``).
+The placer sets the pins along their sides in each layout, so their
+positions moved from base revision 3 to release 3.0 (Release 3.0, below).
 
 Each input is timed with a ``BUFx4_ASAP7_75t_L`` driver and each output with a
-10 fF load. The delays that the chip's logic may take outside the cluster are:
+10 fF load. The delays that the chip's logic may take outside the cluster are
+the same at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +429,42 @@ The analysis holds the bumps at the rail voltage, so the drop in the package
 and the board comes on top of these figures.
 
 
+
+Release 3.0
+-----------
+
+Release 3.0 is one layout of each level, built for 1.0 GHz from base
+revision 3's RTL (``CL_ID`` reads 0x4d505330 at both grades), and signed off
+at 1.0 GHz and at 850 MHz. Its outline, pin sides, port list, register map
+and SRAMs are those of base revision 3, and so is the cycle timing at every
+port and register. Every view is new, and the pin positions along each side
+moved (the pin map above is release 3.0's): against base revision 3 every
+record pin moved, by 11 um at the median and 32.4 um at most, and
+``axi_clk`` and ``axi_rst_n`` changed places. The
+partition's chains are ``8p`` and ``8p + 4`` of 901 flip-flops, the others
+of 900; the top's chains keep their lengths.
+
+``make handoff`` builds one folder for each grade from that grade's
+sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Grade
+     - SDC periods (``core_clk``, ``axi_clk``)
+   * - ``build/handoff/``
+     - 850 MHz
+     - 1,176.5 and 2,353 ps
+   * - ``build/handoff_1ghz/``
+     - 1.0 GHz
+     - 1,000 and 2,000 ps
+
+Both hold the same GDS, netlists, SPEF and Liberty views, since the layout
+is one; the Liberty arcs do not depend on the period. The SDCs, the sign-off
+reports and the own checks' reports differ by grade, and integration must
+take the SDC of the grade that the part is tested for. Each folder's
+comparison with its runs passed (0 of 45 items differ in each).
 
 Base revision 3
 ---------------

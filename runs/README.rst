@@ -400,3 +400,73 @@ reports, the diagnosis and what followed.
      - not run
      - not measured
      - base_3
+   * - trial placement at 1.0 GHz, base revision 3's RTL
+     - partition
+     - tree and repair, then routed and signed off at 1.0 GHz (``record`` unmet: no row yet)
+     - +4.2 placed, +22.5 signed off
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - trial_1ghz
+   * - trial placement at 1.0 GHz, base revision 3's RTL
+     - top
+     - tree and repair
+     - +9.8 placed
+     - 0
+     - not run
+     - 0
+     - not run
+     - 105,817 (die)
+     - trial_1ghz
+   * - release 3.0 at 1.0 GHz
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_3_0
+   * - release 3.0 at 850 MHz, the same layout
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +129.7
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_3_0
+   * - release 3.0 at 1.0 GHz
+     - top
+     - sign-off, SIGNOFF PASS
+     - +56.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - release_3_0
+   * - release 3.0 at 850 MHz, the same layout
+     - top
+     - sign-off, SIGNOFF PASS
+     - +232.6
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - release_3_0
+   * - own checks of release 3.0
+     - both
+     - ``make checks`` and ``make checks-1ghz``, all passed after the clock-tree check's fix
+     - +25.0 (flat, 1.0 GHz)
+     - 0
+     - +6.9 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - release_3_0
