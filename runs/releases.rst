@@ -6,6 +6,55 @@ linked to an empty folder, and ``make signoff SIGNOFF_FLAGS=--release`` was
 run there at the release's commit, with the Makefile of that commit. What
 integration takes again for each release is in the integration notes.
 
+Release 3.0
+-----------
+
+Release 3.0 is commit ``a836318``. The clean clone was made at commit
+``666d0da`` and ``make signoff SIGNOFF_FLAGS=--release`` ran there from
+03:03 to 05:24 UTC on 2026-12-27. While its top was being signed off, the
+clone was moved to ``a836318``, which changes the clock-tree check script
+alone (its search missed the clock gates inside the partitions in shift),
+so the layout and sign-off steps ran at ``666d0da`` and the checks at
+``a836318``; no layout input differs between the two commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``signoff-partition``: the partition to GDS from the committed files,
+       and ``signoff run --release`` at 850 MHz and at 1.0 GHz side by side
+     - SIGNOFF PASS in both, 29 checks each, ``lock``, ``goals`` and
+       ``record`` passing
+     - 23 minutes
+   * - ``signoff-cluster``: the top to GDS with the partition's views, and
+       ``signoff run --release`` at both grades side by side
+     - SIGNOFF PASS in both, 31 checks each, ``lock``, ``levels``,
+       ``goals`` and ``record`` passing
+     - 46 minutes
+   * - ``checks``: the own checks at 850 MHz
+     - all passed
+     - 38 minutes
+   * - ``checks-1ghz``: the checks that depend on the period, at 1.0 GHz
+     - all passed
+     - 33 minutes
+   * - ``check-partition``, ``check-cluster``, ``spare-chain-faults``
+     - all passed
+     - 62 seconds
+
+``make handoff`` in the same clone then built both hand-off folders,
+``build/handoff/`` in 180 seconds and ``build/handoff_1ghz/`` in 175, and
+each comparison passed (0 of 45 items differ). The release's final DEFs and
+netlists of both levels are byte for byte those of the recorded runs;
+``runs/release_3_0.sha256`` holds the DEFs' digests (written by
+``sha256sum`` in the clone). Commits after ``a836318`` change documents
+alone.
+
+The CI command (``.ci/run``) passed 10 of 10 steps on a fresh clone of
+``a836318`` with an empty home, in 19 minutes beside the release run; its
+early sign-off took the 1.0 GHz configurations of both levels.
+
 Release 2.1
 -----------
 
