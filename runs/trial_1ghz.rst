@@ -86,7 +86,7 @@ compare to the write data. Three hold buffers stand on the write data's last
 gate, because the same pin has short paths from the forwarding register;
 they cost this path about 80 ps and the loop still closes. The repair
 changed 6,294 cells, 3,906 of them to another threshold voltage, and left
-2,535 SLVT cells of 34,401 in the partition.
+2,535 SLVT cells in the partition's database after the tree.
 
 Top
 ---
@@ -151,7 +151,9 @@ Top
      - ``u_partition3/scan_out[6]`` to ``scan_out[30]``
 
 The hot table's read-modify-write has a register between the read and the
-write, so no path runs from an SRAM's read to its write port.
+write, so no path runs from an SRAM's read to its write port; the report's
+first group list asked for one and stopped with "no path in the group",
+as a misspelt group must.
 
 Outcome
 -------
