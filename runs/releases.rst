@@ -53,7 +53,8 @@ alone.
 
 The CI command (``.ci/run``) passed 10 of 10 steps on a fresh clone of
 ``a836318`` with an empty home, in 19 minutes beside the release run; its
-early sign-off took the 1.0 GHz configurations of both levels.
+early sign-off took the 1.0 GHz configurations of both levels. It passed
+10 of 10 again on a fresh clone of ``62c594a`` in 13.8 minutes.
 
 Release 2.1
 -----------
