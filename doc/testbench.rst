@@ -293,7 +293,9 @@ Period
 The sign-off runs the bench at the functional period with
 ``+period_ns=1.1765``. The bench must serve a faster grade (1.0 ns, with
 ``axi_clk`` at half the core clock) without change, so rates and latencies
-are counted in cycles and only the workload window is printed in ns.
+are counted in cycles and only the workload window is printed in ns. The
+1.0 GHz configurations of the sign-off run the same locked testbench, all
+twelve runs with ``+period_ns=1.0``.
 
 Every delay, time-out, watchdog, figure and use of ``$realtime`` in
 ``tb/mps_cluster_tb.sv`` and ``tb/mps_bench_pkg.sv`` was checked. The three

@@ -210,3 +210,10 @@ what was recovered shows as a lower routed utilization: 51.8% of the
 partition's core (5,164 um2 of cells and 2,762 um2 of SRAM in 15,424 um2),
 against the planned 53%. The placed count at the frozen ``NUM_BANKS = 4``
 is given in the implementation plan (Levels).
+
+Release 3.0 (the run record Release 3.0: the 1.0 GHz grade) places 32,001
+cells in each partition and 19,148 of the top's own, with 1,122 and 2,244
+spare cells besides, so the cluster holds 153,884 cells at
+``NUM_BANKS = 4``, the minimum. Hold buffers on short paths between clock
+nets and on the SRAM inputs, and at 1.0 GHz the timing repair's buffers,
+are most of what stands above the estimate.

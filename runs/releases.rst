@@ -6,6 +6,31 @@ linked to an empty folder, and ``make signoff SIGNOFF_FLAGS=--release`` was
 run there at the release's commit, with the Makefile of that commit. What
 integration takes again for each release is in the integration notes.
 
+A release builds from its own commit alone. What ``make signoff`` rebuilds
+and signs off there depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ``make signoff``
+   * - ``43013cd``
+     - rebuilds and signs off release 1.0
+   * - ``79c3b19``
+     - rebuilds release 1.0, holds it to its digests and signs off release
+       1.1's change
+   * - ``b17a1a4``
+     - rebuilds and signs off release 2.0
+   * - ``1b93c83``
+     - rebuilds release 2.0, holds it to its digests
+       (``runs/release_2_0.sha256``), applies and signs off release 2.1's
+       metal change and compares its layers
+   * - ``a836318``
+     - rebuilds release 3.0 and signs off each level at both grades
+
+The metal flow of release 2.1 left the main line when its change was folded
+into the sources, so it runs only at that release's commit.
+
 Release 3.0
 -----------
 
@@ -54,7 +79,8 @@ alone.
 The CI command (``.ci/run``) passed 10 of 10 steps on a fresh clone of
 ``a836318`` with an empty home, in 19 minutes beside the release run; its
 early sign-off took the 1.0 GHz configurations of both levels. It passed
-10 of 10 again on a fresh clone of ``62c594a`` in 13.8 minutes.
+10 of 10 again on a fresh clone of ``62c594a`` in 13.8 minutes, with the
+machine otherwise idle.
 
 Release 2.1
 -----------
