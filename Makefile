@@ -48,12 +48,13 @@ PARTITION_SRAM_LIBS := $(PARTITION_SRAMS:%=$(VIEWS)/%.lib)
 PARTITION_SRAM_LEFS := $(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef)
 PARTITION_SDC := $(PARTITION_FUNC_SDC) constraints/mps_partition_shift.sdc constraints/mps_partition_clock.sdc
 PARTITION_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
+PARTITION_PIN_LIST := flow/partition/pins.tsv
 
 partition_env = DESIGN=mps_partition RESULTS=$(PARTITION) \
 	SLOW_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" \
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)" \
 	FUNC_SDC=$(PARTITION_FUNC_SDC) \
-	SIGNAL_LAYERS=M2-M6 PNR_HOOKS=$(PNR_HOOKS)
+	SIGNAL_LAYERS=M2-M6 PNR_HOOKS=$(PNR_HOOKS) PIN_LIST=$(PARTITION_PIN_LIST)
 
 $(PARTITION)/synth.key: $(PARTITION_SRAM_LIBS) FORCE
 	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS)' \
@@ -82,7 +83,7 @@ $(PARTITION)/$(1).odb: $(PARTITION)/$(1).key
 		|| { tail -20 $(PARTITION)/$(1).log; exit 1; }
 endef
 
-$(eval $(call partition_stage,floorplan,synth.v,flow/common/ties.tcl))
+$(eval $(call partition_stage,floorplan,synth.v,flow/common/ties.tcl flow/common/pins.tcl $(PARTITION_PIN_LIST)))
 $(eval $(call partition_stage,grid,floorplan.odb,))
 $(eval $(call partition_stage,scan,grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call partition_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/common/spares.tcl))
@@ -106,15 +107,19 @@ $(PARTITION)/%.png: $(PARTITION)/%.odb flow/common/image.tcl
 	@$(partition_env) DEF=$(PARTITION)/$*.def IMAGE=$@ \
 		$(call VIEWER_RUN,flow/common/image.tcl,$(PARTITION)/$*.image.log) > /dev/null
 
-# the floorplan's planned figures come from its log; another log may be
-# given to see the check fail
+# the floorplan's planned figures come from its log, and the pins are
+# held to the committed list; another log or list may be given to see the
+# check fail
 CHECK_FLOORPLAN_LOG ?= $(PARTITION)/floorplan.log
+CHECK_PARTITION_PIN_LIST ?= $(PARTITION_PIN_LIST)
 
-check-partition: $(PARTITION)/place.odb $(PARTITION)/floorplan.odb scripts/check_floorplan.tcl scripts/cell_report.py
+check-partition: $(PARTITION)/place.odb $(PARTITION)/floorplan.odb scripts/check_floorplan.tcl scripts/cell_report.py \
+	scripts/pin_list.py $(CHECK_PARTITION_PIN_LIST)
 	python3 scripts/cell_report.py $(PARTITION)/synth.v
 	python3 scripts/cell_report.py $(PARTITION)/place.def
 	@$(partition_env) DEF=$(PARTITION)/place.def FLOORPLAN_LOG=$(CHECK_FLOORPLAN_LOG) \
 		$(call VIEWER_RUN,scripts/check_floorplan.tcl,$(PARTITION)/check.log) | grep -v '^\[INFO'
+	@python3 scripts/pin_list.py check $(PARTITION)/place.def $(CHECK_PARTITION_PIN_LIST)
 
 clean-partition:
 	rm -rf $(PARTITION)

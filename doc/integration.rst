@@ -102,12 +102,24 @@ east edge has no pins. The table is read from the routed top's DEF by
      - each net every 6 um across the core (Supply)
      - M9
 
-On the west edge the router's pin placer mixed the groups over the band
-above the partitions, so their ranges overlap. The single pins are at y =
-212.844 (``test_mode``), 214.140 (``core_rst_n``), 214.572 (``axi_rst_n``),
-215.004 (``axi_clk``), 265.116 (``scan_en``) and 265.548 um (``core_clk``).
-The placer sets the pins along their sides in each layout, so their
-positions moved from base revision 3 to release 3.0 (Release 3.0, below).
+On the west edge the groups are mixed over the band above the partitions,
+as the router's pin placer left them in release 3.0, so their ranges
+overlap. The single pins are at y = 212.844 (``test_mode``), 214.140
+(``core_rst_n``), 214.572 (``axi_rst_n``), 215.004 (``axi_clk``), 265.116
+(``scan_en``) and 265.548 um (``core_clk``).
+
+The floorplan of each level places every signal pin from a committed list,
+which holds release 3.0's positions. ``flow/partition/pins.tsv`` and
+``flow/cluster/pins.tsv`` give each port's layer, edge, rectangle and
+placement status (fixed for the top's record pins, placed for the others)
+as they stand in release 3.0's final DEFs, and ``scripts/pin_list.py``
+generates them from those DEFs. A port that is missing from the list, or a
+listed pin without its port, stops the floorplan, and ``make
+check-partition`` and ``make check-cluster`` compare every pin of the
+layout with the list. The pins thus keep the positions of this map from one
+layout to the next. Up to release 3.0 the pin placer set them along their
+sides in each layout, so they moved from base revision 3 to release 3.0
+(Release 3.0, below).
 
 Each input is timed with a ``BUFx4_ASAP7_75t_L`` driver and each output with a
 10 fF load. The delays that the chip's logic may take outside the cluster are

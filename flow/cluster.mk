@@ -55,6 +55,7 @@ CLUSTER_SRAM_LIBS := $(CLUSTER_SRAMS:%=$(VIEWS)/%.lib)
 CLUSTER_SRAM_LEFS := $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef)
 CLUSTER_SDC := $(CLUSTER_FUNC_SDC) constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
 CLUSTER_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
+CLUSTER_PIN_LIST := flow/cluster/pins.tsv
 
 # the partitions are black boxes with their slow view, read last because
 # the first library sets the units
@@ -68,7 +69,8 @@ cluster_env = DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) \
 	SLOW_LIBS="$(CLUSTER_LIBS)" \
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)" \
 	FUNC_SDC=$(CLUSTER_FUNC_SDC) \
-	SIGNAL_LAYERS=M2-M7 PNR_HOOKS=$(PNR_HOOKS) BUMP_PITCH=$(BUMP_PITCH) BUMP_SIZE=$(BUMP_SIZE)
+	SIGNAL_LAYERS=M2-M7 PNR_HOOKS=$(PNR_HOOKS) BUMP_PITCH=$(BUMP_PITCH) BUMP_SIZE=$(BUMP_SIZE) \
+	PIN_LIST=$(CLUSTER_PIN_LIST)
 
 $(CLUSTER)/synth.key: $(CLUSTER_SRAM_LIBS) $(PARTITION_VIEWS_BUILT) FORCE
 	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS)' \
@@ -98,7 +100,7 @@ $(CLUSTER)/$(1).odb: $(CLUSTER)/$(1).key
 		|| { tail -20 $(CLUSTER)/$(1).log; exit 1; }
 endef
 
-$(eval $(call cluster_stage,floorplan,synth.v,flow/common/ties.tcl))
+$(eval $(call cluster_stage,floorplan,synth.v,flow/common/ties.tcl flow/common/pins.tcl $(CLUSTER_PIN_LIST)))
 $(eval $(call cluster_stage,grid,floorplan.odb,))
 $(eval $(call cluster_stage,scan,grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call cluster_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/common/spares.tcl flow/cluster/scan_chains.tcl))
@@ -204,14 +206,19 @@ $(CLUSTER)/%.png: $(CLUSTER)/%.odb flow/cluster/image.tcl
 		$(call CLUSTER_VIEWER_RUN,flow/cluster/image.tcl,$(CLUSTER)/$*.image.log) > /dev/null
 
 # the placed layout by default; CHECK_CLUSTER_LAYOUT names a final DEF to
-# check the spares and revision pairs there too
+# check the spares and revision pairs there too. The pins are held to the
+# committed list, and CHECK_CLUSTER_PIN_LIST can name another to see the
+# check fail
 CHECK_CLUSTER_LAYOUT ?= $(CLUSTER)/place.def
+CHECK_CLUSTER_PIN_LIST ?= $(CLUSTER_PIN_LIST)
 
-check-cluster: $(CLUSTER)/place.odb $(CLUSTER_BUMP_MAP) scripts/check_cluster.tcl scripts/cell_report.py
+check-cluster: $(CLUSTER)/place.odb $(CLUSTER_BUMP_MAP) scripts/check_cluster.tcl scripts/cell_report.py \
+	scripts/pin_list.py $(CHECK_CLUSTER_PIN_LIST)
 	python3 scripts/cell_report.py $(CLUSTER)/synth.v
 	python3 scripts/cell_report.py $(CHECK_CLUSTER_LAYOUT)
 	@$(cluster_env) DEF=$(CHECK_CLUSTER_LAYOUT) \
 		$(call CLUSTER_VIEWER_RUN,scripts/check_cluster.tcl,$(CLUSTER)/check.log) | grep -v '^\[INFO'
+	@python3 scripts/pin_list.py check $(CHECK_CLUSTER_LAYOUT) $(CHECK_CLUSTER_PIN_LIST)
 
 clean-cluster:
 	rm -rf $(CLUSTER)

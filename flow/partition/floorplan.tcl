@@ -157,23 +157,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# pins: records on the south edge, everything else on the north edge
-set south {}
-set north {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match {rec[01]_*} $name]} {
-        lappend south $name
-    } elseif {[$bterm getSigType] ni {POWER GROUND}} {
-        lappend north $name
-    }
-}
-set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $north -region top:*
-set reservoir_box [[$block findInst $reservoir] getBBox]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
-    -exclude left:* -exclude right:* \
-    -exclude top:[expr {double([$reservoir_box xMin]) / $dbu - 1}]-[expr {double([$reservoir_box xMax]) / $dbu + 1}]
+# pins from the committed list, records on the south edge and everything
+# else on the north edge, so that they stay where integration expects them
+source flow/common/pins.tcl
+place_listed_pins $::env(PIN_LIST)
 
 # one tie cell beside each tied pin, but one for all tied pins of a macro
 set tie_separation 0.5
