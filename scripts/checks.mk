@@ -310,3 +310,48 @@ $(foreach corner,$(CHECK_LEAKAGE_CORNERS),$(eval $(call leakage_run,$(corner))))
 .PHONY: leakage
 leakage: $(foreach level,mps_partition mps_cluster,$(CHECK_LEAKAGE_CORNERS:%=$(CHECKS)/leakage/$(level)_%.txt))
 	@cat $^
+
+# leakage of every instance, by kind and threshold voltage, at SS and TT.
+# The top is read with its partitions as black boxes from their timing
+# views, which carry no leakage, so its table holds the top's own cells
+LEAKAGE_DIR := $(CHECKS)/leakage
+LEAKAGE_PARTITION_NETLIST := $(CHECK_PARTITION_NETLIST)
+LEAKAGE_CLUSTER_NETLIST := $(CHECK_CLUSTER_NETLIST)
+LEAKAGE_PARTITION_VIEWS = $(PARTITION)/views
+
+# the partition views are not prerequisites, since their rules would
+# rebuild them from the layout; the timer stops on a missing one. To read
+# another build, set these variables rather than PARTITION: the stage keys
+# hold their paths, so a changed PARTITION reruns every partition stage in
+# that folder.
+define leakage_breakdown_run
+$(LEAKAGE_DIR)/mps_partition_$(1)_instances.tsv: $(LEAKAGE_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(1)) \
+		scripts/leakage_breakdown.tcl scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=mps_partition CORNER=$(1) STAGE=$(CHECK_STAGE) TOP=mps_partition PARTITION=mps_partition PARTITION_COPIES=0 \
+	LIBS="$(CHECK_LIBS_$(1))" NETLISTS=$(LEAKAGE_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(1)) \
+	SDC=$(call check_sdc,mps_partition,func) TABLE=$$@.tmp \
+		$(CHECK_TIMER) scripts/leakage_breakdown.tcl > $$(@:.tsv=.log) 2>&1 || { tail -3 $$(@:.tsv=.log); exit 1; }
+	@mv $$@.tmp $$@
+
+# no partition is read flat here, so PARTITION names none
+$(LEAKAGE_DIR)/mps_cluster_$(1)_instances.tsv: $(LEAKAGE_CLUSTER_NETLIST) $(CHECK_CLUSTER_SPEF_$(1)) \
+		scripts/leakage_breakdown.tcl scripts/read_levels.tcl
+	@mkdir -p $$(@D)
+	@LEVEL=mps_cluster CORNER=$(1) STAGE=$(CHECK_STAGE) TOP=mps_cluster PARTITION= PARTITION_COPIES=0 \
+	BLACK_BOX="mps_partition 4" LIBS="$(CHECK_LIBS_$(1)) $(LEAKAGE_PARTITION_VIEWS)/mps_partition_$(1).lib" \
+	NETLISTS=$(LEAKAGE_CLUSTER_NETLIST) TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(1)) \
+	SDC=$(call check_sdc,mps_cluster,func) TABLE=$$@.tmp \
+		$(CHECK_TIMER) scripts/leakage_breakdown.tcl > $$(@:.tsv=.log) 2>&1 || { tail -3 $$(@:.tsv=.log); exit 1; }
+	@mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(CHECK_LEAKAGE_CORNERS),$(eval $(call leakage_breakdown_run,$(corner))))
+
+$(LEAKAGE_DIR)/%_breakdown.txt: $(LEAKAGE_DIR)/%_instances.tsv scripts/leakage_breakdown.py
+	@python3 scripts/leakage_breakdown.py --title "leakage of $(patsubst %_$(lastword $(subst _, ,$*)),%,$*) at $(lastword $(subst _, ,$*))" $< > $@.tmp
+	@mv $@.tmp $@
+
+.PHONY: leakage-breakdown
+leakage-breakdown: $(foreach level,mps_partition mps_cluster,$(CHECK_LEAKAGE_CORNERS:%=$(LEAKAGE_DIR)/$(level)_%_breakdown.txt))
+	@cat $^
