@@ -938,6 +938,313 @@ loop (+4.2 ps), the top's north outputs (+17.1 ps) and the top's
 ``scan_en`` into the partitions (+9.8 ps). No group needed an RTL change,
 and routing went ahead.
 
+Release 3.1: leakage recovery
+-----------------------------
+
+Release 3.1 is a power recovery of release 3.0's routed layouts. Cells are
+swapped to a higher threshold voltage of the same footprint where their
+paths have slack to spare, on the routed database of each level, so that
+cells keep their places, wires and pins and only the implant layers of the
+masks change. The RTL, ``CL_ID`` (0x4d505330), the testbench and the limits
+of both grades are release 3.0's, and both grades are signed off again.
+
+Where the leakage sits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's final netlists, by kind and threshold voltage, as
+``make leakage-breakdown`` gives them (the timer's state-dependent leakage
+with default activity; the top's table holds its own cells, with the
+partitions as black boxes). Figures are count and uW.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Kind
+     - SLVT
+     - LVT
+     - RVT
+     - SS total
+     - TT total
+   * - flip-flops
+     - 0
+     - 159 / 4.6
+     - 7,043 / 28.0
+     - 32.6
+     - 2.56
+   * - clock tree and clock gates
+     - 0
+     - 968 / 38.7
+     - 7 / 0.1
+     - 38.8
+     - 3.53
+   * - hold buffers
+     - 0
+     - 1 / 0.0
+     - 2,044 / 2.8
+     - 2.8
+     - 0.19
+   * - port buffers
+     - 2 / 0.2
+     - 32 / 0.2
+     - 439 / 0.5
+     - 0.9
+     - 0.10
+   * - spares and ties
+     - 0
+     - 8 / 0.0
+     - 1,122 / 2.0
+     - 2.0
+     - 0.17
+   * - logic
+     - 1,646 / 100.0
+     - 3,719 / 34.1
+     - 15,933 / 18.1
+     - 152.1
+     - 21.30
+   * - total
+     - 100.3
+     - 77.7
+     - 51.3
+     - 229.3
+     - 27.85
+
+.. list-table:: Top's own cells
+   :header-rows: 1
+
+   * - Kind
+     - SLVT
+     - LVT
+     - RVT
+     - SS total
+     - TT total
+   * - flip-flops
+     - 0
+     - 71 / 1.9
+     - 4,339 / 16.9
+     - 18.8
+     - 1.48
+   * - clock tree and clock gates
+     - 1 / 0.1
+     - 446 / 16.3
+     - 1 / 0.0
+     - 16.4
+     - 1.53
+   * - hold buffers
+     - 0
+     - 0
+     - 2,347 / 3.6
+     - 3.6
+     - 0.24
+   * - port buffers
+     - 978 / 60.1
+     - 175 / 1.3
+     - 341 / 0.4
+     - 61.8
+     - 10.11
+   * - spares and ties
+     - 0
+     - 6 / 0.0
+     - 2,260 / 4.0
+     - 4.0
+     - 0.34
+   * - logic
+     - 571 / 33.3
+     - 1,305 / 9.4
+     - 8,551 / 9.0
+     - 51.8
+     - 7.09
+   * - total
+     - 93.5
+     - 29.0
+     - 33.9
+     - 156.3
+     - 20.79
+
+In the partition, the 1,646 SLVT logic cells (5% of its cells) carry 44% of
+the leakage at SS and 59% at TT. At the top, the 967 input port buffers,
+every one a ``BUFx3`` in SLVT, carry 60 of the 156 uW at SS. Sign-off's
+``power`` reads the workload's activity and gives more at TT (34.8 uW for the
+partition, 23.9 uW for the top's own cells), almost all of the difference
+in SLVT logic. One swap saves a factor of about 6.5 at SS and 10 at TT
+(``BUFx2``: 41.0, 6.4 and 0.94 nW at SS for SLVT, LVT and RVT).
+
+Cells that may be swapped
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Combinational cells on data paths (logic, hold buffers, port buffers) move
+from SLVT to LVT and from LVT to RVT; scan flip-flops move from LVT to RVT.
+No cell goes below its start, and none goes to SLVT. These are never
+swapped:
+
+- the clock tree: every cell with an output on a clock net (buffers,
+  inverters, the top's clock mux and delay cells) and every clock gate, so
+  that the tree, its skew and its insertion stay as signed off;
+- spares, since the chain and the spare checks take them as placed;
+- the revision ties, which are held cells with their nets, and every other
+  tie;
+- macros, and the taps, fill and decap cells, which have no timing view and
+  stay as placed with the flavour that their neighbours gave them;
+- any cell where a swap would take a path under the margin below.
+
+Order and timing of a swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage reads each level's final database in the layout tool, with the
+parasitics of its routed wires read for the slow and the fast corner
+(``read_spef -corner``), the grade's functional constraints at 1.0 GHz, the
+slow corner for setup and the fast one for hold. The parasitics come from a
+session of their own that extracts the final DEF with the kit's rules and
+via resistances and writes nothing back (review case L3); the file equals
+sign-off's parasitics of release 3.0 apart from its header. The stage never
+extracts.
+
+The rounds, each over all candidates in order of their slack, most first:
+SLVT to LVT; LVT to RVT, which takes the cells just moved to LVT too; the
+flip-flops from LVT to RVT; and LVT to RVT once more. SLVT goes first since a
+picosecond of slack buys most there. Each swap is timed at once. It is kept
+only if every path through the cell keeps the margin, if no path through a
+neighbour (the cells that drive its inputs, whose load it changes, and those
+that it drives, which take its slew) falls under the margin or, where it was
+under it already, below where it stood, and if hold at the fast corner holds
+the same rule against 20 ps. After each round every endpoint is timed again:
+one that fell under the margin, or more than 0.1 ps below its start where it
+was under it already, has the swapped cells on its worst path and on the
+nets that the path crosses put back, or every swapped cell of its fan-in
+where that finds none. An endpoint within 5 ps of the worst slack may not
+lose anything, and the worst slack at the end must not be below the start.
+The round then checks that the slew, capacitance and fanout violations are
+as before. The stage writes the database, its DEF and netlist, and a list of
+every swap with its slack.
+
+Margin
+~~~~~~
+
+The swap's delay step at SS, from the kit's tables at 20 ps of input slew and
+2.88 fF of load, is a median of 6.4 ps and a tenth percentile from the top
+of 8.7 ps from SLVT to LVT, and 10.3 and 14.4 ps from LVT to RVT (about 20%
+and 27% of the cell's delay). Against heavier loads it is larger. Each swap
+is timed as it is made, so steps on one path do not add up unseen; what the
+timing of a swap does not see at once are effects two cells away, such as a
+slower slew passed through a side input. The margin is therefore one step
+above each level's worst slack: paths under it keep every cell as it was,
+and one step of room is left for what the round's end catches. The layout
+tool reads the partition's worst slack at 22.0 ps on sign-off's parasitics,
+3.0 ps under sign-off's +25.0 ps, so the session's margin is 22.0 + 14.4 =
+36.4 ps, about 39.4 ps by sign-off. The top's is read from its release 3.0
+layout with the partition's release 3.0 views, before any swap: 40.2 +
+14.4 = 54.6 ps, where sign-off reads +56.1 ps (the worst path, ``scan_en``
+into a partition's view, is timed 15.9 ps lower in the layout tool).
+
+The SRAMs have a typical view alone, which sign-off times at SS with a late
+derate of 1.10. The kit's logic is 1.38 times slower at SS than at TT
+(``INVx1`` in RVT, 29.3 against 21.2 ps), so an SRAM whose read path scaled as
+its logic does would take about 301 ps, not 240. The stage times the SRAMs'
+late arcs with a derate of 1.38, so that no swap spends slack on the bank
+loop or on any path through an SRAM that the typical view may not hold: such
+a path must keep the margin with about 61 ps more on its read. In that
+timing the bank loop stands at -39.0 ps, and every cell on it keeps its
+flavour.
+
+Boundary of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed against its own 500 ps budgets, the partition would spend slack that
+the top's wiring already uses (review case L1). Before the partition's
+swaps, the flat cluster of release 3.0 is timed at SS (both netlists with
+their extracted parasitics, the top's 1.0 GHz constraints) and the worst
+setup slack of each partition pin over the four copies is taken. The paths
+through those pins are the top's in its own sign-off, so they must keep the
+top's margin, not the partition's. Where the flat slack less the difference
+of the two margins (54.6 - 36.4 = 18.2 ps) is under the partition's own
+slack at the pin, the pin's input or output delay is raised by the
+difference, so the partition's session sees each pin as the cluster does
+and holds its paths to the top's margin. On release 3.0, 245 of its 475 pins
+are raised so, most of them record inputs (the top's wire from its south
+pins is longer than the 30 ps of the budget) and the scan pins. The partition's timing views are
+then written again from the recovered layout, one corner a session, and the
+top's swaps are timed against them with the top's margin of release 3.0. The abstract must equal release 3.0's.
+
+Masks and checks
+~~~~~~~~~~~~~~~~
+
+The kit's three flavours of each cell differ only in their threshold-voltage
+layers (``scripts/vt_flavours.py`` over the 212 cells of the kit's layouts):
+an SLVT cell draws 97/0 and an LVT cell 98/0, each exactly the cell's
+outline, and an RVT cell draws neither. The flow's DRC deck, which sign-off
+runs, has three rules on these layers: ``VT.AUX.2`` forbids an overlap of
+LVT, SLVT and SRAMVT, and the grid and non-orthogonal rules apply as on every
+drawn layer. Swapped cells on legal sites only abut at their edges, which
+``VT.AUX.2`` does not flag, so extra DRC draws cannot find a swap fault and
+sign-off's own ``drc`` stands (review case L4).
+
+Each level and grade has a sign-off configuration of its own with that
+level's and grade's locked limits, the recovered files, and a ``[frozen]``
+table against release 3.0's final DEF. It keeps ports, pins, pin order,
+outline, placement, the clock tree, the logic and the metal and via layers.
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``nets_rerouted`` must
+be 0, since the stage changes no wire (``nets_rerouted`` is bound to 0, not
+to a count derived for a repair). ``cells_resized`` is reported. Goals hold
+each level at 1.0 GHz to release 3.0's setup slack at SS, hold slack at FF,
+power at TT and IR drop, and to the leakage bounds below where sign-off
+gives the figure. ``make leakage-bounds`` holds the SS figures and the
+cluster's, and flat timing at 1.0 GHz must keep release 3.0's +25.0 ps.
+
+Bounds
+~~~~~~
+
+Each bound is base revision 3's figure plus half of what the 1.0 GHz grade
+added in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Base revision 3
+     - Release 3.0
+     - Bound
+     - Judged by
+   * - partition, TT
+     - 9.4 uW
+     - 34.8 uW
+     - 22.1 uW
+     - sign-off's ``power``
+   * - partition, SS
+     - 106.8 uW
+     - 229.3 uW
+     - 168.0 uW
+     - ``make leakage``
+   * - top's own cells, TT
+     - 6.0 uW
+     - 23.9 uW
+     - 14.9 uW
+     - sign-off's ``power``
+   * - cluster, TT
+     - 40.9 uW
+     - 132.0 uW
+     - 86.4 uW
+     - ``make leakage``
+   * - cluster, SS
+     - 489.7 uW
+     - 1,071.6 uW
+     - 780.6 uW
+     - ``make leakage``
+
+Trials of the stage on release 3.0's partition, written to a scratch folder,
+swapped 1,683 cells (680 of the 1,646 SLVT cells, 478 of them on to RVT),
+which the instance figures of sign-off's ``power`` put at about 21 uW at TT.
+The SS bound is the closer one.
+
+Pins
+~~~~
+
+Each level's floorplan places every pin from a committed list of release
+3.0's pins (``flow/partition/pins.tsv``, ``flow/cluster/pins.tsv``, written
+by ``scripts/pin_list.py`` from release 3.0's final DEFs) in place of the pin
+placer, so pins no longer move between layouts (review case G4). With the
+lists, both levels rebuild to release 3.0's final DEFs byte for byte, and
+``make signoff`` checks that against the release's digests before the
+recovery.
+
 Status
 ------
 
