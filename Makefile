@@ -17,6 +17,7 @@ include flow/common/platform.mk
 -include model/model.mk
 -include flow/partition/backend.mk
 -include flow/cluster.mk
+-include flow/recovery.mk
 -include ci.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk

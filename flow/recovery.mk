@@ -1,0 +1,181 @@
+# power recovery of release 3.0's routed layouts: cells swapped to a
+# higher threshold voltage of the same footprint by slack, with no wire,
+# pin or place changed (Implementation plan, Release 3.1)
+
+.PHONY: release-3-0 recover-partition recover-cluster signoff-partition-recovered signoff-cluster-recovered
+
+# release 3.0 is rebuilt first, and its final layouts must match the digests
+# of the release
+RELEASE_DIGESTS := runs/release_3_0.sha256
+
+$(BUILD)/release_3_0.digests: $(PARTITION)/final.def $(CLUSTER)/final.def $(RELEASE_DIGESTS)
+	@sha256sum -c $(RELEASE_DIGESTS) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+release-3-0: $(BUILD)/release_3_0.digests
+
+# one swap's delay step at the slow corner (the tenth percentile from the
+# top of SLVT to LVT and LVT to RVT steps in the kit's tables), held above
+# each level's worst slack; the srams' late arcs at the slow corner's delay
+# ratio of the kit's logic, since their views are typical only
+RECOVERY_STEP_PS := 14.4
+RECOVERY_HOLD_MARGIN_PS := 20
+RECOVERY_SRAM_DERATE := 1.38
+
+# parasitics of the routed wires, extracted once from each final DEF
+RECOVERY_PARTITION_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)
+RECOVERY_CLUSTER_LEFS = $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)
+
+$(PARTITION)/final.spef: $(BUILD)/release_3_0.digests $(PARTITION)/final.def flow/common/extract.tcl
+	@echo "parasitics: mps_partition final"
+	@LEFS="$(RECOVERY_PARTITION_LEFS)" DEF=$(PARTITION)/final.def SPEF=$@.tmp \
+		$(call VIEWER_RUN,flow/common/extract.tcl,$(PARTITION)/final.spef.log) > /dev/null \
+		|| { tail -20 $(PARTITION)/final.spef.log; exit 1; }
+	@mv $@.tmp $@
+
+$(CLUSTER)/final.spef: $(BUILD)/release_3_0.digests $(CLUSTER)/final.def flow/common/extract.tcl
+	@echo "parasitics: mps_cluster final"
+	@LEFS="$(RECOVERY_CLUSTER_LEFS)" DEF=$(CLUSTER)/final.def SPEF=$@.tmp \
+		$(call VIEWER_RUN,flow/common/extract.tcl,$(CLUSTER)/final.spef.log) > /dev/null \
+		|| { tail -20 $(CLUSTER)/final.spef.log; exit 1; }
+	@mv $@.tmp $@
+
+# the partition's pins as the flat cluster of release 3.0 times them, the
+# worst of the four copies
+RECOVERY_FLAT_LIBS = $(SLOW_LIBS) $(PARTITION_SRAM_LIBS) $(CLUSTER_SRAM_LIBS)
+
+$(PARTITION)/boundary.tsv: $(PARTITION)/final.v $(CLUSTER)/final.v $(PARTITION)/final.spef $(CLUSTER)/final.spef \
+		$(CLUSTER_FUNC_SDC) constraints/mps_cluster_clock.sdc flow/partition/boundary.tcl scripts/read_levels.tcl
+	@echo "boundary: mps_partition in the flat cluster"
+	@LIBS="$(RECOVERY_FLAT_LIBS)" STAGE=final TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
+	NETLISTS="$(PARTITION)/final.v $(CLUSTER)/final.v" TOP_SPEF=$(CLUSTER)/final.spef PARTITION_SPEF=$(PARTITION)/final.spef \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(CLUSTER_FUNC_SDC) BOUNDARY=$@.tmp PNR_HOOKS=$(CLUSTER_BACKEND_HOOKS) \
+		$(call FLAT_TIMING_RUN,flow/partition/boundary.tcl,$(PARTITION)/boundary.log) > /dev/null \
+		|| { tail -20 $(PARTITION)/boundary.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -h '^boundary:' $(PARTITION)/boundary.log
+
+RECOVERY_FLOW := flow/common/recover.tcl flow/common/corners.tcl
+
+recovery_env = STAGE=recover SPEF=$(1)/final.spef SWAPS=$(1)/recover.swaps.tsv \
+	STEP_PS=$(RECOVERY_STEP_PS) HOLD_MARGIN_PS=$(RECOVERY_HOLD_MARGIN_PS) SRAM_LATE_DERATE=$(RECOVERY_SRAM_DERATE)
+
+# the top's margin, from its release 3.0 layout and the partition's release
+# 3.0 views, before any swap
+$(CLUSTER)/recover.margin: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER_PARTITION_VIEWS) $(RECOVERY_FLOW) \
+		$(CLUSTER_BACKEND_SDC)
+	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) STAGE=margin INPUT=$(CLUSTER)/final.odb \
+	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' MARGIN_FILE=$@.tmp \
+		$(call CLUSTER_BACKEND_RUN,flow/common/recover.tcl,$(CLUSTER)/recover.margin.log) > /dev/null \
+		|| { tail -20 $(CLUSTER)/recover.margin.log; exit 1; }
+	@mv $@.tmp $@
+	@grep -h '^recovery:' $(CLUSTER)/recover.margin.log
+
+# the partition
+
+$(PARTITION)/recover.key: $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv $(CLUSTER)/recover.margin FORCE
+	@STAMP_TEXT='$(value BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE)' \
+		$(STAMP) $@ $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv $(CLUSTER)/recover.margin \
+		$(RECOVERY_FLOW) $(BACKEND_FLOW) $(BACKEND_SDC) $(PARTITION_SRAM_LIBS)
+
+$(PARTITION)/recover.odb $(PARTITION)/recover.def $(PARTITION)/recover.v &: $(PARTITION)/recover.key
+	@echo "layout: mps_partition recover"
+	@$(partition_backend_env) $(call recovery_env,$(PARTITION)) INPUT=$(PARTITION)/final.odb \
+	BOUNDARY=$(PARTITION)/boundary.tsv BOUNDARY_MARGIN_PS=$$(cat $(CLUSTER)/recover.margin) SRAM_CELLS='$(PARTITION_SRAMS:%=*/%)' \
+		$(call BACKEND_RUN,flow/common/recover.tcl,$(PARTITION)/recover.log) > /dev/null \
+		|| { tail -20 $(PARTITION)/recover.log; exit 1; }
+	@grep -h '^recovery:' $(PARTITION)/recover.log
+
+$(PARTITION)/recover.gds: $(PARTITION)/recover.odb flow/common/stream.py
+	@echo "gds: mps_partition recover"
+	@DEF=$(PARTITION)/recover.def GDS=$@ LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)" CELL_GDS="$(CELL_GDS)" ALLOW_EMPTY='fake.*' \
+		$(call GDS_RUN,flow/common/stream.py,$(PARTITION)/recover.gds.log) \
+		|| { tail -20 $(PARTITION)/recover.gds.log; exit 1; }
+
+# the recovered partition's views, each corner in a session of its own; the
+# abstract must be release 3.0's, since no pin or obstruction moved
+RECOVERED_VIEWS := $(PARTITION)/recover_views
+
+recovered_view_env = $(partition_env) THREADS=$(BACKEND_THREADS) PNR_HOOKS=$(BACKEND_HOOKS) \
+	MACRO_LIBS="$(PARTITION_SRAM_LIBS)" FUNC_SDC=$(PARTITION_VIEWS)/func.sdc \
+	STAGE=views INPUT=$(PARTITION)/recover.odb
+
+$(RECOVERED_VIEWS)/mps_partition_%.lib: $(PARTITION)/recover.odb $(PARTITION_VIEWS)/func.sdc flow/partition/views.tcl $(BACKEND_FLOW)
+	@mkdir -p $(@D)
+	@echo "view: mps_partition recover $*"
+	@$(recovered_view_env) CORNERS=$* LIBS_$*="$(LIBS_$*)" TIMING_VIEW=$@ \
+		$(call BACKEND_RUN,flow/partition/views.tcl,$(RECOVERED_VIEWS)/$*.log) > /dev/null \
+		|| { tail -20 $(RECOVERED_VIEWS)/$*.log; exit 1; }
+
+$(RECOVERED_VIEWS)/mps_partition.lef: $(PARTITION)/recover.odb $(PARTITION_VIEWS)/func.sdc flow/partition/views.tcl $(BACKEND_FLOW) \
+		$(PARTITION_LEF)
+	@mkdir -p $(@D)
+	@echo "view: mps_partition recover abstract"
+	@$(recovered_view_env) CORNERS=slow LIBS_slow="$(SLOW_LIBS)" ABSTRACT=$@.tmp \
+		$(call BACKEND_RUN,flow/partition/views.tcl,$(RECOVERED_VIEWS)/abstract.log) > /dev/null \
+		|| { tail -20 $(RECOVERED_VIEWS)/abstract.log; exit 1; }
+	@cmp $@.tmp $(PARTITION_LEF) || { echo "recovery: the partition's abstract differs from release 3.0's"; exit 1; }
+	@mv $@.tmp $@
+
+RECOVERED_VIEWS_BUILT := $(RECOVERED_VIEWS)/mps_partition.lef \
+	$(foreach corner,slow typical fast,$(RECOVERED_VIEWS)/mps_partition_$(corner).lib)
+
+recover-partition: THREADS := $(BACKEND_THREADS)
+recover-partition: $(PARTITION)/recover.gds $(PARTITION)/recover.png $(RECOVERED_VIEWS_BUILT)
+
+# the top, timed against the recovered partition's views
+
+$(CLUSTER)/recover.key: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/recover.margin $(RECOVERED_VIEWS_BUILT) FORCE
+	@STAMP_TEXT='$(value CLUSTER_BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE)' \
+		$(STAMP) $@ $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/recover.margin $(RECOVERED_VIEWS_BUILT) $(RECOVERY_FLOW) \
+		$(CLUSTER_BACKEND_FLOW) $(CLUSTER_BACKEND_SDC) $(CLUSTER_SRAM_LIBS)
+
+$(CLUSTER)/recover.odb $(CLUSTER)/recover.def $(CLUSTER)/recover.v &: $(CLUSTER)/recover.key
+	@echo "layout: mps_cluster recover"
+	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) INPUT=$(CLUSTER)/final.odb MARGIN_PS=$$(cat $(CLUSTER)/recover.margin) \
+	LIBS_slow="$(SLOW_LIBS) $(RECOVERED_VIEWS)/mps_partition_slow.lib" \
+	LIBS_fast="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(RECOVERED_VIEWS)/mps_partition_fast.lib" \
+	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' \
+		$(call CLUSTER_BACKEND_RUN,flow/common/recover.tcl,$(CLUSTER)/recover.log) > /dev/null \
+		|| { tail -20 $(CLUSTER)/recover.log; exit 1; }
+	@grep -h '^recovery:' $(CLUSTER)/recover.log
+
+# the top's own cells, then the recovered partition's layout in place of
+# its abstract
+$(CLUSTER)/recover.gds: $(CLUSTER)/recover.odb $(PARTITION)/recover.gds flow/common/stream.py flow/cluster/merge_blocks.py
+	@echo "gds: mps_cluster recover"
+	@DEF=$(CLUSTER)/recover.def GDS=$(CLUSTER)/recover.top.gds LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)" CELL_GDS="$(CLUSTER_CELL_GDS)" \
+	ALLOW_EMPTY='fake.*|mps_partition' \
+		$(call CLUSTER_GDS_RUN,flow/common/stream.py,$(CLUSTER)/recover.gds.log) \
+		|| { tail -20 $(CLUSTER)/recover.gds.log; exit 1; }
+	@TOP=mps_cluster TOP_GDS=$(CLUSTER)/recover.top.gds BLOCK_GDS=$(PARTITION)/recover.gds GDS=$(CLUSTER)/recover.merged.gds \
+		$(call CLUSTER_GDS_RUN,flow/cluster/merge_blocks.py,$(CLUSTER)/recover.merge.log) \
+		|| { tail -20 $(CLUSTER)/recover.merge.log; exit 1; }
+	@mv $(CLUSTER)/recover.merged.gds $@
+
+recover-cluster: THREADS := $(CLUSTER_BACKEND_THREADS)
+recover-cluster: $(CLUSTER)/recover.gds $(CLUSTER)/recover.png $(CLUSTER_BUMP_MAP)
+
+# sign-off of the recovered layouts at both grades; SIGNOFF_FLAGS=--record
+# writes the runs' figures to runs/signoff.csv
+SIGNOFF_RECOVERED_PARTITION := signoff/mps_partition_recovered.toml signoff/mps_partition_recovered_1ghz.toml
+SIGNOFF_RECOVERED_CLUSTER := signoff/mps_cluster_recovered.toml signoff/mps_cluster_recovered_1ghz.toml
+
+signoff-partition-recovered: recover-partition
+	@scripts/signoff_grades $(SIGNOFF) $(BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_RECOVERED_PARTITION)
+
+signoff-cluster-recovered: recover-cluster
+	@for run in mps_partition_recovered mps_partition_recovered_1ghz; do \
+		test -f $(BUILD)/signoff/$$run/report.json \
+		|| { echo "signoff-cluster-recovered: the partition has no sign-off run $$run"; exit 1; }; \
+	done
+	@scripts/signoff_grades $(SIGNOFF) $(CLUSTER_BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_RECOVERED_CLUSTER)
+
+# the top's floorplan checks on the recovered layout, spares, revision pairs
+# and pins included
+.PHONY: check-cluster-recovered
+check-cluster-recovered: $(CLUSTER)/recover.odb
+	@$(MAKE) --no-print-directory check-cluster CHECK_CLUSTER_LAYOUT=$(CLUSTER)/recover.def
