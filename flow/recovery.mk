@@ -79,7 +79,7 @@ $(PARTITION)/recover.key: $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTI
 		$(STAMP) $@ $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv $(CLUSTER)/recover.margin \
 		$(RECOVERY_FLOW) $(BACKEND_FLOW) $(BACKEND_SDC) $(PARTITION_SRAM_LIBS)
 
-$(PARTITION)/recover.odb $(PARTITION)/recover.def $(PARTITION)/recover.v &: $(PARTITION)/recover.key
+$(PARTITION)/recover.odb $(PARTITION)/recover.def $(PARTITION)/recover.v $(PARTITION)/recover.swaps.tsv &: $(PARTITION)/recover.key
 	@echo "layout: mps_partition recover"
 	@$(partition_backend_env) $(call recovery_env,$(PARTITION)) INPUT=$(PARTITION)/final.odb \
 	BOUNDARY=$(PARTITION)/boundary.tsv BOUNDARY_MARGIN_PS=$$(cat $(CLUSTER)/recover.margin) SRAM_CELLS='$(PARTITION_SRAMS:%=*/%)' \
@@ -132,7 +132,7 @@ $(CLUSTER)/recover.key: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/re
 		$(STAMP) $@ $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/recover.margin $(RECOVERED_VIEWS_BUILT) $(RECOVERY_FLOW) \
 		$(CLUSTER_BACKEND_FLOW) $(CLUSTER_BACKEND_SDC) $(CLUSTER_SRAM_LIBS)
 
-$(CLUSTER)/recover.odb $(CLUSTER)/recover.def $(CLUSTER)/recover.v &: $(CLUSTER)/recover.key
+$(CLUSTER)/recover.odb $(CLUSTER)/recover.def $(CLUSTER)/recover.v $(CLUSTER)/recover.swaps.tsv &: $(CLUSTER)/recover.key
 	@echo "layout: mps_cluster recover"
 	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) INPUT=$(CLUSTER)/final.odb MARGIN_PS=$$(cat $(CLUSTER)/recover.margin) \
 	LIBS_slow="$(SLOW_LIBS) $(RECOVERED_VIEWS)/mps_partition_slow.lib" \
@@ -179,3 +179,19 @@ signoff-cluster-recovered: recover-cluster
 .PHONY: check-cluster-recovered
 check-cluster-recovered: $(CLUSTER)/recover.odb
 	@$(MAKE) --no-print-directory check-cluster CHECK_CLUSTER_LAYOUT=$(CLUSTER)/recover.def
+
+# pictures of the recovered levels with their swapped cells marked; the
+# klayout python and the layer properties are set in scripts/spare_checks.mk
+.PHONY: swap-pictures
+
+swap_picture = $(PYTHON_KLAYOUT) scripts/swap_picture.py $(1)/recover.gds $(1)/recover.def $(1)/recover.swaps.tsv \
+	$(LAYER_PROPERTIES) $(2)
+
+$(PARTITION)/recover_swaps.png: $(PARTITION)/recover.gds $(PARTITION)/recover.def $(PARTITION)/recover.swaps.tsv \
+		scripts/swap_picture.py
+	@$(call swap_picture,$(PARTITION),$@)
+
+$(CLUSTER)/recover_swaps.png: $(CLUSTER)/recover.gds $(CLUSTER)/recover.def $(CLUSTER)/recover.swaps.tsv scripts/swap_picture.py
+	@$(call swap_picture,$(CLUSTER),$@)
+
+swap-pictures: $(PARTITION)/recover_swaps.png $(CLUSTER)/recover_swaps.png
