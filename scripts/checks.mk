@@ -28,11 +28,27 @@ checks: $(CHECKS_BY_GRADE) scan-shift unknown-outputs cell-share clock-gating
 checks-1ghz:
 	@$(MAKE) --no-print-directory CHECK_GRADE=1ghz $(CHECKS_BY_GRADE)
 
+# both grades side by side, each in a folder of its own and with half the
+# machine
+CHECKS_BOTH_THREADS := 7
+
+.PHONY: checks-both
+checks-both:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory THREADS=$(CHECKS_BOTH_THREADS) checks > build/checks.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(CHECKS_BOTH_THREADS) checks-1ghz > build/checks_1ghz.log 2>&1; status=$$?; \
+	wait $$first || status=1; \
+	echo "== checks at 850 MHz"; cat build/checks.log; echo "== checks at 1.0 GHz"; cat build/checks_1ghz.log; \
+	exit $$status
+
 # final layouts, as the sign-off run of each level writes them; a placed
-# layout can stand in with CHECK_STAGE=placed and these paths overridden
+# layout can stand in with CHECK_STAGE=placed and these paths overridden.
+# The released layouts are release 3.1's recovered ones; RUN_TAG= (empty)
+# reads release 3.0's runs
+RUN_TAG ?= _recovered
 CHECK_STAGE := final
-CHECK_PARTITION_RUN := build/signoff/mps_partition$(GRADE_SUFFIX)
-CHECK_CLUSTER_RUN := build/signoff/mps_cluster$(GRADE_SUFFIX)
+CHECK_PARTITION_RUN := build/signoff/mps_partition$(RUN_TAG)$(GRADE_SUFFIX)
+CHECK_CLUSTER_RUN := build/signoff/mps_cluster$(RUN_TAG)$(GRADE_SUFFIX)
 CHECK_PARTITION_NETLIST := $(CHECK_PARTITION_RUN)/layout/final.v
 CHECK_CLUSTER_NETLIST := $(CHECK_CLUSTER_RUN)/layout/final.v
 CHECK_PARTITION_DEF := $(CHECK_PARTITION_RUN)/layout/final.def
@@ -50,8 +66,8 @@ check_sdc = constraints/$(1)_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
 # the design and sign-off configuration that the runs above come from
 CHECK_PARTITION_DESIGN := designs/mps_partition$(GRADE_SUFFIX).json
 CHECK_CLUSTER_DESIGN := designs/mps_cluster$(GRADE_SUFFIX).json
-CHECK_PARTITION_CONFIG := signoff/mps_partition$(GRADE_SUFFIX).toml
-CHECK_CLUSTER_CONFIG := signoff/mps_cluster$(GRADE_SUFFIX).toml
+CHECK_PARTITION_CONFIG := signoff/mps_partition$(RUN_TAG)$(GRADE_SUFFIX).toml
+CHECK_CLUSTER_CONFIG := signoff/mps_cluster$(RUN_TAG)$(GRADE_SUFFIX).toml
 
 # every threshold voltage that the budget allows, so that no cell of a
 # layout is left without a view
@@ -66,7 +82,10 @@ CHECK_TIMER = sta -no_init -no_splash -threads $(THREADS) -exit
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
 
-# flat timing of the cluster, every partition copy read with the partition's parasitics
+# flat timing of the cluster, every partition copy read with the partition's
+# parasitics; at 1.0 GHz the functional setup slack at SS may not fall below
+# release 3.0's
+CHECK_FLAT_FLOOR_func_slow := $(if $(filter 1ghz,$(CHECK_GRADE)),25.0)
 
 define flat_timing_run
 $(CHECKS)/flat_timing/$(1)_$(2).summary: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \
@@ -80,6 +99,7 @@ $(CHECKS)/flat_timing/$(1)_$(2).summary: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUS
 	LIBS="$(CHECK_LIBS_$(2))" NETLISTS="$(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST)" \
 	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(2)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
 	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(call check_sdc,mps_cluster,$(1)) \
+	MIN_SETUP_PS=$(CHECK_FLAT_FLOOR_$(1)_$(2)) \
 		$(CHECK_TIMER) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 \
 		|| { tail -3 $$(basename $$@).log; exit 1; }
 endef
@@ -93,15 +113,13 @@ flat-timing: $(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timi
 # partition copy read flat, in each mode at each corner. Besides skew and
 # insertion, every register on a port path must stand within 45 ps of the
 # mean arrival, inside the 5% of the 1.0 GHz period that the port skew
-# allows, and the clock pins' slew is reported at every corner and held to
-# 60 ps at the typical one
+# allows, and the clock pins' slew is reported at every corner
 
 CHECK_PARTITION_MAX_SKEW_PS := 40
 CHECK_PARTITION_MAX_INSERTION_PS := 350
 CHECK_CLUSTER_MAX_SKEW_PS := 60
 CHECK_CLUSTER_MAX_INSERTION_PS := 650
 CHECK_MAX_PORT_OFFSET_PS := 45
-CHECK_MAX_CLOCK_SLEW_PS := 60
 
 define clock_tree_run
 $(CHECKS)/clock_tree/mps_partition_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(2)) \
@@ -113,7 +131,7 @@ $(CHECKS)/clock_tree/mps_partition_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(C
 	LIBS="$(CHECK_LIBS_$(2))" NETLISTS=$(CHECK_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
 	SDC=$(call check_sdc,mps_partition,$(1)) \
 	MAX_SKEW_PS=$(CHECK_PARTITION_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_PARTITION_MAX_INSERTION_PS) \
-	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) MAX_CLOCK_SLEW_PS=$(if $(filter typical,$(2)),$(CHECK_MAX_CLOCK_SLEW_PS)) \
+	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) \
 		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
 		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
 
@@ -128,7 +146,7 @@ $(CHECKS)/clock_tree/mps_cluster_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(CHE
 	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(2)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
 	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(call check_sdc,mps_cluster,$(1)) \
 	MAX_SKEW_PS=$(CHECK_CLUSTER_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_CLUSTER_MAX_INSERTION_PS) \
-	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) MAX_CLOCK_SLEW_PS=$(if $(filter typical,$(2)),$(CHECK_MAX_CLOCK_SLEW_PS)) \
+	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) \
 		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
 		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
 endef
@@ -310,6 +328,16 @@ $(foreach corner,$(CHECK_LEAKAGE_CORNERS),$(eval $(call leakage_run,$(corner))))
 .PHONY: leakage
 leakage: $(foreach level,mps_partition mps_cluster,$(CHECK_LEAKAGE_CORNERS:%=$(CHECKS)/leakage/$(level)_%.txt))
 	@cat $^
+
+# release 3.1's bounds in mW: base revision 3's figure and half of what the
+# 1.0 GHz grade added (Implementation plan, Release 3.1, Bounds); sign-off's
+# goals hold the TT figures of each level alone
+LEAKAGE_BOUNDS := mps_partition:slow:0.1680 mps_cluster:slow:0.7806 mps_cluster:typical:0.0864
+
+.PHONY: leakage-bounds
+leakage-bounds: $(foreach bound,$(LEAKAGE_BOUNDS),$(CHECKS)/leakage/$(word 1,$(subst :, ,$(bound)))_$(word 2,$(subst :, ,$(bound))).txt) \
+		scripts/leakage_bounds.py
+	@python3 scripts/leakage_bounds.py --dir $(CHECKS)/leakage $(LEAKAGE_BOUNDS)
 
 # leakage of every instance, by kind and threshold voltage, at SS and TT.
 # The top is read with its partitions as black boxes from their timing

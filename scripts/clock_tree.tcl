@@ -98,7 +98,6 @@ set failed {}
 set max_skew $::env(MAX_SKEW_PS)
 set max_insertion $::env(MAX_INSERTION_PS)
 set max_port_offset $::env(MAX_PORT_OFFSET_PS)
-set max_clock_slew $::env(MAX_CLOCK_SLEW_PS)
 set port_lines {}
 set slew_lines {}
 foreach clock [all_clocks] {
@@ -130,12 +129,8 @@ foreach clock [all_clocks] {
             }
         }
     }
+    # reported only: sign-off's clocks check holds the limit at each level
     lappend slew_lines [format "%-9s clock-pin slew at %s, %s: worst %.1f ps at %s" $name $corner $mode $worst_slew $worst_slew_pin]
-    # the limit holds at the typical corner, as the specification's clock
-    # slew does; the other corners are reported
-    if {$max_clock_slew ne "" && $worst_slew > $max_clock_slew} {
-        lappend failed [format "%s clock-pin slew %.1f ps over %s at %s" $name $worst_slew $max_clock_slew $worst_slew_pin]
-    }
     if {$untimed} {
         lappend failed "$name reaches $untimed register clock pins with no arrival"
     }

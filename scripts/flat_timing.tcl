@@ -54,6 +54,11 @@ foreach {name value} [list setup $setup hold $hold] {
         lappend failed "$name slack [format %.1f $value] ps"
     }
 }
+# the recovery keeps release 3.0's flat setup slack where a floor is given
+if {[info exists ::env(MIN_SETUP_PS)] && $::env(MIN_SETUP_PS) ne "" && [string is double -strict $setup]
+        && $setup < $::env(MIN_SETUP_PS)} {
+    lappend failed "setup slack [format %.1f $setup] ps under the floor of $::env(MIN_SETUP_PS) ps"
+}
 if {$final && $unannotated + $partially > 0} {
     lappend failed "$unannotated loaded nets without parasitics and $partially with some"
 }

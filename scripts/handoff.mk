@@ -11,11 +11,15 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_BUMPS := signoff/mps_cluster.bumps.toml
 
-# both levels, with their sign-off runs and own checks
-HANDOFF_RUN_mps_partition := build/signoff/mps_partition$(GRADE_SUFFIX)
-HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster$(GRADE_SUFFIX)
-HANDOFF_PARTITION = $(PARTITION)
-HANDOFF_CLUSTER_GDS = $(CLUSTER)/final.gds
+# both levels, with their sign-off runs and own checks: release 3.1's
+# recovered layouts, or release 3.0's with RUN_TAG= (empty)
+HANDOFF_RUN_mps_partition := build/signoff/mps_partition$(RUN_TAG)$(GRADE_SUFFIX)
+HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster$(RUN_TAG)$(GRADE_SUFFIX)
+HANDOFF_LAYOUT := $(if $(RUN_TAG),recover,final)
+HANDOFF_PARTITION_GDS = $(PARTITION)/$(HANDOFF_LAYOUT).gds
+HANDOFF_PARTITION_VIEWS = $(if $(RUN_TAG),$(PARTITION)/recover_views,$(PARTITION)/views)
+HANDOFF_CLUSTER_DEF = $(CLUSTER)/$(HANDOFF_LAYOUT).def
+HANDOFF_CLUSTER_GDS = $(CLUSTER)/$(HANDOFF_LAYOUT).gds
 HANDOFF_CHECKS = $(CHECKS)
 
 # the folder is made from the signed-off runs, the views and GDS that they
@@ -23,9 +27,9 @@ HANDOFF_CHECKS = $(CHECKS)
 # make handoff never starts a layout stage or a check
 
 handoff_copies = \
-	$(HANDOFF_PARTITION)/final.gds:mps_partition/mps_partition.gds \
-	$(HANDOFF_PARTITION)/views/mps_partition.lef:mps_partition/mps_partition.lef \
-	$(foreach view,slow typical fast,$(HANDOFF_PARTITION)/views/mps_partition_$(view).lib:mps_partition/mps_partition_$(view).lib) \
+	$(HANDOFF_PARTITION_GDS):mps_partition/mps_partition.gds \
+	$(HANDOFF_PARTITION_VIEWS)/mps_partition.lef:mps_partition/mps_partition.lef \
+	$(foreach view,slow typical fast,$(HANDOFF_PARTITION_VIEWS)/mps_partition_$(view).lib:mps_partition/mps_partition_$(view).lib) \
 	$(HANDOFF_CLUSTER_GDS):mps_cluster/mps_cluster.gds \
 	$(foreach level,$(HANDOFF_LEVELS), \
 		$(HANDOFF_RUN_$(level))/layout/final.v:$(level)/$(level).v \
@@ -82,7 +86,8 @@ handoff-grade:
 	@python3 scripts/handoff_manifest.py $(HANDOFF) --run $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_RUN_$(level)))
 	@python3 scripts/handoff_compare.py $(HANDOFF) --run $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_RUN_$(level))) \
 		--figures runs/signoff.csv --bumps $(HANDOFF_BUMPS) --checks $(HANDOFF_CHECKS) \
-		--partition $(HANDOFF_PARTITION) --cluster-gds $(HANDOFF_CLUSTER_GDS)
+		--partition-gds $(HANDOFF_PARTITION_GDS) --partition-views $(HANDOFF_PARTITION_VIEWS) \
+		--cluster-def $(HANDOFF_CLUSTER_DEF) --cluster-gds $(HANDOFF_CLUSTER_GDS)
 	@echo "handoff: $(HANDOFF) in $$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/start) )) s"
 
 # constraints for each mode and corner, written in a session like the

@@ -20,12 +20,12 @@ HELPER = re.compile(r"^\s*source\b|\bat_mean_arrival\b|\bmean_clock_arrival\b|cl
 
 # views against the file that a run recorded as read: hand-off file, run,
 # recorded path; the folders are those of the levels that are handed off
-def views_read(partition, cluster_gds):
+def views_read(partition_gds, views, cluster_gds):
     return [
-        ("mps_partition/mps_partition.gds", "mps_partition", f"{partition}/final.gds"),
-        ("mps_partition/mps_partition.gds", "mps_cluster", f"{partition}/final.gds"),
-        ("mps_partition/mps_partition.lef", "mps_cluster", f"{partition}/views/mps_partition.lef"),
-        *[(f"mps_partition/mps_partition_{view}.lib", "mps_cluster", f"{partition}/views/mps_partition_{view}.lib")
+        ("mps_partition/mps_partition.gds", "mps_partition", partition_gds),
+        ("mps_partition/mps_partition.gds", "mps_cluster", partition_gds),
+        ("mps_partition/mps_partition.lef", "mps_cluster", f"{views}/mps_partition.lef"),
+        *[(f"mps_partition/mps_partition_{view}.lib", "mps_cluster", f"{views}/mps_partition_{view}.lib")
           for view in ("slow", "typical", "fast")],
         ("mps_cluster/mps_cluster.gds", "mps_cluster", cluster_gds),
     ]
@@ -129,8 +129,7 @@ def compare_written(comparison, folder, runs, checks):
         comparison.check(equal == len(copied), f"{level}: {equal} of {len(copied)} reports of the own checks equal {checks}")
 
 
-def compare_abstract(comparison, folder, reports):
-    recorded = "build/mps_cluster/final.def"
+def compare_abstract(comparison, folder, reports, recorded):
     if digest(recorded) != reports["mps_cluster"]["inputs"][recorded]:
         comparison.check(False, f"{recorded} is not the layout that the run of mps_cluster read")
         return
@@ -217,7 +216,9 @@ def main():
     parser.add_argument("--figures", type=Path, required=True, help="the recorded figures, runs/signoff.csv")
     parser.add_argument("--bumps", type=Path, required=True, help="the committed bump map")
     parser.add_argument("--checks", type=Path, required=True, help="the own checks' folder")
-    parser.add_argument("--partition", default="build/mps_partition", help="the partition's layout folder, with views/")
+    parser.add_argument("--partition-gds", default="build/mps_partition/final.gds", help="the partition's GDS")
+    parser.add_argument("--partition-views", default="build/mps_partition/views", help="the partition's views")
+    parser.add_argument("--cluster-def", default="build/mps_cluster/final.def", help="the top's DEF")
     parser.add_argument("--cluster-gds", default="build/mps_cluster/final.gds", help="the top's GDS")
     args = parser.parse_args()
 
@@ -232,9 +233,9 @@ def main():
         comparison.run("runs", compare_runs, reports, runs)
         comparison.run("inputs", compare_inputs, reports)
         comparison.run("manifest", compare_manifest, args.folder, runs)
-        comparison.run("views", compare_read, args.folder, reports, views_read(args.partition, args.cluster_gds))
+        comparison.run("views", compare_read, args.folder, reports, views_read(args.partition_gds, args.partition_views, args.cluster_gds))
         comparison.run("copies", compare_written, args.folder, runs, args.checks)
-        comparison.run("abstract", compare_abstract, args.folder, reports)
+        comparison.run("abstract", compare_abstract, args.folder, reports, args.cluster_def)
         comparison.run("bumps", compare_bumps, args.folder, reports, args.bumps)
         comparison.run("constraints", compare_constraints, args.folder)
         comparison.run("figures", compare_figures, args.folder, args.figures)

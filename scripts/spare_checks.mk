@@ -7,7 +7,7 @@ spare_checks_default_goal := $(.DEFAULT_GOAL)
 # so a missing one fails the target.
 SPARE_CHAIN := build/checks/spare_chain
 SPARE_CHAIN_DEF = $(PARTITION)/place.def
-SPARE_CHAIN_NETLIST = $(firstword $(wildcard $(PARTITION)/final.v) $(PARTITION)/place.v)
+SPARE_CHAIN_NETLIST = $(firstword $(wildcard $(PARTITION)/recover.v $(PARTITION)/final.v) $(PARTITION)/place.v)
 SPARE_CHAIN_MESSAGE := takes .*spare flop
 
 .PHONY: spare-chain-faults spare-chain-copies spare-chain-stitch spare-chain-floorplan spare-chain-shift
