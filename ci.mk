@@ -15,11 +15,12 @@ function-cluster:
 ci:
 	@scripts/ci_steps $(CI_OUT) $(CI_STEPS)
 
-# every level to GDS, the sign-off of the partition and then of the top,
-# each at both grades, the project's own checks at 850 MHz and those that
-# depend on the period at 1.0 GHz, the floorplan checks of both levels and
-# the spare chain faults; a failing step does not stop the later ones
+# release 3.0 rebuilt and held to its digests, the recovery of each level
+# and its sign-off at both grades, the project's own checks at 850 MHz and
+# those that depend on the period at 1.0 GHz, the leakage bounds, the
+# floorplan checks of both levels with their pins, and the spare chain
+# faults; a failing step does not stop the later ones
 .PHONY: signoff
 signoff:
-	@scripts/ci_steps $(BUILD)/signoff_steps signoff-partition signoff-cluster checks checks-1ghz check-partition \
-		check-cluster spare-chain-faults
+	@scripts/ci_steps $(BUILD)/signoff_steps release-3-0 signoff-partition-recovered signoff-cluster-recovered \
+		checks-both leakage-bounds check-partition check-cluster-recovered spare-chain-faults
