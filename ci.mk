@@ -23,4 +23,4 @@ ci:
 .PHONY: signoff
 signoff:
 	@scripts/ci_steps $(BUILD)/signoff_steps release-3-0 signoff-partition-recovered signoff-cluster-recovered \
-		checks-both leakage-bounds check-partition check-cluster-recovered spare-chain-faults
+		checks-both leakage-bounds ir-rails check-partition check-cluster-recovered spare-chain-faults

@@ -823,3 +823,161 @@ uncertainty add to the period in every row), the constraint files against
 the plan, the 850 MHz sign-off judging 850 MHz (0.6% IR, 1.1765 ns, the
 850 MHz SRAM powers), hold equal at both grades, port skew, IR drop at both
 grades, the reset bound, the SLVT share and the bench period.
+
+Review of release 3.1, the leakage recovery
+-------------------------------------------
+
+The change (Implementation plan, Release 3.1: leakage recovery, with the
+recovery stage, its make rules, the sign-off configurations of the recovered
+layouts and the changed own checks and hand-off) was read against the
+requirements alone, before the recorded run. The reader compared the
+stage's files of a first trial in the development build with release 3.0's
+sign-off reports, and estimated leakage from the kit's Liberty files; it ran
+no timing session of its own. L1 to L4 were set before the review; the
+others are the reader's. Where a fix changed the stage, the trial was run
+again before the recorded run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Timed against its own 500 ps budgets, the partition's recovery spends
+       slack that the top's wiring already uses: on the trial layout the
+       top's path to ``u_partition3/scan_en`` had +9.8 ps while the
+       partition's own had +45.7 ps.
+     - high
+     - The partition's pins are timed from release 3.0's flat cluster at SS,
+       the worst of the four copies, and held to the boundary margin (L5);
+       the partition's views are written again before the top's swaps.
+     - The top's and the flat setup slack at 1.0 GHz, held by the top's
+       sign-off goal and the flat-timing floor of +25.0 ps.
+   * - L2
+     - A release run that records compares the clone's figures with what
+       the same clone just wrote.
+     - medium
+     - ``--record`` goes through ``SIGNOFF_FLAGS`` in the recording run
+       alone; the release runs ``make signoff SIGNOFF_FLAGS=--release``, and
+       ``runs/signoff.csv`` must be unchanged after it. The first run of a
+       new configuration still records against itself, since it has no row.
+     - The release record.
+   * - L3
+     - ``extract_parasitics`` drops the router's patches, so a stage that
+       extracts and then writes the database loses them.
+     - medium
+     - The parasitics come from a session that reads the final DEF and
+       writes only SPEF; the recovery reads them and never extracts. The
+       file equals release 3.0's sign-off parasitics apart from its header.
+     - ``frozen`` with ``nets_rerouted`` 0 and the metal and via layers
+       kept.
+   * - L4
+     - Extra DRC draws cannot find a swap fault: the flavours differ only in
+       their threshold-voltage layers, drawn as the cell's outline, and the
+       deck's only rule on them forbids an overlap.
+     - low
+     - The plan shows it from the kit's cell layouts
+       (``scripts/vt_flavours.py``) and the flow's deck (``VT.AUX.2``, grid
+       and non-orthogonal rules); sign-off's own draw stands.
+     - The plan and sign-off's ``drc``.
+   * - L5
+     - The boundary margin was the top's worst slack as the layout tool
+       times it with views (40.2 + 14.4 = 54.6 ps), applied to flat slacks
+       that follow sign-off: ``scan_en`` reads 78.2 ps flat and 75.5 ps in
+       the top's sign-off, so the partition could spend it to 54.6 ps, under
+       the top's +56.1 ps. The trial's views showed the ``scan_en`` setup
+       arcs 20.7 to 33.6 ps longer. The plan also named ``scan_en`` as the
+       top's worst path, where sign-off's is a hot-table write.
+     - high
+     - Every margin is now sign-off's worst slack of release 3.0, one step,
+       and the most that the timing in which it is applied reads over
+       sign-off at any endpoint near the worst (``make recovery-offsets``):
+       43.5 ps in the partition, 70.7 ps at the top, 82.5 ps at the
+       partition's pins in the flat cluster.
+     - The top's sign-off setup goal at 1.0 GHz and the flat-timing floor.
+   * - L6
+     - The top's 967 input port buffers, every one an SLVT ``BUFx3`` and 48%
+       of the top's leakage at TT, are held against removal by repair, and
+       the stage skipped every held cell, so none was swapped and the top's
+       TT bound would be missed.
+     - high
+     - Port buffers are recognised by the port on their input and swapped
+       with the hold lifted around the swap and set again; spares, ties and
+       revision cells stay excluded by name and kind.
+     - The swap list, ``make leakage-bounds`` and the top's sign-off
+       leakage goal.
+   * - L7
+     - Dropping the clock-tree check's 60 ps bound leaves the SRAMs' clock
+       pins unbounded: sign-off's ``clocks`` reads 33.9 ps (partition) and
+       43.0 ps (top) at the registers, while the own check reads 59.3 ps at
+       a regfile's read clock.
+     - medium
+     - The bound stays for the SRAMs' clock pins at TT, which sign-off's
+       check leaves out; the registers' clock pins are reported only.
+     - ``clock-tree`` at TT on the recovered runs.
+   * - L8
+     - Release 3.0's and the recovery's checks wrote to one folder, so a
+       check of release 3.0 run after the recovery's sign-off would be
+       handed off with the recovered runs.
+     - medium
+     - The checks, the spare chain and the hand-off write to folders named
+       by the run tag (``build/checks_recovered``, ``build/handoff_recovered``
+       and their 1.0 GHz twins).
+     - ``make handoff`` and its comparison.
+   * - L9
+     - The top's margin file depended on dates alone and not on the step.
+     - low
+     - The margins are committed figures of the make rules and enter each
+       stage's key.
+     - The stage keys.
+   * - L10
+     - The top's sign-off could read a partition run that failed or that
+       read an older recovered layout.
+     - low
+     - ``signoff-cluster-recovered`` needs each partition run to have passed
+       on the recovered DEF as it stands (``scripts/run_current.py``).
+     - The make rule.
+   * - L11
+     - The ``ir_drop_pct`` goal holds the worse rail only, so the other rail
+       could rise.
+     - low
+     - ``make ir-rails`` holds each rail of each level and grade to release
+       3.0's drop (seen to fail on a bound below release 3.0's VSS drop).
+     - ``make signoff``.
+   * - L12
+     - The reset synchronizers' flip-flops (``DFFASRHQN``) counted as logic
+       and could go to RVT, which resolves metastability later; recovery and
+       removal checks were not on in the stage's timing.
+     - low
+     - Every sequential cell but the scan flip-flops is excluded, and the
+       stage times recovery, removal and clock-gating checks.
+     - The swap list.
+   * - L13
+     - An undo returned a cell to its first flavour, faster than the state
+       that the round before had checked, and the swap list gave the slack
+       at swap time.
+     - low
+     - An undo goes back one flavour and only where the current round
+       swapped; the list gives the slack before the last swap and at the
+       end.
+     - The stage's log and swap list.
+   * - L14
+     - Hold at the partition's boundary is not timed against the top when
+       the partition's cells are swapped: a capture flip-flop in RVT needs
+       more hold.
+     - low
+     - Not changed: the top's recovery times hold against the recovered
+       views, and swaps slow paths; the trial's worst boundary hold arcs were
+       unchanged.
+     - The top's sign-off hold goal (+9.5 ps) and flat timing at FF.
+   * - L15
+     - ``make leakage`` printed 0.1 uW, so 780.64 uW would pass a bound of
+       780.6 uW.
+     - low
+     - The figure is printed to 1 nW.
+     - ``make leakage-bounds``.
+

@@ -1073,12 +1073,16 @@ Cells that may be swapped
 
 Combinational cells on data paths (logic, hold buffers, port buffers) move
 from SLVT to LVT and from LVT to RVT; scan flip-flops move from LVT to RVT.
-No cell goes below its start, and none goes to SLVT. These are never
-swapped:
+No cell goes below its start, and none goes to SLVT. The top holds the
+buffer on each input port against removal by repair; a swap keeps the
+buffer, so those are swapped too. These are never swapped:
 
 - the clock tree: every cell with an output on a clock net (buffers,
   inverters, the top's clock mux and delay cells) and every clock gate, so
   that the tree, its skew and its insertion stay as signed off;
+- the flip-flops of the reset synchronizers and every other sequential cell
+  but the scan flip-flops, since a slower synchronizer stage resolves
+  metastability later, which no timing shows;
 - spares, since the chain and the spare checks take them as placed;
 - the revision ties, which are held cells with their nets, and every other
   tie;
@@ -1092,11 +1096,11 @@ Order and timing of a swap
 The stage reads each level's final database in the layout tool, with the
 parasitics of its routed wires read for the slow and the fast corner
 (``read_spef -corner``), the grade's functional constraints at 1.0 GHz, the
-slow corner for setup and the fast one for hold. The parasitics come from a
-session of their own that extracts the final DEF with the kit's rules and
-via resistances and writes nothing back (review case L3); the file equals
-sign-off's parasitics of release 3.0 apart from its header. The stage never
-extracts.
+slow corner for setup and the fast one for hold, and recovery, removal and
+clock-gating checks on. The parasitics come from a session of their own that
+extracts the final DEF with the kit's rules and via resistances and writes
+nothing back (review case L3); the file equals sign-off's parasitics of
+release 3.0 apart from its header. The stage never extracts.
 
 The rounds, each over all candidates in order of their slack, most first:
 SLVT to LVT; LVT to RVT, which takes the cells just moved to LVT too; the
@@ -1106,15 +1110,17 @@ only if every path through the cell keeps the margin, if no path through a
 neighbour (the cells that drive its inputs, whose load it changes, and those
 that it drives, which take its slew) falls under the margin or, where it was
 under it already, below where it stood, and if hold at the fast corner holds
-the same rule against 20 ps. After each round every endpoint is timed again:
-one that fell under the margin, or more than 0.1 ps below its start where it
-was under it already, has the swapped cells on its worst path and on the
-nets that the path crosses put back, or every swapped cell of its fan-in
+the same rule against 20 ps. After each round every endpoint is timed again,
+in the constraints' timing and in the SRAM timing below: one that fell under
+its margin, or more than 0.1 ps below its start where it was under it
+already, has this round's swaps on its worst path and on the nets that the
+path crosses put back by one flavour, or this round's swaps in its fan-in
 where that finds none. An endpoint within 5 ps of the worst slack may not
-lose anything, and the worst slack at the end must not be below the start.
-The round then checks that the slew, capacitance and fanout violations are
-as before. The stage writes the database, its DEF and netlist, and a list of
-every swap with its slack.
+lose anything, and the worst slack at the end, in both timings, must not be
+below the start. The round then checks that the slew, capacitance and
+fanout violations are as before. The stage writes the database, its DEF and
+netlist, and a list of every swap with the slack through the cell before its
+last swap and at the end.
 
 Margin
 ~~~~~~
@@ -1126,24 +1132,56 @@ and 27% of the cell's delay). Against heavier loads it is larger. Each swap
 is timed as it is made, so steps on one path do not add up unseen; what the
 timing of a swap does not see at once are effects two cells away, such as a
 slower slew passed through a side input. The margin is therefore one step
-above each level's worst slack: paths under it keep every cell as it was,
-and one step of room is left for what the round's end catches. The layout
-tool reads the partition's worst slack at 22.0 ps on sign-off's parasitics,
-3.0 ps under sign-off's +25.0 ps, so the session's margin is 22.0 + 14.4 =
-36.4 ps, about 39.4 ps by sign-off. The top's is read from its release 3.0
-layout with the partition's release 3.0 views, before any swap: 40.2 +
-14.4 = 54.6 ps, where sign-off reads +56.1 ps (the worst path, ``scan_en``
-into a partition's view, is timed 15.9 ps lower in the layout tool).
+(14.4 ps) above each level's worst slack by sign-off: paths under it keep
+every cell as it was, and one step of room is left for what the round's end
+catches.
 
-The SRAMs have a typical view alone, which sign-off times at SS with a late
-derate of 1.10. The kit's logic is 1.38 times slower at SS than at TT
-(``INVx1`` in RVT, 29.3 against 21.2 ps), so an SRAM whose read path scaled as
-its logic does would take about 301 ps, not 240. The stage times the SRAMs'
-late arcs with a derate of 1.38, so that no swap spends slack on the bank
-loop or on any path through an SRAM that the typical view may not hold: such
-a path must keep the margin with about 61 ps more on its read. In that
-timing the bank loop stands at -39.0 ps, and every cell on it keeps its
-flavour.
+The margin is applied in the layout tool's timing, which reads sign-off's
+parasitics but is not sign-off's timer. ``make recovery-offsets`` times
+release 3.0 in the stage's session and compares every endpoint within 100
+ps of sign-off's worst with sign-off's own slack there. The most that the
+session reads over sign-off is added to the margin, so that a path that
+keeps the margin in the session keeps one step above the worst slack by
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Sign-off's worst
+     - Session over sign-off, most
+     - Margin in the session
+   * - partition alone
+     - 25.0 ps
+     - 4.1 ps (925 endpoints; median -0.3 ps)
+     - 25.0 + 14.4 + 4.1 = 43.5 ps
+   * - top with the partition's views
+     - 56.1 ps
+     - 0.2 ps (463 endpoints; median -7.2 ps)
+     - 56.1 + 14.4 + 0.2 = 70.7 ps
+   * - partition pins in the flat cluster, against the top's run
+     - 56.1 ps
+     - 12.0 ps (931 pins within 300 ps; median 2.4 ps)
+     - 56.1 + 14.4 + 12.0 = 82.5 ps
+
+The session reads the top's worst path, ``scan_en`` into a partition's view,
+at 40.2 ps where sign-off reads 75.5 ps, so the top's margin could not be
+taken from the session's own worst slack. The top's sign-off worst path is
+a hot-table write (``op_sum`` into a ``fakeram_256x128``).
+
+The SRAMs have a typical view alone, which the constraints derate at SS by
+1.10. The kit's logic is 1.38 times slower at SS than at TT (``INVx1`` in RVT,
+29.3 against 21.2 ps), so an SRAM whose read path scaled as its logic does
+would take about 301 ps, not 240. The stage therefore also times the design
+with the SRAMs' late arcs at 1.38, and there too every path keeps one step
+above that timing's worst slack, or where it stood if it was under that
+already. In that timing the partition's bank loop stands at -39.0 ps, so no
+path through an SRAM is taken within a step of it, and the top's worst
+(40.2 ps) is no SRAM path, so the top's SRAM paths keep 54.6 ps there. A
+first trial timed every swap with the SRAMs at 1.38 alone: it kept 1,683
+swaps in the partition and left the SS bounds unmet (177.8 uW against
+168.0 uW in the partition, 836.9 uW against 780.6 uW in the cluster), since
+nearly every SLVT cell of the partition lies on a path through an SRAM.
 
 Boundary of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1154,15 +1192,16 @@ swaps, the flat cluster of release 3.0 is timed at SS (both netlists with
 their extracted parasitics, the top's 1.0 GHz constraints) and the worst
 setup slack of each partition pin over the four copies is taken. The paths
 through those pins are the top's in its own sign-off, so they must keep the
-top's margin, not the partition's. Where the flat slack less the difference
-of the two margins (54.6 - 36.4 = 18.2 ps) is under the partition's own
-slack at the pin, the pin's input or output delay is raised by the
-difference, so the partition's session sees each pin as the cluster does
-and holds its paths to the top's margin. On release 3.0, 245 of its 475 pins
-are raised so, most of them record inputs (the top's wire from its south
-pins is longer than the 30 ps of the budget) and the scan pins. The partition's timing views are
-then written again from the recovered layout, one corner a session, and the
-top's swaps are timed against them with the top's margin of release 3.0. The abstract must equal release 3.0's.
+boundary margin of the table above, not the partition's. Where the flat
+slack less the difference of the two margins (82.5 - 43.5 = 39.0 ps) is
+under the partition's own slack at the pin, the pin's input or output delay
+is raised by the difference, so the partition's session holds each pin's
+paths to the boundary margin as the cluster times them. On release 3.0, 245
+of its 475 pins are raised so, most of them record inputs (the top's wire
+from its south pins is longer than the 30 ps of the budget) and the scan
+pins. The partition's timing views are then written again from the
+recovered layout, one corner a session, and the top's swaps are timed
+against them. The abstract must equal release 3.0's.
 
 Masks and checks
 ~~~~~~~~~~~~~~~~
@@ -1229,10 +1268,11 @@ added in release 3.0.
      - 780.6 uW
      - ``make leakage``
 
-Trials of the stage on release 3.0's partition, written to a scratch folder,
-swapped 1,683 cells (680 of the 1,646 SLVT cells, 478 of them on to RVT),
-which the instance figures of sign-off's ``power`` put at about 21 uW at TT.
-The SS bound is the closer one.
+A trial of the stage as above on release 3.0, in the development build,
+swapped 2,462 cells in the partition and 2,222 at the top, and ``make
+leakage`` read 164.5 uW for the partition at SS, 725.8 uW for the cluster at
+SS and 76.2 uW at TT. The partition's SS bound is the closest, 3.5 uW
+away.
 
 Pins
 ~~~~

@@ -15,13 +15,24 @@ $(BUILD)/release_3_0.digests: $(PARTITION)/final.def $(CLUSTER)/final.def $(RELE
 
 release-3-0: $(BUILD)/release_3_0.digests
 
-# one swap's delay step at the slow corner (the tenth percentile from the
-# top of SLVT to LVT and LVT to RVT steps in the kit's tables), held above
-# each level's worst slack; the srams' late arcs at the slow corner's delay
-# ratio of the kit's logic, since their views are typical only
+# margins in the recovery's own timing: release 3.0's worst setup slack by
+# sign-off, one swap's delay step at SS (14.4 ps, the tenth percentile from
+# the top of the kit's LVT to RVT steps) and the most that the recovery's
+# timing read over sign-off's at any endpoint near the worst on release 3.0
+# (make recovery-offsets): the partition 25.0 + 14.4 + 4.1, the top 56.1 +
+# 14.4 + 0.2, and the partition's pins in the flat cluster against the top's
+# 56.1 ps, 56.1 + 14.4 + 12.0 (Implementation plan, Release 3.1, Margin)
 RECOVERY_STEP_PS := 14.4
+RECOVERY_MARGIN_mps_partition := 43.5
+RECOVERY_MARGIN_mps_cluster := 70.7
+RECOVERY_BOUNDARY_MARGIN_PS := 82.5
 RECOVERY_HOLD_MARGIN_PS := 20
-RECOVERY_SRAM_DERATE := 1.38
+
+# the srams' views are typical only: the constraints derate their late arcs
+# by 1.10, and with the kit's logic's SS ratio of 1.38 in their place every
+# path keeps one step above that timing's worst slack as well
+RECOVERY_SRAM_DERATE := 1.10
+RECOVERY_SRAM_STRESS_DERATE := 1.38
 
 # parasitics of the routed wires, extracted once from each final DEF
 RECOVERY_PARTITION_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)
@@ -50,7 +61,7 @@ $(PARTITION)/boundary.tsv: $(PARTITION)/final.v $(CLUSTER)/final.v $(PARTITION)/
 	@echo "boundary: mps_partition in the flat cluster"
 	@LIBS="$(RECOVERY_FLAT_LIBS)" STAGE=final TOP=mps_cluster PARTITION=mps_partition PARTITION_COPIES=4 \
 	NETLISTS="$(PARTITION)/final.v $(CLUSTER)/final.v" TOP_SPEF=$(CLUSTER)/final.spef PARTITION_SPEF=$(PARTITION)/final.spef \
-	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(CLUSTER_FUNC_SDC) BOUNDARY=$@.tmp PNR_HOOKS=$(CLUSTER_BACKEND_HOOKS) \
+	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(CLUSTER_FUNC_SDC) BOUNDARY=$@.tmp PIN_SLACKS=$(PARTITION)/boundary.pins.tsv PNR_HOOKS=$(CLUSTER_BACKEND_HOOKS) \
 		$(call FLAT_TIMING_RUN,flow/partition/boundary.tcl,$(PARTITION)/boundary.log) > /dev/null \
 		|| { tail -20 $(PARTITION)/boundary.log; exit 1; }
 	@mv $@.tmp $@
@@ -58,31 +69,21 @@ $(PARTITION)/boundary.tsv: $(PARTITION)/final.v $(CLUSTER)/final.v $(PARTITION)/
 
 RECOVERY_FLOW := flow/common/recover.tcl flow/common/corners.tcl
 
-recovery_env = STAGE=recover SPEF=$(1)/final.spef SWAPS=$(1)/recover.swaps.tsv \
-	STEP_PS=$(RECOVERY_STEP_PS) HOLD_MARGIN_PS=$(RECOVERY_HOLD_MARGIN_PS) SRAM_LATE_DERATE=$(RECOVERY_SRAM_DERATE)
-
-# the top's margin, from its release 3.0 layout and the partition's release
-# 3.0 views, before any swap
-$(CLUSTER)/recover.margin: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER_PARTITION_VIEWS) $(RECOVERY_FLOW) \
-		$(CLUSTER_BACKEND_SDC)
-	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) STAGE=margin INPUT=$(CLUSTER)/final.odb \
-	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' MARGIN_FILE=$@.tmp \
-		$(call CLUSTER_BACKEND_RUN,flow/common/recover.tcl,$(CLUSTER)/recover.margin.log) > /dev/null \
-		|| { tail -20 $(CLUSTER)/recover.margin.log; exit 1; }
-	@mv $@.tmp $@
-	@grep -h '^recovery:' $(CLUSTER)/recover.margin.log
+recovery_env = STAGE=recover SPEF=$(1)/final.spef SWAPS=$(1)/recover.swaps.tsv MARGIN_PS=$(RECOVERY_MARGIN_$(notdir $(1))) \
+	STEP_PS=$(RECOVERY_STEP_PS) HOLD_MARGIN_PS=$(RECOVERY_HOLD_MARGIN_PS) SRAM_DERATE=$(RECOVERY_SRAM_DERATE) \
+	SRAM_STRESS_DERATE=$(RECOVERY_SRAM_STRESS_DERATE)
 
 # the partition
 
-$(PARTITION)/recover.key: $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv $(CLUSTER)/recover.margin FORCE
-	@STAMP_TEXT='$(value BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE)' \
-		$(STAMP) $@ $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv $(CLUSTER)/recover.margin \
+$(PARTITION)/recover.key: $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv FORCE
+	@STAMP_TEXT='$(value BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_MARGIN_$(notdir $(PARTITION))) $(RECOVERY_BOUNDARY_MARGIN_PS) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE) $(RECOVERY_SRAM_STRESS_DERATE)' \
+		$(STAMP) $@ $(PARTITION)/final.odb $(PARTITION)/final.spef $(PARTITION)/boundary.tsv \
 		$(RECOVERY_FLOW) $(BACKEND_FLOW) $(BACKEND_SDC) $(PARTITION_SRAM_LIBS)
 
 $(PARTITION)/recover.odb $(PARTITION)/recover.def $(PARTITION)/recover.v $(PARTITION)/recover.swaps.tsv &: $(PARTITION)/recover.key
 	@echo "layout: mps_partition recover"
 	@$(partition_backend_env) $(call recovery_env,$(PARTITION)) INPUT=$(PARTITION)/final.odb \
-	BOUNDARY=$(PARTITION)/boundary.tsv BOUNDARY_MARGIN_PS=$$(cat $(CLUSTER)/recover.margin) SRAM_CELLS='$(PARTITION_SRAMS:%=*/%)' \
+	BOUNDARY=$(PARTITION)/boundary.tsv BOUNDARY_MARGIN_PS=$(RECOVERY_BOUNDARY_MARGIN_PS) SRAM_CELLS='$(PARTITION_SRAMS:%=*/%)' \
 		$(call BACKEND_RUN,flow/common/recover.tcl,$(PARTITION)/recover.log) > /dev/null \
 		|| { tail -20 $(PARTITION)/recover.log; exit 1; }
 	@grep -h '^recovery:' $(PARTITION)/recover.log
@@ -127,14 +128,14 @@ recover-partition: $(PARTITION)/recover.gds $(PARTITION)/recover.png $(RECOVERED
 
 # the top, timed against the recovered partition's views
 
-$(CLUSTER)/recover.key: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/recover.margin $(RECOVERED_VIEWS_BUILT) FORCE
-	@STAMP_TEXT='$(value CLUSTER_BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE)' \
-		$(STAMP) $@ $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(CLUSTER)/recover.margin $(RECOVERED_VIEWS_BUILT) $(RECOVERY_FLOW) \
+$(CLUSTER)/recover.key: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(RECOVERED_VIEWS_BUILT) FORCE
+	@STAMP_TEXT='$(value CLUSTER_BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_MARGIN_$(notdir $(CLUSTER))) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE) $(RECOVERY_SRAM_STRESS_DERATE)' \
+		$(STAMP) $@ $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(RECOVERED_VIEWS_BUILT) $(RECOVERY_FLOW) \
 		$(CLUSTER_BACKEND_FLOW) $(CLUSTER_BACKEND_SDC) $(CLUSTER_SRAM_LIBS)
 
 $(CLUSTER)/recover.odb $(CLUSTER)/recover.def $(CLUSTER)/recover.v $(CLUSTER)/recover.swaps.tsv &: $(CLUSTER)/recover.key
 	@echo "layout: mps_cluster recover"
-	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) INPUT=$(CLUSTER)/final.odb MARGIN_PS=$$(cat $(CLUSTER)/recover.margin) \
+	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) INPUT=$(CLUSTER)/final.odb \
 	LIBS_slow="$(SLOW_LIBS) $(RECOVERED_VIEWS)/mps_partition_slow.lib" \
 	LIBS_fast="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(RECOVERED_VIEWS)/mps_partition_fast.lib" \
 	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' \
@@ -169,8 +170,8 @@ signoff-partition-recovered: recover-partition
 
 signoff-cluster-recovered: recover-cluster
 	@for run in mps_partition_recovered mps_partition_recovered_1ghz; do \
-		test -f $(BUILD)/signoff/$$run/report.json \
-		|| { echo "signoff-cluster-recovered: the partition has no sign-off run $$run"; exit 1; }; \
+		python3 scripts/run_current.py $(BUILD)/signoff/$$run/report.json $(PARTITION)/recover.def \
+		|| { echo "signoff-cluster-recovered: make signoff-partition-recovered first"; exit 1; }; \
 	done
 	@scripts/signoff_grades $(SIGNOFF) $(CLUSTER_BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_RECOVERED_CLUSTER)
 
@@ -195,3 +196,39 @@ $(CLUSTER)/recover_swaps.png: $(CLUSTER)/recover.gds $(CLUSTER)/recover.def $(CL
 	@$(call swap_picture,$(CLUSTER),$@)
 
 swap-pictures: $(PARTITION)/recover_swaps.png $(CLUSTER)/recover_swaps.png
+
+# the recovery's timing against release 3.0's sign-off runs at 1.0 GHz,
+# endpoint by endpoint, which the margins above take their last term from;
+# RELEASE_3_0_RUNS names the folder of those runs
+RELEASE_3_0_RUNS ?= $(BUILD)/signoff
+OFFSETS := $(BUILD)/recovery_offsets
+
+.PHONY: recovery-offsets
+recovery-offsets: $(PARTITION)/final.spef $(CLUSTER)/final.spef $(PARTITION)/boundary.tsv
+	@mkdir -p $(OFFSETS)
+	@$(partition_backend_env) $(call recovery_env,$(PARTITION)) STAGE=offsets RESULTS=$(OFFSETS) INPUT=$(PARTITION)/final.odb \
+	SRAM_CELLS='$(PARTITION_SRAMS:%=*/%)' ENDPOINTS=$(OFFSETS)/mps_partition.tsv \
+		$(call BACKEND_RUN,flow/common/recover.tcl,$(OFFSETS)/mps_partition.log) > /dev/null \
+		|| { tail -20 $(OFFSETS)/mps_partition.log; exit 1; }
+	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) STAGE=offsets RESULTS=$(OFFSETS) INPUT=$(CLUSTER)/final.odb \
+	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' ENDPOINTS=$(OFFSETS)/mps_cluster.tsv \
+		$(call CLUSTER_BACKEND_RUN,flow/common/recover.tcl,$(OFFSETS)/mps_cluster.log) > /dev/null \
+		|| { tail -20 $(OFFSETS)/mps_cluster.log; exit 1; }
+	python3 scripts/margin_offsets.py $(OFFSETS)/mps_partition.tsv $(RELEASE_3_0_RUNS)/mps_partition_1ghz
+	python3 scripts/margin_offsets.py $(OFFSETS)/mps_cluster.tsv $(RELEASE_3_0_RUNS)/mps_cluster_1ghz
+	python3 scripts/margin_offsets.py $(PARTITION)/boundary.pins.tsv $(RELEASE_3_0_RUNS)/mps_cluster_1ghz --pins --window 300
+
+# each rail's static drop no higher than release 3.0's at each level and
+# grade, from the runs' own reports
+RECOVERY_RAILS_mps_partition_recovered := VDD=0.42557 VSS=0.415
+RECOVERY_RAILS_mps_partition_recovered_1ghz := VDD=0.50071 VSS=0.48814
+RECOVERY_RAILS_mps_cluster_recovered := VDD=0.83257 VSS=0.85786
+RECOVERY_RAILS_mps_cluster_recovered_1ghz := VDD=0.98043 VSS=1.0101
+
+.PHONY: ir-rails
+RECOVERED_RUNS := mps_partition_recovered mps_partition_recovered_1ghz mps_cluster_recovered mps_cluster_recovered_1ghz
+
+ir-rails:
+	@status=0; \
+	$(foreach run,$(RECOVERED_RUNS),python3 scripts/ir_rails.py $(BUILD)/signoff/$(run) $(RECOVERY_RAILS_$(run)) || status=1;) \
+	exit $$status

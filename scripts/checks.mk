@@ -15,7 +15,10 @@ else
 $(error CHECK_GRADE is 850 or 1ghz, not $(CHECK_GRADE))
 endif
 
-CHECKS := build/checks$(GRADE_SUFFIX)
+# the released layouts are release 3.1's recovered ones, whose checks go to
+# a folder of their own; RUN_TAG= (empty) reads release 3.0's runs
+RUN_TAG ?= _recovered
+CHECKS := build/checks$(RUN_TAG)$(GRADE_SUFFIX)
 
 .PHONY: checks checks-1ghz flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary \
 	stage-cells
@@ -35,17 +38,14 @@ CHECKS_BOTH_THREADS := 7
 .PHONY: checks-both
 checks-both:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory THREADS=$(CHECKS_BOTH_THREADS) checks > build/checks.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory THREADS=$(CHECKS_BOTH_THREADS) checks-1ghz > build/checks_1ghz.log 2>&1; status=$$?; \
+	@$(MAKE) --no-print-directory THREADS=$(CHECKS_BOTH_THREADS) checks > build/checks$(RUN_TAG).log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(CHECKS_BOTH_THREADS) checks-1ghz > build/checks$(RUN_TAG)_1ghz.log 2>&1; status=$$?; \
 	wait $$first || status=1; \
-	echo "== checks at 850 MHz"; cat build/checks.log; echo "== checks at 1.0 GHz"; cat build/checks_1ghz.log; \
+	echo "== checks at 850 MHz"; cat build/checks$(RUN_TAG).log; echo "== checks at 1.0 GHz"; cat build/checks$(RUN_TAG)_1ghz.log; \
 	exit $$status
 
 # final layouts, as the sign-off run of each level writes them; a placed
-# layout can stand in with CHECK_STAGE=placed and these paths overridden.
-# The released layouts are release 3.1's recovered ones; RUN_TAG= (empty)
-# reads release 3.0's runs
-RUN_TAG ?= _recovered
+# layout can stand in with CHECK_STAGE=placed and these paths overridden
 CHECK_STAGE := final
 CHECK_PARTITION_RUN := build/signoff/mps_partition$(RUN_TAG)$(GRADE_SUFFIX)
 CHECK_CLUSTER_RUN := build/signoff/mps_cluster$(RUN_TAG)$(GRADE_SUFFIX)
@@ -113,13 +113,16 @@ flat-timing: $(foreach mode,$(CHECK_MODES),$(CHECK_CORNERS:%=$(CHECKS)/flat_timi
 # partition copy read flat, in each mode at each corner. Besides skew and
 # insertion, every register on a port path must stand within 45 ps of the
 # mean arrival, inside the 5% of the 1.0 GHz period that the port skew
-# allows, and the clock pins' slew is reported at every corner
+# allows, and the clock pins' slew is reported at every corner. The srams'
+# clock pins, which sign-off's clocks check leaves out, are held to 60 ps
+# at the typical corner
 
 CHECK_PARTITION_MAX_SKEW_PS := 40
 CHECK_PARTITION_MAX_INSERTION_PS := 350
 CHECK_CLUSTER_MAX_SKEW_PS := 60
 CHECK_CLUSTER_MAX_INSERTION_PS := 650
 CHECK_MAX_PORT_OFFSET_PS := 45
+CHECK_MAX_SRAM_CLOCK_SLEW_PS := 60
 
 define clock_tree_run
 $(CHECKS)/clock_tree/mps_partition_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(CHECK_PARTITION_SPEF_$(2)) \
@@ -131,7 +134,7 @@ $(CHECKS)/clock_tree/mps_partition_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(C
 	LIBS="$(CHECK_LIBS_$(2))" NETLISTS=$(CHECK_PARTITION_NETLIST) TOP_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
 	SDC=$(call check_sdc,mps_partition,$(1)) \
 	MAX_SKEW_PS=$(CHECK_PARTITION_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_PARTITION_MAX_INSERTION_PS) \
-	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) \
+	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) MAX_SRAM_CLOCK_SLEW_PS=$(if $(filter typical,$(2)),$(CHECK_MAX_SRAM_CLOCK_SLEW_PS)) \
 		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
 		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
 
@@ -146,7 +149,7 @@ $(CHECKS)/clock_tree/mps_cluster_$(1)_$(2).rpt: $(CHECK_PARTITION_NETLIST) $(CHE
 	TOP_SPEF=$(CHECK_CLUSTER_SPEF_$(2)) PARTITION_SPEF=$(CHECK_PARTITION_SPEF_$(2)) \
 	PARTITION_SRAMS='$(PARTITION_SRAMS:%=*/%)' SDC=$(call check_sdc,mps_cluster,$(1)) \
 	MAX_SKEW_PS=$(CHECK_CLUSTER_MAX_SKEW_PS) MAX_INSERTION_PS=$(CHECK_CLUSTER_MAX_INSERTION_PS) \
-	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) \
+	MAX_PORT_OFFSET_PS=$(CHECK_MAX_PORT_OFFSET_PS) MAX_SRAM_CLOCK_SLEW_PS=$(if $(filter typical,$(2)),$(CHECK_MAX_SRAM_CLOCK_SLEW_PS)) \
 		$(CHECK_TIMER) scripts/clock_tree.tcl > $$(@:.rpt=.log) 2>&1 \
 		|| { grep -A20 '^clock ' $$(@:.rpt=.log); exit 1; }
 endef

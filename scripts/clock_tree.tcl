@@ -98,6 +98,7 @@ set failed {}
 set max_skew $::env(MAX_SKEW_PS)
 set max_insertion $::env(MAX_INSERTION_PS)
 set max_port_offset $::env(MAX_PORT_OFFSET_PS)
+set max_sram_slew $::env(MAX_SRAM_CLOCK_SLEW_PS)
 set port_lines {}
 set slew_lines {}
 foreach clock [all_clocks] {
@@ -107,6 +108,8 @@ foreach clock [all_clocks] {
     set on_ports {}
     set worst_slew 0
     set worst_slew_pin ""
+    set worst_sram_slew 0
+    set worst_sram_pin ""
     foreach pin [all_registers -clock $clock -clock_pins] {
         # a register behind a clock mux is listed for both of its clocks
         if {$name ni [lmap reaching [get_property $pin clocks] { get_name $reaching }]} continue
@@ -121,6 +124,10 @@ foreach clock [all_clocks] {
             set worst_slew_pin [get_full_name $pin]
         }
         set group [group_of $pin]
+        if {$group eq "srams" && $slew > $worst_sram_slew} {
+            set worst_sram_slew $slew
+            set worst_sram_pin [get_full_name $pin]
+        }
         dict lappend groups $group $value
         if {$group ne "srams"} {
             dict lappend groups registers $value
@@ -129,8 +136,12 @@ foreach clock [all_clocks] {
             }
         }
     }
-    # reported only: sign-off's clocks check holds the limit at each level
     lappend slew_lines [format "%-9s clock-pin slew at %s, %s: worst %.1f ps at %s" $name $corner $mode $worst_slew $worst_slew_pin]
+    # sign-off's clocks check holds the registers' clock pins to the limit,
+    # not the srams', which are held here where a limit is given
+    if {$max_sram_slew ne "" && $worst_sram_slew > $max_sram_slew} {
+        lappend failed [format "%s sram clock-pin slew %.1f ps over %s at %s" $name $worst_sram_slew $max_sram_slew $worst_sram_pin]
+    }
     if {$untimed} {
         lappend failed "$name reaches $untimed register clock pins with no arrival"
     }

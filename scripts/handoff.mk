@@ -3,8 +3,8 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 
 # one hand-off for each grade, from the grade's sign-off runs and checks:
 # build/handoff at 850 MHz and build/handoff_1ghz at 1.0 GHz
-HANDOFF := build/handoff$(GRADE_SUFFIX)
-HANDOFF_LOGS := build/handoff$(GRADE_SUFFIX).logs
+HANDOFF := build/handoff$(RUN_TAG)$(GRADE_SUFFIX)
+HANDOFF_LOGS := build/handoff$(RUN_TAG)$(GRADE_SUFFIX).logs
 HANDOFF_JOBS := 4
 HANDOFF_LEVELS := mps_partition mps_cluster
 HANDOFF_MODES := func shift

@@ -11,4 +11,4 @@ if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal sw
 if {![string is double -strict $leakage]} {
     error "leakage: unread figure '$leakage' for $level at $corner"
 }
-puts [format "leakage %s %s %.4f mW" $level $corner [expr {$leakage * 1e3}]]
+puts [format "leakage %s %s %.6f mW" $level $corner [expr {$leakage * 1e3}]]

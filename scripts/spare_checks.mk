@@ -5,9 +5,9 @@ spare_checks_default_goal := $(.DEFAULT_GOAL)
 # with a message that names the spare, and the clean input must pass. The
 # layout and netlist are read where they stand and never rebuilt from here,
 # so a missing one fails the target.
-SPARE_CHAIN := build/checks/spare_chain
+SPARE_CHAIN := build/checks$(RUN_TAG)/spare_chain
 SPARE_CHAIN_DEF = $(PARTITION)/place.def
-SPARE_CHAIN_NETLIST = $(firstword $(wildcard $(PARTITION)/recover.v $(PARTITION)/final.v) $(PARTITION)/place.v)
+SPARE_CHAIN_NETLIST = $(firstword $(wildcard $(PARTITION)/$(if $(RUN_TAG),recover,final).v) $(PARTITION)/place.v)
 SPARE_CHAIN_MESSAGE := takes .*spare flop
 
 .PHONY: spare-chain-faults spare-chain-copies spare-chain-stitch spare-chain-floorplan spare-chain-shift

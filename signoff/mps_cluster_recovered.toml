@@ -162,4 +162,4 @@ max = 85.7309
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.857857
+max = 0.85786

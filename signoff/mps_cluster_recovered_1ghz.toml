@@ -166,4 +166,4 @@ max = 100.935
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.010143
+max = 1.01015

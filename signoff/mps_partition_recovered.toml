@@ -132,4 +132,4 @@ max = 19.1332
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.425571
+max = 0.42558

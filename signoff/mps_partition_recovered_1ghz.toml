@@ -136,4 +136,4 @@ max = 22.5303
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.500714
+max = 0.50072

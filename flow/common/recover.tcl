@@ -10,33 +10,35 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(SPEF)
 }
 
-# the margin that every path through a swapped cell keeps: one swap's delay
-# step at the slow corner above the worst slack as this session times it.
-# The top takes the margin that its release 3.0 layout gave, read before the
-# partition's views changed, and writes it in a session of its own
-if {[info exists ::env(MARGIN_PS)]} {
-    set margin $::env(MARGIN_PS)
-} else {
-    set margin [expr {[worst_slack -max] + $::env(STEP_PS)}]
-}
-if {[info exists ::env(MARGIN_FILE)]} {
-    set out [open $::env(MARGIN_FILE) w]
-    puts $out [format %.1f $margin]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# every endpoint's setup slack before any swap, to compare with sign-off's
+if {[info exists ::env(ENDPOINTS)]} {
+    set out [open $::env(ENDPOINTS) w]
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 300] {
+        puts $out [format "%s\t%.3f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
     close $out
-    puts [format "recovery: margin %.1f ps, worst setup slack %.1f ps" $margin [worst_slack -max]]
     exit
 }
 
-# the srams have a typical view alone; their late arcs are timed here at
-# the slow corner's delay ratio, so that no swap spends bank-loop slack
-# that the view may not hold
-if {$::env(SRAM_CELLS) ne ""} {
-    set_timing_derate -late -cell_delay $::env(SRAM_LATE_DERATE) [get_lib_cells $::env(SRAM_CELLS)]
+# the margin that every path through a swapped cell keeps, in this
+# session's timing (Implementation plan, Release 3.1, Margin)
+set margin $::env(MARGIN_PS)
+
+# the srams have a typical view alone, which the constraints derate. In a
+# second timing their late arcs slow at SS as the kit's logic does, and
+# there too every path keeps one step above that timing's worst slack, or
+# where it stood if it was under that already, so that the recovery spends
+# no slack that a slower sram would need
+proc sram_derate {derate} {
+    set_timing_derate -late -cell_delay $derate [get_lib_cells $::env(SRAM_CELLS)]
 }
 
 # boundary pins timed as the flat cluster times them, where that is later
 # than the partition's own budget; their paths are the top's in its own
-# sign-off, so they keep the top's margin
+# sign-off, so they keep the boundary margin
 proc boundary_constraints {file} {
     set budgets $::results/$::stage.budgets.sdc
     write_sdc -no_timestamp $budgets
@@ -81,7 +83,7 @@ proc boundary_constraints {file} {
     foreach line $sdc {
         eval $line
     }
-    puts [format "recovery: %d boundary pins timed from the flat cluster, with the top's margin of %.1f ps" \
+    puts [format "recovery: %d boundary pins timed from the flat cluster, with a margin of %.1f ps" \
         $adjusted $::env(BOUNDARY_MARGIN_PS)]
 }
 
@@ -137,16 +139,42 @@ proc touched_pins {inst} {
     return $pins
 }
 
+# the top holds the buffer on each input port against removal by repair; a
+# swap keeps it
+proc is_port_buffer {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc set_master {inst master} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $held
+}
+
 # never swapped: the clock tree and clock gates (any cell that drives a
 # clock), spares, held cells such as the revision ties, ties, macros and
 # cells without a view
 proc candidate {inst} {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch]} {
+    if {[$master isBlock] || ([$inst isDoNotTouch] && ![is_port_buffer $inst])} {
         return 0
     }
     set name [$master getName]
     if {[string match TIE* $name] || [string match $::spare_prefix* [$inst getName]]} {
+        return 0
+    }
+    # the reset synchronizers' flip-flops keep their flavour, since a slower
+    # stage resolves metastability later, which no timing shows
+    if {[regexp {^(DFF|DHL|DLL|ICG)} $name]} {
         return 0
     }
     if {[next_master $name] eq ""} {
@@ -180,6 +208,16 @@ set baseline_hold [endpoints_below min $hold_margin]
 set baseline_limits [limit_violations]
 set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
+sram_derate $::env(SRAM_STRESS_DERATE)
+set start_stress [worst_slack -max]
+set stress_margin [expr {$start_stress + $::env(STEP_PS)}]
+set baseline_stress [endpoints_below max $stress_margin]
+sram_derate $::env(SRAM_DERATE)
+if {abs([worst_slack -max] - $start_setup) > 1e-3} {
+    error "recovery: the constraints' sram derate is not $::env(SRAM_DERATE)"
+}
+puts [format "recovery: with the srams at the logic's SS ratio, worst setup slack %.1f ps, margin %.1f ps" \
+    $start_stress $stress_margin]
 puts [format "recovery: start setup %.1f ps, hold %.1f ps, %d endpoints under %.1f ps, limits %s" \
     $start_setup $start_hold [dict size $baseline_setup] $margin $baseline_limits]
 
@@ -201,16 +239,27 @@ proc new_misses {delay baseline threshold worst} {
     return $misses
 }
 
+# each swapped cell: its masters from the start, and the round of its last
+# swap
 set swapped [dict create]
+set round 0
 
+# a cell goes back one flavour, and only where this round swapped it, since
+# the rounds before ended clean
 proc undo {inst} {
-    global swapped
+    global swapped round
     set name [$inst getName]
-    if {![dict exists $swapped $name]} {
+    if {![dict exists $swapped $name] || [dict get $swapped $name round] != $round} {
         return 0
     }
-    $inst swapMaster [$::db findMaster [lindex [dict get $swapped $name] 0]]
-    dict unset swapped $name
+    set masters [dict get $swapped $name masters]
+    set_master $inst [$::db findMaster [lindex $masters end-1]]
+    if {[llength $masters] == 2} {
+        dict unset swapped $name
+    } else {
+        dict set swapped $name masters [lrange $masters 0 end-1]
+        dict set swapped $name round -1
+    }
     return 1
 }
 
@@ -248,9 +297,6 @@ proc repair_round {} {
     for {set pass 1} {$pass <= 10} {incr pass} {
         set setup [new_misses max $baseline_setup $margin $::start_setup]
         set hold [new_misses min $baseline_hold $hold_margin $::start_hold]
-        if {![llength $setup] && ![llength $hold]} {
-            return
-        }
         set undone 0
         foreach pin $setup {
             incr undone [undo_path max $pin]
@@ -258,9 +304,18 @@ proc repair_round {} {
         foreach pin $hold {
             incr undone [undo_path min $pin]
         }
-        puts "recovery: [llength $setup] setup and [llength $hold] hold endpoints under their floor, $undone swaps undone"
+        sram_derate $::env(SRAM_STRESS_DERATE)
+        set stress [new_misses max $::baseline_stress $::stress_margin $::start_stress]
+        foreach pin $stress {
+            incr undone [undo_path max $pin]
+        }
+        sram_derate $::env(SRAM_DERATE)
+        if {![llength $setup] && ![llength $hold] && ![llength $stress]} {
+            return
+        }
+        puts "recovery: [llength $setup] setup, [llength $hold] hold and [llength $stress] sram-ratio endpoints under their floor, $undone swaps undone"
         if {$undone == 0} {
-            error "recovery: endpoints under their floor with no swap to undo: [lrange [concat $setup $hold] 0 4]"
+            error "recovery: endpoints under their floor with no swap to undo: [lrange [concat $setup $hold $stress] 0 4]"
         }
     }
     error "recovery: endpoints still under their floor after 10 passes"
@@ -322,6 +377,7 @@ proc swap_kept {own neighbours own_setup near_setup near_hold} {
 
 proc swap_round {label filter} {
     global swapped margin block
+    incr ::round
     set ranked {}
     foreach inst [$block getInsts] {
         if {![candidate $inst] || ![{*}$filter $inst]} continue
@@ -338,16 +394,19 @@ proc swap_round {label filter} {
         set near_hold [slacks_of [concat $own $neighbours] min]
         set from [[$inst getMaster] getName]
         set to [next_master $from]
-        $inst swapMaster $to
+        set_master $inst $to
         if {![swap_kept $own $neighbours $before $near_setup $near_hold]} {
-            $inst swapMaster [$::db findMaster $from]
+            set_master $inst [$::db findMaster $from]
             continue
         }
         set name [$inst getName]
         if {[dict exists $swapped $name]} {
-            set from [lindex [dict get $swapped $name] 0]
+            dict set swapped $name masters [concat [dict get $swapped $name masters] [$to getName]]
+        } else {
+            dict set swapped $name masters [list $from [$to getName]]
         }
-        dict set swapped $name [list $from [$to getName] $before [worst_slack_of $own]]
+        dict set swapped $name round $::round
+        dict set swapped $name before $before
         incr kept
     }
     puts "recovery: $label, [llength $ranked] cells with the margin, $kept swapped"
@@ -380,15 +439,24 @@ set end_setup [worst_slack -max]
 set end_hold [worst_slack -min]
 puts [format "recovery: end setup %.1f ps, hold %.1f ps, %d cells swapped, limits %s" \
     $end_setup $end_hold [dict size $swapped] [limit_violations]]
-if {$end_setup < $start_setup - 1e-3 || $end_hold < $start_hold - 1e-3} {
+sram_derate $::env(SRAM_STRESS_DERATE)
+set end_stress [worst_slack -max]
+sram_derate $::env(SRAM_DERATE)
+puts [format "recovery: with the srams at the logic's SS ratio, worst setup slack %.1f ps, at the start %.1f ps" \
+    $end_stress $start_stress]
+if {$end_setup < $start_setup - 1e-3 || $end_hold < $start_hold - 1e-3 || $end_stress < $start_stress - 1e-3} {
     error "recovery: worst slack fell"
 }
 
+# the swaps with the slack through each cell before its last swap and at
+# the end
 set out [open $::env(SWAPS) w]
 puts $out "instance\tfrom\tto\tslack_before_ps\tslack_after_ps"
 dict for {name entry} $swapped {
-    lassign $entry from to before after
-    puts $out [format "%s\t%s\t%s\t%.1f\t%.1f" $name $from $to $before $after]
+    set masters [dict get $entry masters]
+    set inst [$block findInst $name]
+    puts $out [format "%s\t%s\t%s\t%.1f\t%.1f" $name [lindex $masters 0] [lindex $masters end] \
+        [dict get $entry before] [worst_slack_of [signal_pins $inst]]]
 }
 close $out
 

@@ -10,6 +10,7 @@ source scripts/read_levels.tcl
 set table [open $::env(BOUNDARY) w]
 puts $table "port\tdirection\tslack_ps\tcopy"
 set ports 0
+set pin_slacks {}
 set first [lindex $copies 0]
 foreach pin [get_pins $first/*] {
     set port [string range [get_full_name $pin] [string length $first/] end]
@@ -20,6 +21,7 @@ foreach pin [get_pins $first/*] {
     foreach copy $copies {
         set slack [get_property [sta::find_pin $copy/$port] slack_max]
         if {$slack eq "INF" || $slack eq ""} continue
+        lappend pin_slacks [format "%s/%s\t%.3f" $copy $port $slack]
         if {![string is double -strict $slack]} {
             error "boundary: unread slack '$slack' at $copy/$port"
         }
@@ -36,6 +38,9 @@ foreach pin [get_pins $first/*] {
     incr ports
 }
 close $table
+set out [open $::env(PIN_SLACKS) w]
+puts $out [join $pin_slacks \n]
+close $out
 if {$ports == 0} {
     error "boundary: no pins on $first"
 }
