@@ -478,6 +478,43 @@ reports and the own checks' reports differ by grade, and integration must
 take the SDC of the grade that the part is tested for. Each folder's
 comparison with its runs passed (0 of 45 items differ in each).
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with cells swapped to a higher threshold voltage
+of the same footprint, on the routed layout of each level, for lower
+leakage. No function changes: the RTL, the register map and ``CL_ID``
+(0x4d505330) are release 3.0's, so software cannot tell the two releases
+apart. Every cell keeps its place and orientation, every wire, via and pin
+stands as in release 3.0, and the pin map above is release 3.0's. Integration
+must take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 3.1
+   * - masks
+     - the threshold-voltage implant layers alone (SLVT 97/0, LVT 98/0);
+       every metal and via layer and every other base layer is release
+       3.0's
+   * - partition GDS, final netlists, Liberty at SS, TT and FF
+     - new (cell masters change); the arcs are slower where cells were
+       swapped
+   * - partition abstract LEF, top abstract LEF, bump map and grid
+     - unchanged
+   * - top GDS, final netlists
+     - new
+   * - SPEF
+     - release 3.0's parasitics; only the driver cells that each net names
+       change
+   * - SDC
+     - release 3.0's
+
+``make handoff`` builds the two grades' folders from the recovered runs,
+``build/handoff_recovered/`` at 850 MHz and ``build/handoff_recovered_1ghz/``
+at 1.0 GHz, each with the contents and comparison that release 3.0's had.
+
 Base revision 3
 ---------------
 
