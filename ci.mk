@@ -17,10 +17,11 @@ ci:
 
 # release 3.0 rebuilt and held to its digests, the recovery of each level
 # and its sign-off at both grades, the project's own checks at 850 MHz and
-# those that depend on the period at 1.0 GHz, the leakage bounds, the
-# floorplan checks of both levels with their pins, and the spare chain
-# faults; a failing step does not stop the later ones
+# those that depend on the period at 1.0 GHz, the leakage bounds, each
+# rail's drop, the masks against release 3.0's, the floorplan checks of both
+# levels with their pins, and the spare chain faults; a failing step does
+# not stop the later ones
 .PHONY: signoff
 signoff:
 	@scripts/ci_steps $(BUILD)/signoff_steps release-3-0 signoff-partition-recovered signoff-cluster-recovered \
-		checks-both leakage-bounds ir-rails check-partition check-cluster-recovered spare-chain-faults
+		checks-both leakage-bounds ir-rails mask-layers check-partition check-cluster-recovered spare-chain-faults

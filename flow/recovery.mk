@@ -232,3 +232,13 @@ ir-rails:
 	@status=0; \
 	$(foreach run,$(RECOVERED_RUNS),python3 scripts/ir_rails.py $(BUILD)/signoff/$(run) $(RECOVERY_RAILS_$(run)) || status=1;) \
 	exit $$status
+
+# release 3.0's layout against the recovery's at each level, cell by cell
+# and layer by layer, where only the flavours of placed cells may change
+.PHONY: mask-layers
+mask-layers: $(PARTITION)/final.gds $(PARTITION)/recover.gds $(PARTITION)/recover.swaps.tsv \
+		$(CLUSTER)/final.gds $(CLUSTER)/recover.gds $(CLUSTER)/recover.swaps.tsv scripts/gds_compare.py
+	@$(PYTHON_KLAYOUT) scripts/gds_compare.py $(PARTITION)/final.gds $(PARTITION)/recover.gds \
+		--swaps $(PARTITION)/recover.swaps.tsv
+	@$(PYTHON_KLAYOUT) scripts/gds_compare.py $(CLUSTER)/final.gds $(CLUSTER)/recover.gds \
+		--swaps $(CLUSTER)/recover.swaps.tsv --swaps mps_partition=$(PARTITION)/recover.swaps.tsv
