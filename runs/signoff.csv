@@ -35,6 +35,42 @@ mps_cluster_1ghz,setup_slack_ns,0.056098
 mps_cluster_1ghz,synth_cells,13031
 mps_cluster_1ghz,timed_endpoints,26513
 mps_cluster_1ghz,wire_length_um,296950
+mps_cluster_recovered,bench_cluster_records_per_cycle,8
+mps_cluster_recovered,bench_event_latency_cycles,10
+mps_cluster_recovered,bench_partition_records_per_cycle,2
+mps_cluster_recovered,bench_workload_window_end_ns,4891
+mps_cluster_recovered,bench_workload_window_start_ns,1361.51
+mps_cluster_recovered,cell_area_um2,3187.38
+mps_cluster_recovered,core_area_um2,104401
+mps_cluster_recovered,die_area_um2,105817
+mps_cluster_recovered,excepted_endpoints,1151
+mps_cluster_recovered,exceptions,9
+mps_cluster_recovered,hold_slack_ns,0.009847
+mps_cluster_recovered,max_delays_ns,2.1765
+mps_cluster_recovered,period_ns,1.1765
+mps_cluster_recovered,power_mw,85.5057
+mps_cluster_recovered,setup_slack_ns,0.0923
+mps_cluster_recovered,synth_cells,13031
+mps_cluster_recovered,timed_endpoints,26513
+mps_cluster_recovered,wire_length_um,296950
+mps_cluster_recovered_1ghz,bench_cluster_records_per_cycle,8
+mps_cluster_recovered_1ghz,bench_event_latency_cycles,10
+mps_cluster_recovered_1ghz,bench_partition_records_per_cycle,2
+mps_cluster_recovered_1ghz,bench_workload_window_end_ns,4157.25
+mps_cluster_recovered_1ghz,bench_workload_window_start_ns,1157.25
+mps_cluster_recovered_1ghz,cell_area_um2,3187.38
+mps_cluster_recovered_1ghz,core_area_um2,104401
+mps_cluster_recovered_1ghz,die_area_um2,105817
+mps_cluster_recovered_1ghz,excepted_endpoints,1151
+mps_cluster_recovered_1ghz,exceptions,9
+mps_cluster_recovered_1ghz,hold_slack_ns,0.009847
+mps_cluster_recovered_1ghz,max_delays_ns,1
+mps_cluster_recovered_1ghz,period_ns,1
+mps_cluster_recovered_1ghz,power_mw,100.684
+mps_cluster_recovered_1ghz,setup_slack_ns,0.056113
+mps_cluster_recovered_1ghz,synth_cells,13031
+mps_cluster_recovered_1ghz,timed_endpoints,26513
+mps_cluster_recovered_1ghz,wire_length_um,296950
 mps_partition,bench_cluster_records_per_cycle,8
 mps_partition,bench_event_latency_cycles,10
 mps_partition,bench_partition_records_per_cycle,2
@@ -69,3 +105,37 @@ mps_partition_1ghz,setup_slack_ns,0.025043
 mps_partition_1ghz,synth_cells,26513
 mps_partition_1ghz,timed_endpoints,37978
 mps_partition_1ghz,wire_length_um,281349
+mps_partition_recovered,bench_cluster_records_per_cycle,8
+mps_partition_recovered,bench_event_latency_cycles,10
+mps_partition_recovered,bench_partition_records_per_cycle,2
+mps_partition_recovered,bench_workload_window_end_ns,4891
+mps_partition_recovered,bench_workload_window_start_ns,1361.51
+mps_partition_recovered,cell_area_um2,5301.27
+mps_partition_recovered,core_area_um2,15423.8
+mps_partition_recovered,die_area_um2,15997.7
+mps_partition_recovered,excepted_endpoints,0
+mps_partition_recovered,exceptions,2
+mps_partition_recovered,hold_slack_ns,0.006871
+mps_partition_recovered,period_ns,1.1765
+mps_partition_recovered,power_mw,19.0998
+mps_partition_recovered,setup_slack_ns,0.128632
+mps_partition_recovered,synth_cells,26513
+mps_partition_recovered,timed_endpoints,37978
+mps_partition_recovered,wire_length_um,281349
+mps_partition_recovered_1ghz,bench_cluster_records_per_cycle,8
+mps_partition_recovered_1ghz,bench_event_latency_cycles,10
+mps_partition_recovered_1ghz,bench_partition_records_per_cycle,2
+mps_partition_recovered_1ghz,bench_workload_window_end_ns,4157.25
+mps_partition_recovered_1ghz,bench_workload_window_start_ns,1157.25
+mps_partition_recovered_1ghz,cell_area_um2,5301.27
+mps_partition_recovered_1ghz,core_area_um2,15423.8
+mps_partition_recovered_1ghz,die_area_um2,15997.7
+mps_partition_recovered_1ghz,excepted_endpoints,0
+mps_partition_recovered_1ghz,exceptions,2
+mps_partition_recovered_1ghz,hold_slack_ns,0.006871
+mps_partition_recovered_1ghz,period_ns,1
+mps_partition_recovered_1ghz,power_mw,22.4938
+mps_partition_recovered_1ghz,setup_slack_ns,0.025043
+mps_partition_recovered_1ghz,synth_cells,26513
+mps_partition_recovered_1ghz,timed_endpoints,37978
+mps_partition_recovered_1ghz,wire_length_um,281349
