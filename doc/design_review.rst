@@ -980,4 +980,18 @@ again before the recorded run.
      - low
      - The figure is printed to 1 nW.
      - ``make leakage-bounds``.
+   * - L16
+     - Found in the recorded run, not by the reader: the stage times
+       functional mode alone. In shift mode ``test_mode`` bypasses the reset
+       synchronizer, so ``core_rst_n`` drives the reset tree directly under
+       the 1,000 ps bound; in functional mode that tree starts at the
+       synchronizer's register and had slack to spare, and its buffers were
+       swapped to RVT. The top's shift setup slack at SS fell from +267.9 ps
+       to +92.3 ps (``core_rst_n`` to ``u_spill_engine.read_pointer[4]``),
+       which is also the 850 MHz configuration's worst setup slack.
+     - medium
+     - Not fixed in release 3.1: the slack is positive and no bound of the
+       release's is missed. A later recovery should time shift mode too, or
+       keep the cells of paths that shift mode times.
+     - The top's sign-off ``slack`` in shift mode at both grades.
 

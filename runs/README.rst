@@ -470,3 +470,53 @@ reports, the diagnosis and what followed.
      - not run
      - not measured
      - release_3_0
+   * - first recovery trial, SRAM arcs at the logic's SS ratio alone
+     - both
+     - recovery in the development build, partition signed off at both grades
+     - +25.0 (partition, 1.0 GHz)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_3_1
+   * - release 3.1 at 1.0 GHz, recovered
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_3_1
+   * - release 3.1 at 850 MHz, the same layout
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +128.6
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_3_1
+   * - release 3.1 at 1.0 GHz, recovered
+     - top
+     - sign-off, SIGNOFF PASS
+     - +56.1 (shift +92.3)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - release_3_1
+   * - release 3.1 at 850 MHz, the same layout
+     - top
+     - sign-off, SIGNOFF PASS
+     - +92.3 (shift; func +232.6)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - release_3_1
