@@ -1226,7 +1226,9 @@ to a count derived for a repair). ``cells_resized`` is reported. Goals hold
 each level at 1.0 GHz to release 3.0's setup slack at SS, hold slack at FF,
 power at TT and IR drop, and to the leakage bounds below where sign-off
 gives the figure. ``make leakage-bounds`` holds the SS figures and the
-cluster's, and flat timing at 1.0 GHz must keep release 3.0's +25.0 ps.
+cluster's, ``make ir-rails`` holds each rail to release 3.0's drop, ``make
+mask-layers`` compares each level's GDS with release 3.0's cell by cell and
+layer by layer, and flat timing at 1.0 GHz must keep release 3.0's +25.0 ps.
 
 Bounds
 ~~~~~~
