@@ -579,3 +579,11 @@ Not checked
 - Hold at the partition's boundary is judged by the top's sign-off and the
   flat timing, not by the recovery (L14).
 - DRC is judged on sampled windows, as in release 3.0.
+
+Hand-off
+--------
+
+``make handoff`` built ``build/handoff_recovered/`` and
+``build/handoff_recovered_1ghz/`` from the recorded runs (233 and 194 s), and
+each comparison passed (0 of 45 items differ); the release clone repeated
+both (Release runs).

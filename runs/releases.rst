@@ -27,9 +27,66 @@ and signs off there depends on the release:
        metal change and compares its layers
    * - ``a836318``
      - rebuilds release 3.0 and signs off each level at both grades
+   * - ``d276a4b``
+     - rebuilds release 3.0, holds it to its digests
+       (``runs/release_3_0.sha256``), applies the recovery to both levels
+       and signs off each at both grades
 
 The metal flow of release 2.1 left the main line when its change was folded
 into the sources, so it runs only at that release's commit.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit ``d276a4b``; after the recorded run's sources it adds
+the mask comparison, a document and the recorded figures. The clean
+clone was made at that commit and ``make signoff SIGNOFF_FLAGS=--release``
+ran there from 09:47 to 11:53 UTC on 2026-12-27, beside the recorded run's
+own checks and a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``release-3-0``: both levels of release 3.0 from the committed files,
+       held to ``runs/release_3_0.sha256``
+     - both final DEFs match
+     - 155 seconds
+   * - ``signoff-partition-recovered``: the partition's recovery, its GDS and
+       views, and ``signoff run --release`` at 850 MHz and at 1.0 GHz side
+       by side
+     - SIGNOFF PASS in both, ``lock``, ``goals`` and ``record`` passing
+     - 26 minutes
+   * - ``signoff-cluster-recovered``: the top's recovery and GDS, and
+       ``signoff run --release`` at both grades side by side
+     - SIGNOFF PASS in both, ``lock``, ``levels``, ``goals`` and ``record``
+       passing
+     - 42 minutes
+   * - ``checks-both``: the own checks at 850 MHz and at 1.0 GHz side by side
+     - all passed
+     - 35 minutes
+   * - ``leakage-bounds``, ``ir-rails``, ``mask-layers``
+     - all passed: 164.5, 725.8 and 76.2 uW within their bounds, no rail
+       higher than release 3.0's, only the listed flavours changed
+     - 19 minutes
+   * - ``check-partition``, ``check-cluster-recovered``,
+       ``spare-chain-faults``
+     - all passed
+     - 73 seconds
+
+``runs/signoff.csv`` was unchanged after the run (review case L2). The release's recovered DEFs and netlists of both levels are byte for
+byte those of the recorded run; ``runs/release_3_1.sha256`` holds the DEFs'
+digests.
+``make handoff`` in the same clone then built both hand-off folders,
+``build/handoff_recovered/`` in 179 seconds and
+``build/handoff_recovered_1ghz/`` in 195, and each comparison passed (0 of 45
+items differ).
+
+CI (``.ci/run`` with an empty ``HOME``) passed 10 of 10 on a fresh clone of
+``8201ad8``, which changes documents only after ``d276a4b``, in 14.6 minutes
+with the release run going on beside it.
 
 Release 3.0
 -----------
