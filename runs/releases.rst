@@ -86,7 +86,9 @@ items differ).
 
 CI (``.ci/run`` with an empty ``HOME``) passed 10 of 10 on a fresh clone of
 ``8201ad8``, which changes documents only after ``d276a4b``, in 14.6 minutes
-with the release run going on beside it.
+with the release run going on beside it. It passed 10 of 10 again on a fresh clone of
+``8ecc5ce``, the documents of this record, in 12.7 minutes on an otherwise
+idle machine.
 
 Release 3.0
 -----------
