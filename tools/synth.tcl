@@ -17,7 +17,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# the product's defines, the bank count among them
+set rtl_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend rtl_options -define $define
+    }
+}
+read_rtl -top $top {*}$rtl_options {*}$::env(RTL_FILES)
 link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
