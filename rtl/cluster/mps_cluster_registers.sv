@@ -42,8 +42,12 @@ module mps_cluster_registers (
 
   localparam int COUNTERS = 5;
 
-  // base revision 3, metal revision 0
-  localparam logic [7:0] REVISION = 8'h30;
+  // the part number tells the products apart by their bank count ("MPS"
+  // for four banks, "MP8" for eight); base revision 3 of the four-bank
+  // product, base revision 4 of the eight-bank one, metal revision 0
+  localparam int NUM_BANKS = mps_config_pkg::NUM_BANKS;
+  localparam logic [23:0] PART = (NUM_BANKS == 4) ? 24'h4d5053 : {16'h4d50, 8'h30 + 8'(NUM_BANKS)};
+  localparam logic [7:0] REVISION = (NUM_BANKS == 4) ? 8'h30 : 8'h40;
 
   logic                      accept;
   logic                      cluster_access;
@@ -218,7 +222,7 @@ module mps_cluster_registers (
   // read data
   always_comb begin
     case (offset)
-      10'h000: read_value = {24'h4d5053, revision};
+      10'h000: read_value = {PART, revision};
       10'h001: read_value = {31'd0, spill_enable};
       10'h002: read_value = {28'd0, sweep_waiting, credit_overflow, init_busy, sweep_busy};
       10'h003: read_value = age_interval;

@@ -1,5 +1,5 @@
 module mps_partition #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = mps_config_pkg::NUM_BANKS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,29 @@
+{
+  "top": "mps_cluster",
+  "files": ["rtl/common/*.sv", "rtl/partition/*.sv", "rtl/cluster/*.sv"],
+  "inc": [],
+  "defines": ["MPS_NUM_BANKS=8"],
+  "clocks": [{"port": "core_clk", "period_ns": 1.1765, "target_ns": 1.1765},
+             {"port": "axi_clk", "period_ns": 2.353, "target_ns": 2.353}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mps_cluster_tb",
+    "files": ["tb/mps_tb_pkg.sv", "tb/mps_bench_pkg.sv", "tb/mps_cluster_tb.sv"],
+    "inc": [],
+    "defines": ["MPS_NUM_BANKS=8"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_traffic",
+                 "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=registers +next=mute", "+test=drops +next=saturated", "+test=spill", "+test=mbist",
+                 "+test=mbist_fault +sram_fault=u_partition3.g_bank[6].u_lat_bank", "+test=reservoir",
+                 "+test=hazards", "+test=random +seed=3"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mps_tb_pkg.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "mps_partition"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/mps_cluster_func.sdc", "constraints/mps_cluster_shift.sdc"]},
+  "goal": {"figure": "bench_cluster_records_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
