@@ -14,6 +14,7 @@ endif
 
 include tools/tools.mk
 include flow/common/platform.mk
+include flow/product.mk
 -include model/model.mk
 -include flow/partition/backend.mk
 -include flow/cluster.mk
@@ -49,7 +50,7 @@ PARTITION_SRAM_LIBS := $(PARTITION_SRAMS:%=$(VIEWS)/%.lib)
 PARTITION_SRAM_LEFS := $(PARTITION_SRAMS:%=$(LEF_DIR)/%.lef)
 PARTITION_SDC := $(PARTITION_FUNC_SDC) constraints/mps_partition_shift.sdc constraints/mps_partition_clock.sdc
 PARTITION_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
-PARTITION_PIN_LIST := flow/partition/pins.tsv
+PARTITION_PIN_LIST := flow/partition/pins$(PRODUCT).tsv
 
 partition_env = DESIGN=mps_partition RESULTS=$(PARTITION) \
 	SLOW_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" \
@@ -58,13 +59,13 @@ partition_env = DESIGN=mps_partition RESULTS=$(PARTITION) \
 	SIGNAL_LAYERS=M2-M6 PNR_HOOKS=$(PNR_HOOKS) PIN_LIST=$(PARTITION_PIN_LIST)
 
 $(PARTITION)/synth.key: $(PARTITION_SRAM_LIBS) FORCE
-	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS)' \
+	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS) $(RTL_DEFINES)' \
 		$(STAMP) $@ $(PARTITION_RTL) $(SYNTH_SCRIPT) $(PARTITION_SDC) $(PARTITION_SRAM_LIBS)
 
 $(PARTITION)/synth.v $(PARTITION)/stages &: $(PARTITION)/synth.key
 	@echo "synthesis: mps_partition"
 	@DESIGN=mps_partition RESULTS=$(PARTITION) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" RTL_FILES="$(PARTITION_RTL)" \
+	SYNTH_LIBS="$(SLOW_LIBS) $(PARTITION_SRAM_LIBS)" RTL_FILES="$(PARTITION_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(PARTITION_FUNC_SDC) \
 		$(call SYNTH_RUN,$(PARTITION)) > $(PARTITION)/synth.log 2>&1 \
 		|| { tail -20 $(PARTITION)/synth.log; exit 1; }
@@ -89,17 +90,36 @@ $(eval $(call partition_stage,grid,floorplan.odb,))
 $(eval $(call partition_stage,scan,grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call partition_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/common/spares.tcl))
 
+# a new outline's pin list: the floorplan places the pins by its own rule
+# in a folder of its own, and the list is written from that layout
+PARTITION_PIN_PLAN := $(PARTITION)_pin_plan
+
+.PHONY: pin-list-partition
+pin-list-partition: $(PARTITION)/synth.v $(PARTITION_SRAM_LIBS) flow/partition/floorplan.tcl flow/partition/pin_plan.tcl
+	@mkdir -p $(PARTITION_PIN_PLAN)
+	@$(partition_env) PIN_LIST= RESULTS=$(PARTITION_PIN_PLAN) STAGE=floorplan INPUT=$(PARTITION)/synth.v \
+		$(call PNR_RUN,flow/partition/floorplan.tcl,$(PARTITION_PIN_PLAN)/floorplan.log) > /dev/null \
+		|| { tail -20 $(PARTITION_PIN_PLAN)/floorplan.log; exit 1; }
+	python3 scripts/pin_list.py write $(PARTITION_PIN_PLAN)/floorplan.def $(PARTITION_PIN_LIST) \
+		--source "the floorplan of mps_partition$(PRODUCT) with pins by the floorplan's rule"
+
 synth-partition: $(PARTITION)/synth.v
 
 place-partition: $(PARTITION)/place.odb
 
-# the layout is signed off at both grades; the early check takes the
-# 1.0 GHz grade, for which the layout is built
+# the four-bank layout is signed off at both grades, and the early check
+# takes the 1.0 GHz grade, for which it is built; the derivative has the
+# 850 MHz grade alone
+ifeq ($(BANKS),4)
 SIGNOFF_PARTITION := signoff/mps_partition_1ghz.toml
 SIGNOFF_PARTITION_GRADES := signoff/mps_partition.toml signoff/mps_partition_1ghz.toml
+else
+SIGNOFF_PARTITION := signoff/mps_partition$(PRODUCT).toml
+SIGNOFF_PARTITION_GRADES := $(SIGNOFF_PARTITION)
+endif
 
 early-partition: $(PARTITION)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(THREADS) --early $(PARTITION)/place.def --out $(BUILD)/signoff/mps_partition_1ghz.early
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) -j $(THREADS) --early $(PARTITION)/place.def --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_PARTITION))).early
 
 image-partition: $(PARTITION)/place.png
 

@@ -55,7 +55,7 @@ CLUSTER_SRAM_LIBS := $(CLUSTER_SRAMS:%=$(VIEWS)/%.lib)
 CLUSTER_SRAM_LEFS := $(CLUSTER_SRAMS:%=$(LEF_DIR)/%.lef)
 CLUSTER_SDC := $(CLUSTER_FUNC_SDC) constraints/mps_cluster_shift.sdc constraints/mps_cluster_clock.sdc
 CLUSTER_FLOW := flow/common/setup.tcl flow/common/report.tcl $(PNR_HOOKS)
-CLUSTER_PIN_LIST := flow/cluster/pins.tsv
+CLUSTER_PIN_LIST := flow/cluster/pins$(PRODUCT).tsv
 
 # the partitions are black boxes with their slow view, read last because
 # the first library sets the units
@@ -73,14 +73,14 @@ cluster_env = DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) \
 	PIN_LIST=$(CLUSTER_PIN_LIST)
 
 $(CLUSTER)/synth.key: $(CLUSTER_SRAM_LIBS) $(PARTITION_VIEWS_BUILT) FORCE
-	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS)' \
+	@STAMP_TEXT='$(value SYNTH_RUN) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(SLOW_LIBS) $(RTL_DEFINES)' \
 		$(STAMP) $@ $(CLUSTER_RTL) $(SYNTH_SCRIPT) $(CLUSTER_SDC) $(CLUSTER_SRAM_LIBS) \
 		$(PARTITION_VIEWS)/mps_partition_slow.lib
 
 $(CLUSTER)/synth.v: $(CLUSTER)/synth.key
 	@echo "synthesis: mps_cluster"
 	@DESIGN=mps_cluster RESULTS=$(CLUSTER) THREADS=$(CLUSTER_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	SYNTH_LIBS="$(CLUSTER_LIBS)" RTL_FILES="$(CLUSTER_RTL)" \
+	SYNTH_LIBS="$(CLUSTER_LIBS)" RTL_FILES="$(CLUSTER_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(CLUSTER_FUNC_SDC) \
 		$(call SYNTH_RUN,$(CLUSTER)) > $(CLUSTER)/synth.log 2>&1 \
 		|| { tail -20 $(CLUSTER)/synth.log; exit 1; }
@@ -104,6 +104,19 @@ $(eval $(call cluster_stage,floorplan,synth.v,flow/common/ties.tcl flow/common/p
 $(eval $(call cluster_stage,grid,floorplan.odb,))
 $(eval $(call cluster_stage,scan,grid.odb,flow/common/scan_swap.tcl))
 $(eval $(call cluster_stage,place,scan.odb,flow/common/scan_stitch.tcl flow/common/spares.tcl flow/cluster/scan_chains.tcl))
+
+# a new outline's pin list: the floorplan places the pins by its own rule
+# in a folder of its own, and the list is written from that layout
+CLUSTER_PIN_PLAN := $(CLUSTER)_pin_plan
+
+.PHONY: pin-list-cluster
+pin-list-cluster: $(CLUSTER)/synth.v flow/cluster/floorplan.tcl flow/cluster/pin_plan.tcl
+	@mkdir -p $(CLUSTER_PIN_PLAN)
+	@$(cluster_env) PIN_LIST= RESULTS=$(CLUSTER_PIN_PLAN) STAGE=floorplan INPUT=$(CLUSTER)/synth.v \
+		$(call CLUSTER_PNR_RUN,flow/cluster/floorplan.tcl,$(CLUSTER_PIN_PLAN)/floorplan.log) > /dev/null \
+		|| { tail -20 $(CLUSTER_PIN_PLAN)/floorplan.log; exit 1; }
+	python3 scripts/pin_list.py write $(CLUSTER_PIN_PLAN)/floorplan.def $(CLUSTER_PIN_LIST) \
+		--source "the floorplan of mps_cluster$(PRODUCT) with pins by the floorplan's rule"
 
 synth-cluster: $(CLUSTER)/synth.v
 
@@ -181,22 +194,28 @@ $(CLUSTER_BUMP_MAP): $(CLUSTER)/grid.odb scripts/bump_map.tcl
 
 bumps-cluster: $(CLUSTER_BUMP_MAP)
 
-# the layout is signed off at both grades; the early check takes the
-# 1.0 GHz grade, for which the layout is built
+# the four-bank layout is signed off at both grades, and the early check
+# takes the 1.0 GHz grade, for which it is built; the derivative has the
+# 850 MHz grade alone
+ifeq ($(BANKS),4)
 SIGNOFF_CLUSTER := signoff/mps_cluster_1ghz.toml
 SIGNOFF_CLUSTER_GRADES := signoff/mps_cluster.toml signoff/mps_cluster_1ghz.toml
+else
+SIGNOFF_CLUSTER := signoff/mps_cluster$(PRODUCT).toml
+SIGNOFF_CLUSTER_GRADES := $(SIGNOFF_CLUSTER)
+endif
 
 # the top's check of its levels reads the partition's own sign-off run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-cluster: final-cluster $(CLUSTER_BUMP_MAP)
-	@for run in mps_partition mps_partition_1ghz; do \
+	@for run in $(basename $(notdir $(SIGNOFF_PARTITION_GRADES))); do \
 		test -f $(BUILD)/signoff/$$run/report.json \
 		|| { echo "signoff-cluster: the partition has no sign-off run $$run; make signoff-partition first"; exit 1; }; \
 	done
 	@scripts/signoff_grades $(SIGNOFF) $(CLUSTER_BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_CLUSTER_GRADES)
 
 early-cluster: $(CLUSTER)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/mps_cluster_1ghz.early
+	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CLUSTER))).early
 
 image-cluster: $(CLUSTER)/place.png
 

@@ -176,8 +176,12 @@ foreach partition $partitions {
 # the partition pins that they feed, the event stream over the merge and
 # the spill link over the spill engine on the north edge, axi, clocks,
 # resets and test on the west edge beside the shared strip
-source flow/common/pins.tcl
-place_listed_pins $::env(PIN_LIST)
+if {$::env(PIN_LIST) ne ""} {
+    source flow/common/pins.tcl
+    place_listed_pins $::env(PIN_LIST)
+} else {
+    source flow/cluster/pin_plan.tcl
+}
 
 # the revision cells are RVT ties, which the repair below is not given, and
 # are held with their nets so that no later repair takes a bit from its pair

@@ -25,6 +25,7 @@ set groups(mps_partition) [list \
     [list "conflict queues and forwarding" {} [list cells {g_bank*.u_*_bank.u_issue.* g_bank*.u_*_bank.forward_entry*}]] \
     [list "reservoir" {} [list cells {u_reservoir.*}]] \
     [list "event path to the north edge" {} [list cells {u_event_queue.*}]] \
+    [list "event queue grant round trip" [list cells {g_bank*.u_*_bank.u_event_slot.valid*}] [list cells {g_bank*.u_*_bank.u_event_slot.*}]] \
     [list "north outputs" {} [list ports {evt_* cfg_resp_valid cfg_rdata* mbist_*}]] \
     [list "north inputs" [list ports {evt_ready cfg_* scan_en mbist_start}] {}] \
     [list "record inputs" [list ports {rec0_* rec1_*}] {}] \

@@ -140,8 +140,9 @@ proc take_sites {map_name x y width {reach 4000}} {
         }
     }
     if {$best eq ""} {
-        # a point over an sram takes the nearest free rows beyond it
-        if {$reach < 16000} {
+        # a point over an sram takes the nearest free rows beyond it, up to
+        # 32 um away for a point over the middle of the staging buffer
+        if {$reach < 32000} {
             return [take_sites map $x $y $width [expr {2 * $reach}]]
         }
         error "spares: no free sites near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"

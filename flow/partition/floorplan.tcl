@@ -44,28 +44,6 @@ puts [format "floorplan: cells %.0f um2, scan %.0f um2, planned cells %.0f um2, 
     $cell_area $scan_area $planned_cells $macro_area]
 puts [format "floorplan: the netlist asks for a core of %.0f um2" $core_area]
 
-# the outline fixed at RTL freeze (Implementation plan, Status); the area
-# that the netlist asks for must stay within 1% of it
-set core_width 87.750
-set core_height 175.770
-set frozen_area [expr {$core_width * $core_height}]
-if {abs($core_area / $frozen_area - 1) > 0.01} {
-    error [format "floorplan: the netlist asks for a core of %.0f um2, more than 1%% from the frozen %.0f um2" \
-        $core_area $frozen_area]
-}
-set die_width [expr {$core_width + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height $frozen_area]
-
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width [expr {$core_y1 + $margin}]] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal $::env(SIGNAL_LAYERS)
-
 # srams by kind, each bank's by its index
 proc srams_of {master_name} {
     set found {}
@@ -86,35 +64,95 @@ if {$bank_count != [llength $lat_banks] || $bank_count % 2 != 0 || $reservoir eq
     error "floorplan: expected pairs of bank srams and one reservoir, found $bank_count and [llength $lat_banks]"
 }
 
+# the outline fixed at RTL freeze for each bank count (Implementation plan,
+# Status, and Eight-bank derivative, Outline); the area that the netlist
+# asks for must stay within 1% of it
+set frozen_cores {
+    4 {87.750 175.770}
+    8 {115.830 231.120}
+}
+if {![dict exists $frozen_cores $bank_count]} {
+    error "floorplan: no outline is fixed for $bank_count banks"
+}
+lassign [dict get $frozen_cores $bank_count] core_width core_height
+set frozen_area [expr {$core_width * $core_height}]
+if {$frozen_area == 0 || abs($core_area / $frozen_area - 1) > 0.01} {
+    error [format "floorplan: the netlist asks for a core of %.0f um2, more than 1%% from the frozen %.0f um2" \
+        $core_area $frozen_area]
+}
+set die_width [expr {$core_width + 2 * $margin}]
+puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height $frozen_area]
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width [expr {$core_y1 + $margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+
 proc size_of {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# bank columns on the west and east edges, pins facing the middle, each
-# histogram bank above its latency bank; the west column is mirrored
+# bank stacks on the west and east edges, pins facing the middle, each
+# histogram bank above its latency bank; the west stacks are mirrored. A
+# side holds as many stacks side by side as its pairs need to fit the
+# core's height, and an inner stack stands off the outer one by room for
+# the outer banks' hold buffers and read-modify-write logic
 set stack_gap 1.08
-set column_height 0.0
-foreach hist [lrange $hist_banks 0 [expr {$bank_count / 2 - 1}]] lat [lrange $lat_banks 0 [expr {$bank_count / 2 - 1}]] {
-    set column_height [expr {$column_height + [lindex [size_of $hist] 1] + [lindex [size_of $lat] 1] + 2 * $stack_gap}]
-}
+set stack_channel 18.0
+lassign [size_of [lindex $hist_banks 0]] bank_width hist_height
+set pair_height [expr {$hist_height + [lindex [size_of [lindex $lat_banks 0]] 1] + 2 * $stack_gap}]
+set side_pairs [expr {$bank_count / 2}]
+set stacks [expr {int(ceil($side_pairs * $pair_height / $core_height))}]
+set stack_pairs [expr {int(ceil(double($side_pairs) / $stacks))}]
+set column_height [expr {$stack_pairs * $pair_height}]
 set column_top [expr {$core_y0 + [snap [expr {($core_height + $column_height) / 2}] $row_height]}]
+set stack_pitch [expr {$bank_width + $stack_channel}]
+puts [format "floorplan: %d stacks of %d bank pairs on each side, %.2f um tall" $stacks $stack_pairs $column_height]
+
+# a stack off the core edge is set so that its pins, 24 nm squares on the
+# sram's edge, lie midway between two M5 tracks: with a track over the
+# pins, a trial route reached them by M4 jogs into the sram that broke
+# spacing to its supply rails. The outer stacks stand flush with the core
+# edges, whose width keeps their pins off the tracks too
+set m5_offset 0.012
+set m5_pitch 0.048
+set pin_half 0.012
+proc midway_shift {pin_center} {
+    global m5_offset m5_pitch
+    set phase [expr {fmod($pin_center - $m5_offset, $m5_pitch)}]
+    expr {$m5_pitch / 2 - $phase}
+}
 
 for {set bank 0} {$bank < $bank_count} {incr bank} {
-    set west [expr {$bank < $bank_count / 2}]
+    set west [expr {$bank < $side_pairs}]
+    set side_index [expr {$bank % $side_pairs}]
+    set offset [expr {($side_index / $stack_pairs) * $stack_pitch}]
+    if {$offset > 0} {
+        if {$west} {
+            set offset [expr {$offset + [midway_shift [expr {$core_x0 + $offset + $bank_width - $pin_half}]]}]
+        } else {
+            set offset [expr {$offset - [midway_shift [expr {$core_x1 - $offset - $bank_width + $pin_half}]]}]
+        }
+    }
     set hist [lindex $hist_banks $bank]
     set lat [lindex $lat_banks $bank]
-    if {$bank == 0 || $bank == $bank_count / 2} {
+    if {$side_index % $stack_pairs == 0} {
         set y $column_top
     }
     foreach sram [list $hist $lat] {
         lassign [size_of $sram] width height
         set y [expr {$y - $height}]
         if {$west} {
-            place_macro -macro_name $sram -location [list $core_x0 $y] -orientation MY
+            place_macro -macro_name $sram -location [list [expr {$core_x0 + $offset}] $y] -orientation MY
         } else {
-            place_macro -macro_name $sram -location [list [expr {$core_x1 - $width}] $y] -orientation R0
+            place_macro -macro_name $sram -location [list [expr {$core_x1 - $width - $offset}] $y] -orientation R0
         }
         set y [expr {$y - $stack_gap}]
     }
@@ -159,8 +197,12 @@ foreach inst [$block getInsts] {
 
 # pins from the committed list, records on the south edge and everything
 # else on the north edge, so that they stay where integration expects them
-source flow/common/pins.tcl
-place_listed_pins $::env(PIN_LIST)
+if {$::env(PIN_LIST) ne ""} {
+    source flow/common/pins.tcl
+    place_listed_pins $::env(PIN_LIST)
+} else {
+    source flow/partition/pin_plan.tcl
+}
 
 # one tie cell beside each tied pin, but one for all tied pins of a macro
 set tie_separation 0.5

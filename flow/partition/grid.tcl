@@ -13,19 +13,24 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 
 # channels beside the bank sram pins, where their buses turn from M4 to
-# M5, are kept free of M5 straps; the same room holds their hold buffers
+# M5, are kept free of M5 straps; the same room holds their hold buffers.
+# The bank srams stand in stacks, pins toward the middle, whose spans
+# are found here by side
 set channel 6.08
-set west_edge $core_x0
-set east_edge $core_x1
+set west_stacks {}
+set east_stacks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64"} continue
     set box [$inst getBBox]
+    set span [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     if {[$inst getOrient] eq "MY"} {
-        set west_edge [expr {max($west_edge, double([$box xMax]) / $dbu)}]
-    } else {
-        set east_edge [expr {min($east_edge, double([$box xMin]) / $dbu)}]
+        if {$span ni $west_stacks} { lappend west_stacks $span }
+    } elseif {$span ni $east_stacks} {
+        lappend east_stacks $span
     }
 }
+set west_stacks [lsort -real -index 0 $west_stacks]
+set east_stacks [lsort -real -index 0 $east_stacks]
 
 # M2 rails over the M1 rails give every rail via an M2 end cap; bare
 # vias from M1 straight to the M5 straps break the V1 corner spacing rule
@@ -53,9 +58,21 @@ proc m5_band {x0 x1 max_pitch} {
     add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
         -pitch $pitch -offset [expr {$x0 - $core_x0}] -number_of_straps $count -snap_to_grid
 }
-m5_band [expr {$core_x0 + 0.5}] [expr {$west_edge - 0.5}] $column_pitch
-m5_band [expr {$west_edge + $channel}] [expr {$east_edge - $channel}] $datapath_pitch
-m5_band [expr {$east_edge + 0.5}] [expr {$core_x1 - 0.5}] $column_pitch
+set datapath_x0 {}
+foreach span $west_stacks {
+    lassign $span x0 x1
+    if {$datapath_x0 ne ""} {
+        m5_band $datapath_x0 [expr {$x0 - 0.5}] $datapath_pitch
+    }
+    m5_band [expr {$x0 + 0.5}] [expr {$x1 - 0.5}] $column_pitch
+    set datapath_x0 [expr {$x1 + $channel}]
+}
+foreach span $east_stacks {
+    lassign $span x0 x1
+    m5_band $datapath_x0 [expr {$x0 - $channel}] $datapath_pitch
+    m5_band [expr {$x0 + 0.5}] [expr {$x1 - 0.5}] $column_pitch
+    set datapath_x0 [expr {$x1 + 0.5}]
+}
 
 # M6 at half the wide M5 pitch: the M5 straps of the middle band carry
 # the ingress current over at most a quarter of that pitch, which keeps
