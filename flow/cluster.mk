@@ -205,6 +205,8 @@ SIGNOFF_CLUSTER := signoff/mps_cluster$(PRODUCT).toml
 SIGNOFF_CLUSTER_GRADES := $(SIGNOFF_CLUSTER)
 endif
 
+SIGNOFF_CLUSTER_THREADS ?= $(SIGNOFF_THREADS)
+
 # the top's check of its levels reads the partition's own sign-off run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-cluster: final-cluster $(CLUSTER_BUMP_MAP)
@@ -212,7 +214,7 @@ signoff-cluster: final-cluster $(CLUSTER_BUMP_MAP)
 		test -f $(BUILD)/signoff/$$run/report.json \
 		|| { echo "signoff-cluster: the partition has no sign-off run $$run; make signoff-partition first"; exit 1; }; \
 	done
-	@scripts/signoff_grades $(SIGNOFF) $(CLUSTER_BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_CLUSTER_GRADES)
+	@scripts/signoff_grades $(SIGNOFF) $(SIGNOFF_CLUSTER_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_CLUSTER_GRADES)
 
 early-cluster: $(CLUSTER)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CLUSTER) -j $(CLUSTER_THREADS) --early $(CLUSTER)/place.def --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CLUSTER))).early

@@ -94,8 +94,10 @@ views-partition: $(PARTITION_VIEWS_BUILT)
 
 # the one layout at both grades, side by side; SIGNOFF_FLAGS=--record
 # writes the runs' figures to runs/signoff.csv
+SIGNOFF_THREADS ?= $(BACKEND_THREADS)
+
 signoff-partition: final-partition
-	@scripts/signoff_grades $(SIGNOFF) $(BACKEND_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_PARTITION_GRADES)
+	@scripts/signoff_grades $(SIGNOFF) $(SIGNOFF_THREADS) '$(SIGNOFF_FLAGS)' $(SIGNOFF_PARTITION_GRADES)
 
 # worst setup path of each group of the plan at a stage, with wires
 # estimated from the placement (PATH_GROUPS_STAGE=place, cts or route)
