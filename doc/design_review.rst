@@ -995,3 +995,154 @@ again before the recorded run.
        keep the cells of paths that shift mode times.
      - The top's sign-off ``slack`` in shift mode at both grades.
 
+Review of the eight-bank derivative
+-----------------------------------
+
+The first plan of the derivative, the same cluster with ``NUM_BANKS`` = 8,
+was read against the requirements and the implementation plan before its
+layout, by a reader who had no part in it. The reader took facts from the
+four-bank product's released documents and the kit's macro LEFs, and ran no
+flow. Four faults were shown and the plan was fixed for each, and the fifth
+case is kept as a named risk. The fixes stand in the Implementation plan,
+Eight-bank derivative (release 4.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first plan kept the partition pitch of 93.888 um. At that pitch
+       the derivative's core is 87.75 um wide and about 305.8 um tall, 3.48
+       times as tall as wide against about twice, and no bank count above 4
+       reaches 2:1 there (6 banks give 2.74:1). The shape is a target of the
+       requirements, and the cluster's width follows from it, as for the
+       four-bank product (Review of the 2:1 partition outline, R1).
+     - high
+     - The partition keeps about 2:1 (core 115.830 x 231.120 um, 1.995:1),
+       and the pitch (121.968 um) and the cluster's width (489.888 um)
+       follow. The integration notes give the new pitch. Four bank pairs
+       are 255 um tall, so each side holds two stacks of two pairs.
+     - The floorplan checks of both levels on the derivative (shape, die
+       width, channels, pitch), and the integration notes' outline of the
+       derivative.
+   * - D2
+     - The four-bank partition went from 52.4% placed to 55.6% routed in one
+       outline (routed cells 1.095 times placed), so a core sized to place
+       the derivative at 53% ends near 56.3% after the tree, hold and route
+       repairs.
+     - medium
+     - The core is sized at the derivative's first synthesis at 850 MHz by
+       the floorplan's rule, (scan netlist area x 1.18 + SRAM area) / 0.53,
+       which left the four-bank routed core at 51.8 to 52.7%. The die-area
+       goal (27,524 to 27,526 um2) is set from it.
+     - The floorplan check's planned utilization (53.0%), and the own
+       cell-share check on the routed derivative. The first placement stands
+       at 50.6%.
+   * - D3
+     - The plan counts its estimates as placed cells, but gave the
+       derivative 46,000, which is the trial's synthesized 45,594. At
+       release 3.1's ratio of 1.21 that is about 55,000 placed cells a
+       partition, with about 1,950 spares.
+     - low
+     - The plan gives both figures, 46,000 synthesized and about 55,000
+       placed. ``cells`` is twice the synthesized estimate (92,000 a
+       partition, 30,000 at the top), since sign-off's size check reads the
+       synthesized netlist.
+     - The cell count by stage: 44,734 synthesized at 850 MHz and 56,759 at
+       the first placement, 4,780 of them taps. The final count comes from
+       the derivative's sign-off run.
+   * - D4
+     - The project's synthesis script read the partition's 1.0 GHz functional
+       constraints, so the trial's worst slacks (-106.9 ps at eight banks,
+       -113.9 ps at four) and its fivefold total negative slack were at
+       1,000 ps and said nothing of 850 MHz.
+     - low
+     - Each product has its own synthesis constraints. The four-bank
+       product's are unchanged, so that its digests hold, and the
+       derivative's are at 850 MHz, where synthesis gives -64.8 ps and
+       -4,637 ps by ideal clocks before any repair.
+     - The derivative's synthesis log, the four-bank netlist byte-identical
+       to release 3.0's, and sign-off's early check on the derivative's
+       netlist.
+   * - D5
+     - The event queue's grant round trip (a bank's event valid, the
+       round-robin pick over sixteen slots, the grant back to that bank's
+       event register) crosses about twice the distance from the farthest
+       bank to the queue in one cycle. By the reader's estimate it is the
+       derivative's longest one-cycle wire, about 600 um at the 3.4:1
+       outline, where the other long paths keep about 100 ps.
+     - risk
+     - A path group of its own from the first placement on, read before any
+       fix.
+     - The first placement read by path group: the grant round trip keeps
+       +318.2 ps (``g_bank[0]`` histogram slot to the ``g_bank[6]`` latency
+       slot), and the closest group is the reservoir at +23.3 ps.
+
+
+A second reader, given only the requirements and the derivative's section
+of the plan, with the kit's macro LEFs and the scripts that the section
+names, read it once the first layouts of both levels had routed. Four more
+faults were shown, and the plan and scripts were fixed or the case stated
+as measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D6
+     - The plan names two wires that grow with the bank count, but the
+       reservoir's write path grows too. The reservoir stays against the
+       north edge (y from 190.176 um) while the ingress stays below the
+       stacks (top at 54.19 um), at least 136.0 um apart against 108.5 um
+       in the four-bank core, and the first placement puts the reservoir
+       group lowest of all (+23.3 ps, 3 endpoints under 50 ps).
+     - medium
+     - The plan names the reservoir path as a third grown wire, read in its
+       own path group (the reservoir group). No stage is added, since the
+       group closes in layout.
+     - The path groups at the first placement and sign-off's ``slack`` on
+       the routed partition (setup +63.6 ps over all groups).
+   * - D7
+     - The plan said that the outer stacks' pins stand off the M5 tracks,
+       but the west outer stack's mirrored pins (x 9.416 to 9.440 um) have
+       the track at 9.420 um inside every pin, 8 nm from the pin centre,
+       so the rule as written was not what the trial route measured.
+     - low
+     - The plan states the rule as measured. Pins whose centre was 2 to
+       10 nm from a track at a stack's pin edge facing logic on both
+       sides gave the M4 violations; the west outer stack, at the core
+       edge in both products, routed clean at 8 nm, as the four-bank west
+       column does. The stacks off the core edge are set midway, and the
+       west outer stack stays where the four-bank column stands, since
+       moving it would change release 3.1's layout.
+     - The router's clean route and sign-off's ``drc`` and ``routing`` on
+       the derivative's partition.
+   * - D8
+     - The plan gave the stacks as 127.52 um tall from 54.19 to 180.67 um;
+       the floorplan puts the top SRAM's upper edge at 180.63 um, so the
+       macros span 126.44 um, and 127.52 um counts two pair pitches with
+       the gap below the last SRAM.
+     - low
+     - The plan gives the span as placed (54.19 to 180.63 um, 126.44 um of
+       SRAM in two pair pitches of 63.76 um less the last gap).
+     - The floorplan check's macro positions on the derivative.
+   * - D9
+     - The targets table of the derivative gave at most 3% per rail at
+       each level at 1.25 times the workload, but drops add across the
+       levels, so two levels at 3% could reach about 6% at a cell.
+     - low
+     - The row states the split at 1.25 times, 0.75% for the partition and
+       2.25% for the top, which add to 3%, as the locked limits (0.6% and
+       1.8% at the workload's power) do.
+     - Sign-off's ``ir`` at each level and the own IR check at 1.25 times
+       per rail, with the levels' sum.

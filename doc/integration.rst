@@ -12,7 +12,9 @@ and budgets in the implementation plan.
 The outline, the pin map and the clock insertion below are read from the
 layout that the top's fifth sign-off run judged (design sources of commit
 ``96a5c24``). The power figures come from the
-sign-off runs named beside them.
+sign-off runs named beside them. The eight-bank derivative, a second
+product from the same sources, differs where its own part says (Eight-bank
+derivative (release 4.0)).
 
 
 Outline
@@ -441,6 +443,274 @@ The analysis holds the bumps at the rail voltage, so the drop in the package
 and the board comes on top of these figures.
 
 
+
+Eight-bank derivative (release 4.0)
+-----------------------------------
+
+Release 4.0 is a second product, built from the same sources with eight
+banks in each table of a partition (Implementation plan, Eight-bank
+derivative (release 4.0)). It is delivered as the same two hardened blocks,
+``mps_cluster`` with four copies of ``mps_partition``, and keeps the port
+list, the pin sides, the clocks, the resets, the protocols and the cycle
+timing at every port of the four-bank product. The sections above therefore
+hold for it, except for the outline, the pin positions, the bump map,
+``CL_ID`` and the views, which are given here, and for the figures read from
+the four-bank layouts. The derivative has one grade, 850 MHz. The four-bank
+product (release 3.1) is unchanged.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is read from the top's floorplan and the partition's routed
+layout of the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 489.888 x 335.610 um, origin at the south-west corner
+   * - core
+     - 1.080 um inside the die on every side
+   * - partitions
+     - four, 117.990 x 233.280 um (core 115.830 x 231.120 um, 1.080 um
+       inside the partition's die), at x = 2.976, 124.944, 246.912 and
+       368.880 um, 5.130 um above the south edge, orientation N
+   * - partition pitch
+     - 121.968 um, with channels of 3.978 um
+   * - shared strip
+     - 96.120 um, from the partitions' north edge (y = 238.410 um) to the
+       core's (y = 334.530 um)
+   * - routing layers
+     - those of the four-bank product
+
+The core tiles beside a cluster of the derivative must match its partition
+pitch of 121.968 um and its width of 489.888 um, because each core's record
+pins stand straight below the record pins of its partition, at the same x.
+The width follows from the partitions. Three pitches and one partition make
+a row of 483.894 um, and the room beside the row is that of the four-bank
+product, 2.976 um on the west and 3.018 um on the east. Core tiles built to
+the four-bank pitch of 93.888 um do not fit the derivative. The record strip
+and the shared strip keep their heights, so the cluster is 55.350 um taller
+than the four-bank cluster, by the difference in the partitions' heights.
+
+Pin map of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's floorplan places every signal pin from a committed list of the
+derivative, ``flow/partition/pins_8bank.tsv`` and
+``flow/cluster/pins_8bank.tsv``. ``scripts/pin_list.py`` wrote them once
+from floorplans that placed the pins by the floorplan's rule for the new
+outline. The lists hold the ports, directions, layers and sides of the
+four-bank lists, with the same status (fixed for the top's record pins,
+placed for the others). The pins keep the four-bank size of 0.024 x
+0.084 um and the 0.432 um pitch on the top's north and west edges, and
+``make BANKS=8 check-partition`` and ``check-cluster`` compare every pin of
+the layout with the list. The top's pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Coordinate range (um)
+     - Layer
+   * - south (y = 0)
+     - ``core0_rec0_*``, ``core0_rec1_*``
+     - 226
+     - x = 29.292 to 71.052
+     - M5
+   * - south
+     - ``core1_rec0_*``, ``core1_rec1_*``
+     - 226
+     - x = 151.260 to 193.020
+     - M5
+   * - south
+     - ``core2_rec0_*``, ``core2_rec1_*``
+     - 226
+     - x = 273.228 to 314.988
+     - M5
+   * - south
+     - ``core3_rec0_*``, ``core3_rec1_*``
+     - 226
+     - x = 395.196 to 436.956
+     - M5
+   * - north (y = 335.610)
+     - ``evt_*``
+     - 151
+     - x = 207.228 to 273.324
+     - M5
+   * - north
+     - ``spill_*``
+     - 302
+     - x = 282.828 to 412.860
+     - M5
+   * - west (x = 0)
+     - the west-edge ports of the four-bank product
+     - 195
+     - y = 240.492 to 324.300
+     - M4
+   * - top face
+     - ``VDD``, ``VSS``
+     - 82 VDD and 81 VSS straps
+     - each net every 6 um across the core
+     - M9
+
+The coordinates are pin centres. The east edge has no pins. On the west
+edge the groups are mixed over the band above the partitions, as in the
+four-bank product. The single pins are at y = 268.140 (``test_mode``),
+273.756 (``core_rst_n``), 274.188 (``axi_clk``), 275.484 (``axi_rst_n``),
+320.412 (``scan_en``) and 320.844 um (``core_clk``).
+
+The partition's pins are on two edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Range in the derivative (um)
+     - Range in the four-bank product (um)
+   * - south (y = 0)
+     - ``rec0_*``, ``rec1_*``
+     - 226
+     - M5
+     - x = 26.316 to 68.076
+     - x = 26.700 to 60.492
+   * - north (y = 233.280, 177.930 in the four-bank product)
+     - events, ``cfg_``, clock, reset and test
+     - 249
+     - M5
+     - x = 2.028 to 95.052
+     - x = 2.028 to 87.564
+
+Against the four-bank lists, the pins keep their sides and layers but not
+their positions. Each of the top's 904 record pins still stands straight
+below the partition pin that it feeds, at the partition's x plus the pin's x
+inside the partition. Inside the partition the record pins moved by 7.584 um
+at the median and 38.592 um at most from their four-bank places, and their
+order along the edge changed. The core tiles' record pins must therefore be laid
+out from the derivative's list, because the four-bank pin map shifted by the
+pitch does not match it. The partition's north pins moved by 11.232 um at the
+median and 84.768 um at most.
+
+At the top, ``evt_*`` still takes the middle of the north edge and
+``spill_*`` the stretch east of it, now with 9.504 um between the two
+groups. The spill pins keep their order, each 56.160 um further east, while
+the event pins are in a new order. The west pins rose with the taller die,
+81 of the 195 by 55.296 um and the others by 25.488 to 97.200 um, and
+``axi_clk`` now lies below ``axi_rst_n``.
+
+Identification
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - ``CL_ID``
+     - Part number (bits 31:8)
+     - Revision (bits 7:0)
+   * - four-bank (releases 3.0 and 3.1)
+     - 0x4d505330
+     - 0x4d5053 ("MPS")
+     - 0x30, base revision 3
+   * - eight-bank (release 4.0)
+     - 0x4d503840
+     - 0x4d5038 ("MP8")
+     - 0x40, base revision 4
+
+Software tells the products apart by bits 31:8. The tables that software
+reads are larger in the derivative, with 1,024 histogram and 512 latency
+entries a partition, as the Interface specification gives (Products, Table
+entries).
+
+Supply of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump map of the derivative is generated from its grid in the same way as
+the four-bank map (``signoff/mps_cluster_8bank.bumps.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - array
+     - 10 x 7 bumps at a 50 um pitch, 25 um square
+   * - position
+     - centred on the cluster's outline, first bump centre at (19.944,
+       17.805) um, last at (469.944, 317.805) um
+   * - nets
+     - VDD at the south-west bump, VDD and VSS alternating in both
+       directions, 35 bumps each, VSS at the north-east bump
+   * - landing
+     - M9 straps 2 um wide, VDD and VSS alternating every 3 um, so each
+       bump stands over 8 to 9 um of its own net's straps
+
+A package array at another pitch or origin needs the map generated again and
+the top's IR analysis repeated, as for the four-bank product. The grids
+follow the rules of the four-bank product, and the hand-off gives each
+level's grid as built. The static drop allowed and its split between the
+levels are those of the four-bank product (Supply). The workload's power,
+the current of each rail and the drop of each rail at both levels, at the
+workload's power and at 1.25 times, are given in the run record of the
+derivative's sign-off.
+
+Timing and test of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of the 850 MHz grade apply (Pin map), and there is no
+1.0 GHz grade. The pipeline is the four-bank one, edge by edge, so software
+subtracts the same fixed offset of 7 cycles from the fabric's stamp (Trace
+fabric).
+The mean register arrival of each clock at both levels, and the setup and
+hold slacks, are given in the run record of the derivative's sign-off.
+
+The 36 scan ports and the owners of the chains are those of the four-bank
+product. The partition's chains are longer, with 12,358 scan flip-flops on
+its 8 chains, so test patterns must be generated for the derivative. Memory
+BIST tests the 71 SRAMs of the cluster at once.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make BANKS=8 handoff`` builds ``build/handoff_8bank/`` from the
+derivative's sign-off runs of both levels, at 850 MHz alone, without
+running a layout stage. Its folders and files are named as in the four-bank
+hand-off (Views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``mps_partition/``
+     - GDS, abstract LEF, Liberty at SS, TT and FF, the final netlist with
+       and without supply pins, SPEF for each extraction corner, SDC for
+       ``func`` and ``shift`` at each corner
+   * - ``mps_cluster/``
+     - GDS with the four partitions merged, a LEF of the cluster's outline
+       and pins, the final netlist, SPEF and SDC as for the partition, and
+       the derivative's bump map as a table of each bump's name, net,
+       centre and size
+   * - both
+     - the grid description of the level, read from its database, and
+       excerpts of the sign-off reports: IR drop of each rail at the
+       workload's power and at 1.25 times with its worst points and drop
+       map, and timing of each mode and corner with the worst setup and
+       hold paths and the port budgets
+
+The LEF macros, Liberty cells, netlist modules and GDS top cells keep the
+names ``mps_partition`` and ``mps_cluster`` in both products, so a chip
+library that holds both must keep them apart by folder or rename one. The
+manifest, the SDC read-back and the comparison with the signed-off runs are
+those of the four-bank hand-off, and only views that match the derivative's
+signed-off runs are handed over.
 
 Release 3.0
 -----------

@@ -47,7 +47,9 @@ count of a partition at 4 banks falls well short of the estimate; the
 placed count, not the synthesized one, decides, because placement adds port,
 hold and repair buffers. A column of three bank pairs is 185 um tall and does
 not fit the partition's 175.8 um core (Partition floorplan), so any other
-value redraws the partition floorplan.
+value redraws the partition floorplan. The eight-bank derivative is a second
+product with ``NUM_BANKS`` = 8 and a floorplan of its own (Eight-bank
+derivative (release 4.0)).
 
 
 Throughput
@@ -1287,6 +1289,511 @@ lists, both levels rebuild to release 3.0's final DEFs byte for byte, and
 ``make signoff`` checks that against the release's digests before the
 recovery.
 
+Eight-bank derivative (release 4.0)
+-----------------------------------
+
+Release 4.0 is a second product built from the same sources with
+``NUM_BANKS`` = 8, for processors whose workloads have large code
+footprints. Each table of a partition has twice the banks and twice the
+entries. Function, register map, port list, pin sides, clocks, modes and the
+cycle timing at every port and register are those of the four-bank product,
+and the targets of the requirements apply at 850 MHz, which is the
+derivative's only grade. The four-bank product (release 3.1) is unchanged
+and must still build to its digests. The Interface specification (Products)
+gives what differs between the two at the ports and registers.
+
+The derivative is built with ``make BANKS=8`` in separate folders
+(``build/mps_partition_8bank`` and ``build/mps_cluster_8bank``) and is signed
+off by the configurations ``mps_partition_8bank`` and ``mps_cluster_8bank``
+with their locked limits. Its design descriptions set the define
+``MPS_NUM_BANKS=8``, from which the configuration package ``mps_config_pkg``
+takes ``NUM_BANKS``, and the testbench reads the same define. Each product
+has separate functional constraints for synthesis. The four-bank product
+keeps the 1.0 GHz constraints on which its digests rest, and the derivative
+reads the 850 MHz ones (review case D4). Without the define, synthesis gives
+a four-bank partition netlist that is byte-identical to release 3.0's.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four-bank product
+     - Derivative
+   * - histogram entries a partition
+     - 512
+     - 1,024
+   * - latency entries a partition
+     - 256
+     - 512
+   * - SRAMs a partition
+     - 9
+     - 17 (8 ``fakeregfile_128x64``, 8 ``fakeregfile_64x64`` and the
+       reservoir)
+   * - SRAMs in the cluster
+     - 39
+     - 71
+   * - SRAM area a partition
+     - 2,762 um2
+     - 4,822 um2
+
+The cell estimates count synthesized and placed cells apart (review case
+D3). The placed estimate takes release 3.1's ratio of 1.21 placed cells to
+synthesized ones, and the spare estimate scales the four-bank spares by
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - First runs at 850 MHz
+   * - synthesized cells a partition
+     - 46,000
+     - 44,734, of which 12,358 registers
+   * - placed cells a partition
+     - about 55,000
+     - 56,759 at the first placement, of which 4,780 taps and 12,456
+       sequential cells
+   * - spares a partition
+     - about 1,950
+     - 1,666 (Spares, below)
+   * - synthesized cells of the top's own
+     - 15,000
+     - 12,942, of which 4,410 registers
+   * - ``cells`` in the locked limits
+     - 92,000 a partition, 30,000 at the top
+     - twice the synthesized estimates, since sign-off's size check reads
+       the synthesized netlist
+
+The partition's synthesis at 850 MHz gives 11,762.4 um2 of area, 4,822 um2
+of it SRAM. By ideal clocks and fan-out wires, before any repair, its worst
+slack is -64.8 ps and its total negative slack -4,637 ps. A trial synthesis
+of the same RTL with the 1.0 GHz constraints had given 45,594 cells, -106.9
+ps and -20,179 ps, which say nothing of 850 MHz. The final cell counts come
+from the derivative's sign-off run.
+
+Outline
+~~~~~~~
+
+The core is sized at the first synthesis at 850 MHz by the partition
+floorplan's own rule (Partition floorplan). An outline taken from a
+placement at 53% would end near 56% once routed, because the clock tree,
+hold repair and routing repair add about a tenth to the placed cells (review
+case D2). The floorplan reads 7,038 um2 of standard cells from the netlist
+and 901 um2 more for the scan flip-flops, so it plans
+``1.18 x (7,038 + 901) = 9,368 um2`` of cells and asks for a core of
+
+``(9,368 + 4,822) / 0.53 = 26,774 um2``.
+
+At about twice as tall as wide this is near 115.7 um by 231.4 um. The width
+is set at 2,145 sites (115.830 um), at which the pins of the east outer bank
+stack lie off the M5 tracks (Partition floorplan of the derivative, below),
+and the height at 856 rows (231.120 um). The outline was then fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 117.990 x 233.280 um (27,525 um2)
+   * - core
+     - 1.080 to 116.910 um by 1.080 to 232.200 um, 115.830 x 231.120 um
+       (2,145 sites by 856 rows, 26,771 um2), 1.995 times as tall as wide
+   * - planned use
+     - 9,368 um2 of cells and 4,822 um2 of SRAM, 53.0% of the core
+
+The floorplan holds the netlist's asked area to within 1% of this core, as
+it does for the four-bank outline, and the partition's sign-off
+configuration holds the die area to 27,524 to 27,526 um2 as a goal.
+
+Partition floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow as in the four-bank partition. Records
+enter at the south edge and pass the ingress, hashes and bank arbiter placed
+along it, the two lanes fan out to the banks, and events leave at the north
+edge. A bank pair is ``33.6 + 28.0 + 2 x 1.08 = 63.76 um`` tall, so a column
+of four pairs (255.04 um) does not fit the 231.12 um core. Each side
+therefore holds two stacks of two pairs, each two pair pitches (127.52 um)
+tall and centred vertically (review case D1). Each histogram bank stands above its latency
+bank, and the west stacks are mirrored so that the pins of all stacks face
+the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stack
+     - Banks
+     - x (um)
+     - Pins toward
+   * - west outer, mirrored
+     - 0 and 1
+     - 1.080 to 9.440
+     - the west inner stack
+   * - west inner, mirrored
+     - 2 and 3
+     - 27.448 to 35.808
+     - the middle
+   * - east inner
+     - 6 and 7
+     - 82.200 to 90.560
+     - the middle
+   * - east outer
+     - 4 and 5
+     - 108.550 to 116.910
+     - the east inner stack
+
+Every stack spans y = 54.19 to 180.63 um (126.44 um of SRAM, two pair pitches less the gap below the last SRAM), with the lower-numbered bank of
+the stack on top. Each bank's conflict queue and read-modify-write logic is
+placed beside its SRAM pins. For the outer banks this is the channel between
+the two stacks of a side, and for the inner banks it is the middle of the
+core, 46.4 um wide. The inner stacks stand 18 um off the outer ones, which
+leaves room for the outer banks' hold buffers and loop logic. With 12 um and
+8 um between the stacks, the channel's row pieces fell under the 14 um
+minimum row of the tap insertion, so no hold buffer or spare had a site
+there.
+
+The bank SRAMs' pins are 24 nm squares on M4 at the macro's edge, and the M5
+tracks have a 48 nm pitch. In trial routes of the derivative's partition the
+router reached the pins of some stacks by M4 jogs into the SRAMs and left
+between 1,472 and 1,554 spacing and short violations on M4. They lay at the
+inner stacks and the east outer stack, whose pin centres were 2 to 16 nm
+from an M5 track; the west outer stack, at the core edge with its pin centres
+8 nm from a track, routed clean, as the four-bank west column does. A stack
+that stands off the core edge is therefore shifted by a few nanometres so
+that its pin centres lie midway between two tracks (24 nm from each), and
+the core width of 2,145 sites puts the east outer stack's pin centres 22 nm
+from a track. The west outer stack stays where the four-bank column stands,
+since moving it would change release 3.1's layout. With these positions the
+route had no violations (review case D7).
+
+The rows below the stacks (53.1 um) hold the ingress, the hashes and the bank
+arbiter. The reservoir SRAM stands against the north edge in the middle of
+the core, and the event queue and the registers lie near it in the rows
+above the stacks (51.5 um). Record pins are on the south edge, and event,
+``cfg_``, clock, reset and test pins on the north edge, clear of the
+reservoir's pins. The partition routes on M1 to M6.
+
+Top floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's width follows from the partition, as for the four-bank
+product (Top floorplan). The pitch is the partition's width and a 4 um
+channel rounded down to the M5 track grid, 121.968 um, which leaves channels
+of 3.978 um. The row of partitions is
+
+``3 x 121.968 + 117.990 = 483.894 um``
+
+wide, and with the same room beside the outer partitions the top is
+489.888 um wide. The record strip below the partitions and the shared strip
+above them keep their heights, so the top is 335.610 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 489.888 x 335.610 um
+   * - partitions
+     - 117.990 x 233.280 um at 2.976, 124.944, 246.912 and 368.880 um, 5.130
+       um above the die's south edge
+   * - channels
+     - 3.978 um
+   * - shared strip
+     - 96 um, from the partitions' north edge to the core's
+
+The shared strip holds the same units as in the four-bank product, placed
+again for the wider strip. Each partition's event outputs enter a merge
+input buffer in a region right above its north edge, and the event merge
+and the hot table stand at the centre of the strip. The top's 904 record
+pins each stand straight below the partition pin that they feed. The core
+tiles of a processor that takes the derivative are built to its pitch and
+width (Integration notes, Outline).
+
+Timing of the longer wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are those of the four-bank product at 850 MHz (Timing budgets):
+470 ps on the top's record inputs and 500 ps on the partition's, 590 ps on
+the north edges both ways, 1,060 ps on AXI4-Lite, 35 ps of setup and 10 ps
+of hold uncertainty. The bank loop keeps 851.5 ps for its logic and wire
+(Pipeline and latency). No stage is added anywhere, so each longer wire
+must fit in its existing stage, and the placement of the arbiter, the
+queues and the event queue decides this. Three wires grow with the bank
+count. The record lanes fan out from the ingress registers at the south edge
+to the conflict queues and read addresses of sixteen banks in four stacks,
+sixteen event slots converge on the event queue near the north edge, and the
+reservoir's write path runs from the ingress below the stacks to the
+reservoir SRAM against the north edge, at least 136 um against about 108 um
+in the four-bank core. The last is read in the reservoir path group, which
+is the closest at the first placement (review case D6).
+The bank loop does not grow, because each bank's loop stays beside its SRAM,
+for the outer banks in the channel between the stacks of a side.
+
+The event queue's grant round trip is a one-cycle path from a bank's event
+slot valid, through the round-robin pick over the sixteen slots, back to the
+grant at that bank's event slot. It crosses about twice the distance from
+the farthest bank to the queue. It is timed as a path group apart from the
+event path, ``event queue grant round trip``, from the first placement on
+(review case D5).
+
+The first placement of the partition at 850 MHz was read by path group
+before any fix (``make BANKS=8 path-groups-partition``, slow corner, wires
+estimated from the placement). It holds 56,759 cells at 50.6% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Worst setup slack (ps)
+   * - bank loop: SRAM read to SRAM write
+     - 102.2
+   * - bank: SRAM read to event register
+     - 67.5
+   * - register block counters
+     - 150.3
+   * - ingress filter and hash
+     - 160.5
+   * - crossbar to the banks
+     - 105.2
+   * - conflict queues and forwarding
+     - 105.2
+   * - reservoir
+     - 23.3 (3 endpoints under 50 ps)
+   * - event path to the north edge
+     - 107.3
+   * - event queue grant round trip
+     - 318.2 (``g_bank[0]`` histogram slot valid to the ``g_bank[6]``
+       latency slot)
+   * - north outputs
+     - 161.5
+   * - north inputs
+     - 81.5
+   * - record inputs
+     - 275.6
+
+Every group is positive at placement. The reservoir is the closest, then
+the bank's SRAM read to its event register and the north inputs. The grant
+round trip keeps 318.2 ps, so the risk of review case D5 did not appear.
+The slack after the clock tree and routing comes from the derivative's
+sign-off run.
+
+Latency
+~~~~~~~
+
+The pipeline is the four-bank one, edge by edge (Pipeline and latency).
+Edges are counted from the edge that registers a record at the partition's
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Wire in the derivative
+   * - 1
+     - record at the partition's south edge
+     - unchanged in kind, from record pins along a 118 um edge
+   * - 2
+     - filter result, keys, hashes, bank and index
+     - unchanged, within the ingress rows
+   * - 3
+     - bank's SRAM read address
+     - longer: the two lanes reach sixteen banks over the stacks' 126.44 um
+       height and both sides of the core
+   * - 4
+     - SRAM write of the updated entry, and the bank's event register
+     - unchanged: the loop stays beside its SRAM
+   * - 5
+     - partition's event output register at its north edge
+     - longer: sixteen event slots converge on the event queue, and the
+       grant round trip closes in the same cycle
+   * - 6
+     - the top's merge buffer beside the partition's north pins
+     - unchanged in kind, along a 118 um north edge
+   * - 7
+     - the top's north-edge event register
+     - longer: the merge stands at the centre of a 490 um strip
+
+Two records of one cycle that cross both thresholds still make four events,
+which leave at edges 7 to 10, so the bound of 10 cycles holds with the same
+edges. The testbench's latency run measures it, that four-event case
+included. The figure comes from the derivative's sign-off run.
+
+Power grid and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM draws the power of the memory table (1.0 mW each two-port bank,
+1.2 mW the reservoir, 2.0 mW each hot-table SRAM and 1.8 mW the staging
+buffer). A partition's SRAMs draw 17.2 mW against 9.2 mW at four banks, and
+the cluster's 74.6 mW. Over the larger core the partition's SRAM power is
+0.64 mW per 1,000 um2 against 0.60 mW, so its power density stays near the
+four-bank partition's, and the split of the 2.4% allowed at the workload's
+power is kept: 0.6% for the partition and 1.8% for the top. The workload
+sends the two records of each core to distinct banks of the eight.
+
+The grids follow the rules of the four-bank product (Power grid and IR
+drop). In the partition, M5 straps keep out of a 6.08 um channel beside the
+pins of each bank stack, where the SRAM buses turn from M4 to M5. The bump array covers the new outline, centred on the cluster. The
+drop of each rail, at the workload's power and at 1.25 times, comes from the
+derivative's sign-off run.
+
+Test of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster keeps its 36 scan chains, so its scan ports do not change. A
+partition has 8 chains of about 1,545 flip-flops (12,358 in all) and the top
+4 of its own, with the AXI domain's registers on chains apart from the core
+domain's. Memory BIST covers the 17 SRAMs of each partition and the top's 3.
+The testbench's BIST fault runs put the fault in a bank that only the
+derivative has (the histogram SRAM of bank 5 in the partition's run, and the
+latency SRAM of bank 6 of partition 3 in the top's).
+
+Spares
+~~~~~~
+
+Both levels keep the spare density of the four-bank product, set by its grid
+rule of at most 17.2 um on each pitch (Spare grid at 1.0 GHz), so a change
+takes at most the same detour to a spare cluster. The kit, its placement and
+its naming are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Grid
+     - Clusters
+     - Cells
+   * - partition
+     - the core, 115.8 x 231.1 um
+     - 7 x 14, pitch 16.5 x 16.5 um
+     - 98
+     - 1,666 (181.5 um2)
+   * - top
+     - the strip above the partitions, 487.7 x 96.1 um
+     - 29 x 6, pitch 16.8 x 16.0 um
+     - 174
+     - 2,958 (322.2 um2)
+
+The estimate of about 1,950 spares a partition scaled the four-bank count by
+cells. The grid follows from the pitch bound and the core's sides, and gives
+1,666.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port list and the pin sides are those of the four-bank product. Each
+level's floorplan places every pin from a committed list generated for the
+derivative (``flow/partition/pins_8bank.tsv`` and
+``flow/cluster/pins_8bank.tsv``), as release 3.1 does for the four-bank
+product (Release 3.1: leakage recovery, Pins), so that later layouts keep
+the positions. Each list was written by ``scripts/pin_list.py`` from a
+floorplan of the derivative that placed the pins by the floorplan's rule
+(``make BANKS=8 pin-list-partition`` and ``pin-list-cluster``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins
+     - South
+     - North
+     - West
+   * - partition
+     - 475
+     - 226 (records)
+     - 249 (events, ``cfg_``, clock, reset and test)
+     - none
+   * - top
+     - 1,552
+     - 904 (records, each below the partition pin that it feeds)
+     - 453 (``evt_`` in the middle, ``spill_`` to the east)
+     - 195 (AXI4-Lite, clocks, resets and test)
+
+Identification
+~~~~~~~~~~~~~~
+
+``CL_ID`` holds the part field in bits 31:8 and the revision in bits 7:0
+(Interface specification, Cluster registers). The register block sets the
+part field from ``NUM_BANKS``, and the revision byte still comes from the
+revision cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Part field
+     - Revision
+     - ``CL_ID``
+   * - four-bank
+     - 0x4d5053 ("MPS")
+     - 0x30, base revision 3
+     - 0x4d505330
+   * - eight-bank
+     - 0x4d5038 ("MP8")
+     - 0x40, base revision 4
+     - 0x4d503840
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits hold all targets of the requirements at 850 MHz, with
+the sizes above. Scan, clock gating and BIST are shown on the final
+netlists as for the four-bank product. Where the results column names the
+derivative's sign-off run, the figure comes from that run, which has not been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Result
+   * - setup slack at SS, both levels
+     - at least 0, with 35 ps of uncertainty
+     - from the derivative's sign-off run
+   * - hold slack at SS and FF, both levels
+     - at least 0, with 10 ps of uncertainty
+     - from the derivative's sign-off run
+   * - partition's die area
+     - 27,524 to 27,526 um2
+     - 27,525 um2 in the floorplan, and from the derivative's sign-off run
+   * - partition's shape
+     - about twice as tall as wide
+     - 1.995 (core, floorplan)
+   * - channels between the partitions
+     - at most 12 um
+     - 3.978 um (floorplan)
+   * - routed utilization of the partition
+     - 53% within 1.5 points
+     - from the derivative's sign-off run
+   * - SLVT share of the cluster's cells
+     - at most 28%
+     - from the derivative's sign-off run
+   * - IR drop at the workload's power
+     - 0.6% partition, 1.8% top
+     - from the derivative's sign-off run
+   * - IR drop at 1.25 times the workload's power
+     - at most 3% per rail at the cells, split as 0.75% for the partition
+       and 2.25% for the top, which add up
+     - from the derivative's sign-off run
+   * - ``bench_partition_records_per_cycle``
+     - at least 1.5
+     - from the derivative's sign-off run
+   * - ``bench_cluster_records_per_cycle``
+     - at least 6.0
+     - from the derivative's sign-off run
+   * - ``bench_event_latency_cycles``
+     - at most 10
+     - from the derivative's sign-off run
+
+
 Status
 ------
 
@@ -1316,3 +1823,11 @@ only RTL changes.
 Release 3.0, the 1.0 GHz grade, changes no RTL: base revision 3 met 1.0 GHz
 at the trial placement with SLVT allowed (Release 3.0: a 1.0 GHz speed
 grade).
+
+Release 4.0, the eight-bank derivative, changes the RTL in two places, both
+asked for by the second product. ``NUM_BANKS`` comes from a configuration
+package that a define of the product's design description sets, because the
+testbench can't override parameters, and ``CL_ID`` takes its part field and
+base revision from the bank count, so that software tells the products
+apart. The four-bank product's netlist is unchanged by them (Eight-bank
+derivative (release 4.0)).

@@ -117,10 +117,12 @@ set stack_pitch [expr {$bank_width + $stack_channel}]
 puts [format "floorplan: %d stacks of %d bank pairs on each side, %.2f um tall" $stacks $stack_pairs $column_height]
 
 # a stack off the core edge is set so that its pins, 24 nm squares on the
-# sram's edge, lie midway between two M5 tracks: with a track over the
-# pins, a trial route reached them by M4 jogs into the sram that broke
-# spacing to its supply rails. The outer stacks stand flush with the core
-# edges, whose width keeps their pins off the tracks too
+# sram's edge, lie midway between two M5 tracks: with pin centres 2 to 16
+# nm from a track, a trial route reached them by M4 jogs into the sram
+# that broke spacing to its supply rails. The outer stacks stand flush with
+# the core edges as the four-bank columns do; the derivative's core width
+# puts the east one's pin centres 22 nm from a track, and the west one
+# routed clean at 8 nm in both products
 set m5_offset 0.012
 set m5_pitch 0.048
 set pin_half 0.012
