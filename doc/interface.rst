@@ -13,8 +13,39 @@ stop. This document gives what is seen at the ports and registers, fully
 enough to verify the design from it.
 
 All widths are in bits. Counters wrap unless said otherwise, and "saturate"
-means that a value stops at its largest code. ``NUM_BANKS`` is the number of
-banks per table (4 in this design).
+means that a value stops at its largest code.
+
+Products
+~~~~~~~~
+
+``NUM_BANKS`` is the number of banks per table. The design is built as two
+products that differ only in it and in the part number that ``CL_ID`` reads.
+It is fixed when the design is built (by the macro ``MPS_NUM_BANKS``, which
+gives 4 when it is not defined), and no port or register changes it. Every
+rule in this document holds for both products, with the values below where a
+rule depends on ``NUM_BANKS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - ``NUM_BANKS``
+     - Entries a partition (histogram, latency)
+     - SRAMs a partition
+     - SRAMs in the cluster
+     - Part number (``CL_ID`` bits 31:8)
+   * - four-bank (releases 1.0 to 3.1)
+     - 4
+     - 512, 256
+     - 9
+     - 39
+     - 0x4d5053 ("MPS")
+   * - eight-bank (release 4.0)
+     - 8
+     - 1,024, 512
+     - 17
+     - 71
+     - 0x4d5038 ("MP8")
 
 
 Clocks and resets
@@ -396,6 +427,26 @@ last one padded with zeros at the top.
    * - ``lat_tag[15:0]``
      - ``{pc[7:0], pc[15:8]} ^ pc[31:16] ^ {pc[39:32], pc[47:40]}``
 
+The bank of each table is taken from the low bits of its hash as follows.
+The index bits are the same in both products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - ``hist_bank``
+     - ``lat_bank``
+   * - 4
+     - ``hist_hash[1:0]``
+     - ``lat_hash[1:0]``
+   * - 8
+     - ``hist_hash[2:0]``
+     - ``lat_hash[2:0]``
+
+With four banks, bit 2 of either hash has no part in an entry's place, so two
+keys that differ only there use the same entry and are told apart by the tag
+alone.
+
 Operations
 ~~~~~~~~~~
 
@@ -460,8 +511,9 @@ discards queued operations and the one being modified, without its write.
 Table entries
 ~~~~~~~~~~~~~
 
-Each histogram bank holds 128 entries and each latency bank 64. Every entry
-is 0 after initialization.
+Each histogram bank holds 128 entries and each latency bank 64, so a
+partition holds ``128 * NUM_BANKS`` histogram entries and ``64 * NUM_BANKS``
+latency entries. Every entry is 0 after initialization.
 
 .. list-table::
    :header-rows: 1
@@ -524,12 +576,13 @@ write.
 Events in the partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank holds one event at a time. An event made while its bank still holds
-an event is dropped and counted in ``EVENTS_DROPPED``; the entry is still
-cleared. An arbiter passes one held event a cycle to the partition's event
-output, round-robin over the histogram banks 0 to ``NUM_BANKS``-1 and then the
-latency banks. The output register holds an event until ``evt_ready``.
-``EVENTS_SENT`` counts events that leave the partition.
+Each bank holds one event at a time, so the partition has ``2 * NUM_BANKS``
+event slots (8 or 16). An event made while its bank still holds an event is
+dropped and counted in ``EVENTS_DROPPED``; the entry is still cleared. An
+arbiter passes one held event a cycle to the partition's event output,
+round-robin over the slots: the histogram banks 0 to ``NUM_BANKS``-1 and then
+the latency banks in the same order. The output register holds an event until
+``evt_ready``. ``EVENTS_SENT`` counts events that leave the partition.
 
 ``evt_wait`` counts the cycles that the record's operation waited in its
 conflict queue (its position in the queue, which is exact because a bank
@@ -551,7 +604,8 @@ waiting, the event that the record makes is launched on the cluster's
 follows. Events of one cycle's records leave one a cycle: the four events of
 two records that cross both thresholds leave at edges 7, 8, 9 and 10. The
 bound is edge 10 without bank conflicts and without contention in the merge.
-Software subtracts the fixed offset of 7 cycles and ``evt_wait``.
+The edges are the same in both products. Software subtracts the fixed offset
+of 7 cycles and ``evt_wait``.
 
 Reservoir
 ~~~~~~~~~
@@ -900,8 +954,8 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
    * - 0x000
      - CL_ID
      - RO
-     - 0x4d505330
-     - bits 31:8 0x4d5053; bits 7:4 base revision; bits 3:0 metal revision
+     - see below
+     - bits 31:8 part number; bits 7:4 base revision; bits 3:0 metal revision
    * - 0x004
      - CL_CTRL
      - RW
@@ -979,8 +1033,9 @@ clearing write is lost. Writes to read-only or unlisted offsets answer OKAY
 and change nothing. A read of an offset that is not listed returns 0 with
 OKAY.
 
-``CL_ID`` tells releases apart. The base revision is raised when the base
-layers change and the metal revision when a change is made in metal alone.
+``CL_ID`` tells products and releases apart. The part number names the
+product (see Products). The base revision is raised when the base layers
+change and the metal revision when a change is made in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -1003,6 +1058,9 @@ layers change and the metal revision when a change is made in metal alone.
    * - 3.0
      - 0x4d505330
      - base revision 3: the filter of release 2.1 in the base layers
+   * - 4.0
+     - 0x4d503840
+     - eight-bank product: part number "MP8", base revision 4
 
 Releases 1.0 and 1.1 predate the field and read the same value, so software
 cannot tell them apart by ``CL_ID``; bits 7:4 read 0 in both.
@@ -1050,8 +1108,10 @@ Memory BIST
 -----------
 
 A rising edge on ``mbist_start`` (after reset) starts a March C- test of every
-SRAM of the level, at speed, all SRAMs together. ``mbist_done`` rises when all
-have finished and ``mbist_fail`` is high with it if any read returned a wrong
+SRAM of the level, at speed, all SRAMs together. These are the
+``2 * NUM_BANKS + 1`` SRAMs of each partition (one in each bank and the
+reservoir) and the top's own three. ``mbist_done`` rises when all have
+finished and ``mbist_fail`` is high with it if any read returned a wrong
 value. While BIST runs, records are ignored and not counted. When it ends,
 the tables, reservoir and hot table are initialized again as after reset.
 
