@@ -75,7 +75,18 @@ puts "cts: [llength $tree_nets] nets in the ungated tree, [llength $leaf_drivers
 # each sram hangs on the tree beside the registers: a buffer of the leaf
 # level, fed by the net that feeds the nearest leaf buffer. The buffer
 # stands under the nearest M5 strap, since the rows beside the sram pins
-# have none and a leaf buffer there raised the static drop to 0.64%
+# have none and a leaf buffer there raised the static drop to 0.64%.
+# The eight-bank derivative's srams take at least a BUFx8: through a leaf
+# BUFx6f a regfile's read clock came to 61.4 ps at TT, over the clock-tree
+# check's 60 ps; the four-bank layout keeps the leaf master (59.3 ps), as
+# released
+set bank_srams 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        incr bank_srams
+    }
+}
+set smallest_sram_buffer [dict get {4 {} 8 BUFx8_ASAP7_75t_L} $bank_srams]
 set hung 0
 foreach sram $srams {
     lassign $sram inst clock_pins
@@ -102,7 +113,12 @@ foreach sram $srams {
     }
     set load_pins [lmap iterm $clock_pins { sta::db_to_sta_pin $iterm }]
     set x [nearest_strap $x $y]
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $load_pins \
+    set buffer_cell [[$nearest getMaster] getName]
+    if {$smallest_sram_buffer ne "" &&
+        [lsearch $clock_buffers $buffer_cell] < [lsearch $clock_buffers $smallest_sram_buffer]} {
+        set buffer_cell $smallest_sram_buffer
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $load_pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock
     incr hung
