@@ -2,8 +2,10 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 
 # the project's own checks that simulate; each script adds the name of the
-# top module and then its sources to this command
-CHECK_SIMULATOR = $(SIM) sim -nospecify --threads $(THREADS) --top
+# top module and then its sources to this command. The product's defines
+# go to every run, RTL or netlist, since the benches take the bank count
+# from them
+CHECK_SIMULATOR = $(SIM) sim -nospecify --threads $(THREADS)$(foreach define,$(RTL_DEFINES), +define+$(define)) --top
 
 .PHONY: scan-shift scan-shift-partition scan-shift-cluster unknown-outputs unknown-outputs-partition \
 	unknown-outputs-cluster bench-figures
