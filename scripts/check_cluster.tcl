@@ -81,10 +81,26 @@ if {[llength $partitions] == 4} {
         }
     }
 }
+
+# a product whose core tiles are built to a partition pitch names it, and
+# every partition must stand at that pitch from the one west of it
+set pitch_detail ""
+if {[info exists ::env(CHECK_PARTITION_PITCH)] && $::env(CHECK_PARTITION_PITCH) ne ""} {
+    set pitch $::env(CHECK_PARTITION_PITCH)
+    set pitches {}
+    for {set index 1} {$index < [llength $partitions]} {incr index} {
+        set step [um [expr {[[[lindex $partitions $index] getBBox] xMin] - [[[lindex $partitions $index-1] getBBox] xMin]}]]
+        lappend pitches [format %.3f $step]
+        if {abs($step - $pitch) > 0.0005} {
+            lappend outline_faults [format "%s at a pitch of %.3f um, not %.3f um" [[lindex $partitions $index] getName] $step $pitch]
+        }
+    }
+    set pitch_detail [format ", pitch %s um (%.3f um)" [join $pitches {, }] $pitch]
+}
 set partition_box [[lindex $partitions 0] getBBox]
 result outline [expr {[llength $outline_faults] == 0}] \
-    [expr {[llength $outline_faults] ? [join $outline_faults {, }] : [format "die %.1f x %.1f um, partitions %.1f x %.1f um, channels %s um" \
-        [um [$die dx]] [um [$die dy]] [um [$partition_box getDX]] [um [$partition_box getDY]] [join $channels {, }]]}]
+    [expr {[llength $outline_faults] ? [join $outline_faults {, }] : [format "die %.1f x %.1f um, partitions %.1f x %.1f um, channels %s um%s" \
+        [um [$die dx]] [um [$die dy]] [um [$partition_box getDX]] [um [$partition_box getDY]] [join $channels {, }] $pitch_detail]}]
 
 # macros: inside the core, on the grid, fixed and apart; the hot-table srams
 # face the merge between them, and they and the staging buffer stand

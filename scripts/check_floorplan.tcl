@@ -89,19 +89,40 @@ result utilization_plan [expr {abs($planned - $target_utilization) <= $plan_tole
 result utilization [expr {$utilization >= $netlist_share && $utilization <= $target_utilization}] \
     [format "%.1f%% placed, between the scan netlist's %.1f%% and the target %.1f%%" \
         $utilization $netlist_share $target_utilization]
+
+# the outline is frozen for each bank count, which the histogram srams give
+set frozen_areas {4 16009.0 8 27524.7}
+set bank_count 0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        incr bank_count
+    }
+}
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-set frozen_area 16009.0
-result die_area [expr {abs($die_area / $frozen_area - 1) <= 0.01}] \
-    [format "die %.3f x %.3f um, %.0f um2 (frozen %.0f um2, within 1%%)" [um [$die dx]] [um [$die dy]] $die_area $frozen_area]
+if {[dict exists $frozen_areas $bank_count]} {
+    set frozen_area [dict get $frozen_areas $bank_count]
+    result die_area [expr {abs($die_area / $frozen_area - 1) <= 0.01}] \
+        [format "die %.3f x %.3f um, %.0f um2 (frozen %.0f um2, within 1%%)" [um [$die dx]] [um [$die dy]] $die_area $frozen_area]
+} else {
+    result die_area 0 [format "die %.3f x %.3f um, and no outline is frozen for %d banks" [um [$die dx]] [um [$die dy]] $bank_count]
+}
 set aspect [expr {$core_height / $core_width}]
 result aspect [expr {$aspect >= 1.9 && $aspect <= 2.1}] [format "core %.2f x %.2f um, height over width %.2f" $core_width $core_height $aspect]
 
-# macros: bank pairs in two columns flush with the west and east core
-# edges, pins facing the middle, the reservoir against the north edge
+# macros: bank pairs in stacks on the west and east sides, pins facing the
+# middle, the reservoir against the north edge. A side holds as many stacks
+# as its srams need to fit the core's height; the outer stack stands flush
+# with the core edge, and an inner one leaves the halos and the hold room
+# beside the pins of the stack outside it
 set bank_srams {fakeregfile_128x64 fakeregfile_64x64}
+set halo_x 1.08
+set halo_y 0.54
+set hold_room 5.0
+set stack_room [expr {2 * $halo_x + $hold_room}]
 set columns {}
+set stacks {}
+set side_height {1 0.0 0 0.0}
 set orientation_faults {}
-set edge_faults {}
 set reservoir_ok 0
 foreach inst $macros {
     set master [[$inst getMaster] getName]
@@ -114,17 +135,81 @@ foreach inst $macros {
         if {($west && $orient ne "MY") || (!$west && $orient ne "R0")} {
             lappend orientation_faults "[$inst getName] $orient"
         }
-        if {($west && [$box xMin] != [$core xMin]) || (!$west && [$box xMax] != [$core xMax])} {
-            lappend edge_faults [$inst getName]
-        }
+        set distance [expr {$west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+        dict lappend stacks [list $west $distance] $inst
+        dict set side_height $west [expr {[dict get $side_height $west] + [um [$box getDY]]}]
     } elseif {$master eq "fakeram_256x64"} {
         set reservoir_ok [expr {[$box yMax] <= [$core yMax] && [um [expr {[$core yMax] - [$box yMax]}]] < 0.27}]
     }
 }
+set side_stacks [expr {max(1, int(ceil(max([dict get $side_height 1], [dict get $side_height 0]) / $core_height - 1e-9)))}]
+
+set misplaced {}
+set stack_faults {}
+set stack_gaps {}
+set stack_srams [expr {2 * int(ceil($bank_count / 2.0 / $side_stacks))}]
+foreach west {1 0} {
+    set side [expr {$west ? "west" : "east"}]
+    set distances {}
+    foreach key [dict keys $stacks] {
+        if {[lindex $key 0] == $west} {
+            lappend distances [lindex $key 1]
+        }
+    }
+    set distances [lsort -integer $distances]
+    set kept [lrange [lsearch -all -inline -not -exact $distances 0] 0 [expr {$side_stacks - 2}]]
+    if {[lindex $distances 0] == 0} {
+        set kept [linsert $kept 0 0]
+    }
+    if {$side_stacks > 1 && ([llength $kept] != $side_stacks || [lindex $kept 0] != 0)} {
+        lappend stack_faults "the $side side has [llength $distances] stacks, not $side_stacks with the outer one flush"
+    }
+    set outer_end ""
+    foreach distance $distances {
+        set members [dict get $stacks [list $west $distance]]
+        if {$distance ni $kept} {
+            lappend misplaced {*}$members
+            continue
+        }
+        if {$side_stacks > 1 && [llength $members] != $stack_srams} {
+            lappend stack_faults [format "the %s stack %.2f um off the edge holds %d srams, not %d" \
+                $side [um $distance] [llength $members] $stack_srams]
+        }
+        if {$outer_end ne ""} {
+            set gap [um [expr {$distance - $outer_end}]]
+            lappend stack_gaps $gap
+            if {$gap < $stack_room} {
+                lappend stack_faults [format "the %s stack %.2f um off the edge leaves %.2f um beside the stack outside it" \
+                    $side [um $distance] $gap]
+            }
+        }
+        set widths [lmap inst $members { [$inst getBBox] getDX }]
+        set outer_end [expr {$distance + [tcl::mathfunc::max {*}$widths]}]
+    }
+}
+set edge_faults {}
+foreach inst $macros {
+    if {$inst in $misplaced} {
+        lappend edge_faults [$inst getName]
+    }
+}
+if {[llength $edge_faults]} {
+    set where [expr {$side_stacks == 1 ? "not flush with the core edge" : "in none of the $side_stacks stacks of their side"}]
+    lappend stack_faults "$where: [join $edge_faults {, }]"
+}
+if {$side_stacks == 1} {
+    set orientation_detail "[llength $macros] srams, west column MY, east column R0"
+    set edge_detail "bank srams flush with the side edges"
+} else {
+    set orientation_detail "[llength $macros] srams, $side_stacks stacks a side, west stacks MY, east stacks R0"
+    set edge_detail [format "outer stacks flush with the side edges, inner stacks %s um beside them (at least %.2f um)" \
+        [join [lmap gap $stack_gaps { format %.2f $gap }] {, }] $stack_room]
+}
 result macro_orientation [expr {[llength $orientation_faults] == 0 && [dict size $columns] > 0}] \
-    [expr {[llength $orientation_faults] ? "pins not facing the middle: [join $orientation_faults {, }]" : "[llength $macros] srams, west column MY, east column R0"}]
-result macro_edges [expr {[llength $edge_faults] == 0 && $reservoir_ok}] \
-    [expr {[llength $edge_faults] ? "not flush with the core edge: [join $edge_faults {, }]" : "bank srams flush with the side edges, reservoir [expr {$reservoir_ok ? {against} : {not against}}] the north edge"}]
+    [expr {[llength $orientation_faults] ? "pins not facing the middle: [join $orientation_faults {, }]" : $orientation_detail}]
+result macro_edges [expr {[llength $stack_faults] == 0 && $reservoir_ok}] \
+    [expr {[llength $stack_faults] ? [join $stack_faults {, }] :
+        "$edge_detail, reservoir [expr {$reservoir_ok ? {against} : {not against}}] the north edge"}]
 set pair_faults {}
 dict for {key members} $columns {
     if {[llength $members] != 2} {
@@ -160,10 +245,7 @@ result macro_legal [expr {[llength $illegal] == 0}] \
 
 # keep-outs: no cell inside a macro's halo, no row piece too short for a
 # tap, and the room beside the sram pins not crowded
-set halo_x 1.08
-set halo_y 0.54
 set shortest_row 14.0
-set hold_room 5.0
 set hold_room_density 60.0
 set intruders 0
 foreach inst $cells {

@@ -16,17 +16,37 @@ $(error CHECK_GRADE is 850 or 1ghz, not $(CHECK_GRADE))
 endif
 
 # the released layouts are release 3.1's recovered ones, whose checks go to
-# a folder of their own; RUN_TAG= (empty) reads release 3.0's runs
+# a folder of their own; RUN_TAG= (empty) reads release 3.0's runs. The
+# eight-bank derivative is signed off at 850 MHz alone, and its checks read
+# its own runs and go to build/checks_8bank
+ifeq ($(BANKS),8)
+ifneq ($(CHECK_GRADE),850)
+$(error the eight-bank derivative has the 850 MHz grade alone)
+endif
+RUN_TAG ?= $(PRODUCT)
+else
 RUN_TAG ?= _recovered
+endif
 CHECKS := build/checks$(RUN_TAG)$(GRADE_SUFFIX)
+
+# the layout that the runs come from: the recovered one of release 3.1, or
+# the route's own for release 3.0 and for the derivative
+CHECK_LAYOUT := $(if $(and $(RUN_TAG),$(filter 4,$(BANKS))),recover,final)
+
+# the derivative's core tiles are built to its partition pitch, which the
+# top's floorplan check holds the layout to
+ifeq ($(BANKS),8)
+check-cluster: export CHECK_PARTITION_PITCH := 121.968
+endif
 
 .PHONY: checks checks-1ghz flat-timing clock-tree cell-share ir-drop check-models clock-gating pin-map grid-summary \
 	stage-cells
 
 CHECKS_BY_GRADE := flat-timing clock-tree ir-drop bench-figures mute-timing saturated-latency
 
-# every check at 850 MHz, then those that depend on the period at 1.0 GHz
-checks: $(CHECKS_BY_GRADE) scan-shift unknown-outputs cell-share clock-gating
+# every check at 850 MHz, then those that depend on the period at 1.0 GHz;
+# the derivative's checks take in the spare chain faults as well
+checks: $(CHECKS_BY_GRADE) scan-shift unknown-outputs cell-share clock-gating $(if $(filter 8,$(BANKS)),spare-chain-faults)
 
 checks-1ghz:
 	@$(MAKE) --no-print-directory CHECK_GRADE=1ghz $(CHECKS_BY_GRADE)
@@ -64,8 +84,8 @@ CHECK_CLUSTER_SPEF_typical := $(CHECK_CLUSTER_RUN)/parasitics/TT.spef
 check_sdc = constraints/$(1)_$(2)$(if $(filter func,$(2)),$(GRADE_SUFFIX)).sdc
 
 # the design and sign-off configuration that the runs above come from
-CHECK_PARTITION_DESIGN := designs/mps_partition$(GRADE_SUFFIX).json
-CHECK_CLUSTER_DESIGN := designs/mps_cluster$(GRADE_SUFFIX).json
+CHECK_PARTITION_DESIGN := designs/mps_partition$(PRODUCT)$(GRADE_SUFFIX).json
+CHECK_CLUSTER_DESIGN := designs/mps_cluster$(PRODUCT)$(GRADE_SUFFIX).json
 CHECK_PARTITION_CONFIG := signoff/mps_partition$(RUN_TAG)$(GRADE_SUFFIX).toml
 CHECK_CLUSTER_CONFIG := signoff/mps_cluster$(RUN_TAG)$(GRADE_SUFFIX).toml
 

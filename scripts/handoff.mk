@@ -2,22 +2,23 @@
 handoff_default_goal := $(.DEFAULT_GOAL)
 
 # one hand-off for each grade, from the grade's sign-off runs and checks:
-# build/handoff at 850 MHz and build/handoff_1ghz at 1.0 GHz
+# build/handoff at 850 MHz and build/handoff_1ghz at 1.0 GHz, and for the
+# eight-bank derivative build/handoff_8bank at 850 MHz alone
 HANDOFF := build/handoff$(RUN_TAG)$(GRADE_SUFFIX)
 HANDOFF_LOGS := build/handoff$(RUN_TAG)$(GRADE_SUFFIX).logs
 HANDOFF_JOBS := 4
 HANDOFF_LEVELS := mps_partition mps_cluster
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_BUMPS := signoff/mps_cluster.bumps.toml
+HANDOFF_BUMPS := signoff/mps_cluster$(PRODUCT).bumps.toml
 
 # both levels, with their sign-off runs and own checks: release 3.1's
 # recovered layouts, or release 3.0's with RUN_TAG= (empty)
 HANDOFF_RUN_mps_partition := build/signoff/mps_partition$(RUN_TAG)$(GRADE_SUFFIX)
 HANDOFF_RUN_mps_cluster := build/signoff/mps_cluster$(RUN_TAG)$(GRADE_SUFFIX)
-HANDOFF_LAYOUT := $(if $(RUN_TAG),recover,final)
+HANDOFF_LAYOUT := $(CHECK_LAYOUT)
 HANDOFF_PARTITION_GDS = $(PARTITION)/$(HANDOFF_LAYOUT).gds
-HANDOFF_PARTITION_VIEWS = $(if $(RUN_TAG),$(PARTITION)/recover_views,$(PARTITION)/views)
+HANDOFF_PARTITION_VIEWS = $(if $(filter recover,$(HANDOFF_LAYOUT)),$(PARTITION)/recover_views,$(PARTITION)/views)
 HANDOFF_CLUSTER_DEF = $(CLUSTER)/$(HANDOFF_LAYOUT).def
 HANDOFF_CLUSTER_GDS = $(CLUSTER)/$(HANDOFF_LAYOUT).gds
 HANDOFF_CHECKS = $(CHECKS)
@@ -56,7 +57,9 @@ handoff_needed = $(foreach copy,$(handoff_copies),$(firstword $(subst :, ,$(copy
 
 handoff:
 	@$(MAKE) --no-print-directory CHECK_GRADE=850 handoff-grade
+ifneq ($(BANKS),8)
 	@$(MAKE) --no-print-directory CHECK_GRADE=1ghz handoff-grade
+endif
 
 handoff-grade:
 	@rm -rf $(HANDOFF_LOGS) && mkdir -p $(HANDOFF_LOGS) && date +%s > $(HANDOFF_LOGS)/start

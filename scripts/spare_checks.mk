@@ -7,7 +7,7 @@ spare_checks_default_goal := $(.DEFAULT_GOAL)
 # so a missing one fails the target.
 SPARE_CHAIN := build/checks$(RUN_TAG)/spare_chain
 SPARE_CHAIN_DEF = $(PARTITION)/place.def
-SPARE_CHAIN_NETLIST = $(firstword $(wildcard $(PARTITION)/$(if $(RUN_TAG),recover,final).v) $(PARTITION)/place.v)
+SPARE_CHAIN_NETLIST = $(firstword $(wildcard $(PARTITION)/$(CHECK_LAYOUT).v) $(PARTITION)/place.v)
 SPARE_CHAIN_MESSAGE := takes .*spare flop
 
 .PHONY: spare-chain-faults spare-chain-copies spare-chain-stitch spare-chain-floorplan spare-chain-shift
