@@ -105,6 +105,23 @@ mps_partition_1ghz,setup_slack_ns,0.025043
 mps_partition_1ghz,synth_cells,26513
 mps_partition_1ghz,timed_endpoints,37978
 mps_partition_1ghz,wire_length_um,281349
+mps_partition_8bank,bench_cluster_records_per_cycle,8
+mps_partition_8bank,bench_event_latency_cycles,10
+mps_partition_8bank,bench_partition_records_per_cycle,2
+mps_partition_8bank,bench_workload_window_end_ns,4891
+mps_partition_8bank,bench_workload_window_start_ns,1361.51
+mps_partition_8bank,cell_area_um2,9124.37
+mps_partition_8bank,core_area_um2,26770.6
+mps_partition_8bank,die_area_um2,27524.7
+mps_partition_8bank,excepted_endpoints,0
+mps_partition_8bank,exceptions,2
+mps_partition_8bank,hold_slack_ns,0.007217
+mps_partition_8bank,period_ns,1.1765
+mps_partition_8bank,power_mw,32.8795
+mps_partition_8bank,setup_slack_ns,0.050553
+mps_partition_8bank,synth_cells,44717
+mps_partition_8bank,timed_endpoints,65166
+mps_partition_8bank,wire_length_um,564266
 mps_partition_recovered,bench_cluster_records_per_cycle,8
 mps_partition_recovered,bench_event_latency_cycles,10
 mps_partition_recovered,bench_partition_records_per_cycle,2
