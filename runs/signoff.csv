@@ -35,6 +35,24 @@ mps_cluster_1ghz,setup_slack_ns,0.056098
 mps_cluster_1ghz,synth_cells,13031
 mps_cluster_1ghz,timed_endpoints,26513
 mps_cluster_1ghz,wire_length_um,296950
+mps_cluster_8bank,bench_cluster_records_per_cycle,8
+mps_cluster_8bank,bench_event_latency_cycles,10
+mps_cluster_8bank,bench_partition_records_per_cycle,2
+mps_cluster_8bank,bench_workload_window_end_ns,4891
+mps_cluster_8bank,bench_workload_window_start_ns,1361.51
+mps_cluster_8bank,cell_area_um2,3268.22
+mps_cluster_8bank,core_area_um2,162633
+mps_cluster_8bank,die_area_um2,164411
+mps_cluster_8bank,excepted_endpoints,1151
+mps_cluster_8bank,exceptions,9
+mps_cluster_8bank,hold_slack_ns,0.009183
+mps_cluster_8bank,max_delays_ns,2.1765
+mps_cluster_8bank,period_ns,1.1765
+mps_cluster_8bank,power_mw,140.603
+mps_cluster_8bank,setup_slack_ns,0.097509
+mps_cluster_8bank,synth_cells,12929
+mps_cluster_8bank,timed_endpoints,26513
+mps_cluster_8bank,wire_length_um,328517
 mps_cluster_recovered,bench_cluster_records_per_cycle,8
 mps_cluster_recovered,bench_event_latency_cycles,10
 mps_cluster_recovered,bench_partition_records_per_cycle,2
