@@ -5,8 +5,9 @@ The cluster testbench (``mps_cluster_tb``) drives ``mps_cluster`` at its ports
 and nowhere else. It is written from the Interface specification and checks
 every output against a reference model, so a run passes only when the design
 gives what the specification allows. One source serves the RTL and the
-netlists of both levels, and one of its runs is the peak workload that
-measures the sustained rates and gives the activity for power analysis.
+netlists of both levels in both products (four and eight banks per table),
+and one of its runs is the peak workload that measures the sustained rates
+and gives the activity for power analysis.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,9 @@ measures the sustained rates and gives the activity for power analysis.
      - reference model: ``partition_model`` (filter, reservoir, both tables,
        events, counters) and ``cluster_model`` (event merge, hot table, aging,
        spill)
+   * - ``models/*.v``
+     - simulation models of the SRAM macros, with the stuck bit of Memory
+       faults
 
 
 Structure
@@ -92,6 +96,18 @@ hot-table queue and both hot-table SRAMs cycle by cycle, so it knows which
 merged events find the queue full, or, while a sweep runs, which may. Tests read every counter
 at the end of each phase and compare it with the model.
 
+Bank count
+~~~~~~~~~~
+
+The bench takes ``NUM_BANKS`` from the macro ``MPS_NUM_BANKS``, as the RTL
+does, and the design descriptions of the eight-bank product set it to 8 for
+the bench as for the design. Without it the bench is built for four banks.
+The reference model places an entry by the bank map of the Interface
+specification for that count, holds ``2 * NUM_BANKS`` event slots in each
+partition, and expects the product's ``CL_ID``. The tests that aim at a bank
+choose their keys with the model's own hash, so the same test covers every
+bank in both products.
+
 Clocks
 ~~~~~~
 
@@ -131,12 +147,15 @@ without a new reset unless it makes one.
    * - ``+test=workload``
      - peak workload for 3,600 cycles with aging sweeps and spill bursts:
        at least 6 records a cycle for the cluster and 1.5 for each partition,
-       every counter against the model; prints the window read by power
-       analysis
+       every counter against the model, operations in every bank of both
+       tables; prints the window read by power analysis
    * - ``+test=latency``
      - event latency without contention (worst case printed, at most 10
-       cycles), round-robin merge order, ``evt_wait`` under bank conflicts and
-       merge contention
+       cycles), four-event trials that put every bank of each table on each
+       lane, round-robin merge order, the partition's arbiter after each of
+       its ``2 * NUM_BANKS`` slots within each table and after the last
+       histogram and first latency slot, ``evt_wait`` under bank conflicts
+       and merge contention
    * - ``+test=reset_traffic``
      - each reset alone in random traffic with transfers outstanding, then
        eight resets of minimum length from random states (see Reset tests)
@@ -159,26 +178,225 @@ without a new reset unless it makes one.
      - memory BIST started with operations queued, records ignored during the
        run, tables and reservoir initialized again after it
    * - ``+test=mbist_fault +sram_fault=...``
-     - one SRAM model with a stuck bit (a latency bank of partition 3 at the
-       top, a histogram bank at the partition level): ``mbist_fail`` rises
-       with ``mbist_done``, configuration and counters are kept
+     - one SRAM model with a stuck bit (see Memory faults): ``mbist_fail``
+       rises with ``mbist_done``, configuration and counters are kept; then
+       a run with the bit in each place alone, and one with none
    * - ``+test=reservoir``
      - reservoir contents against the model, uniform sampling, freeze and
        drain, seeds, readout while records arrive
    * - ``+test=hazards``
-     - back-to-back hits on one entry, queue fill and drain, tag replacement
-       and aliases, count saturation, hot-table sweeps against events on the
-       same entries; last, after a core reset, a sweep with spill off against
-       one event a cycle on hot-table SRAM 1, whose length and
-       ``HOT_DROPPED`` follow from the turn-taking rule
+     - back-to-back hits on one entry, queue fill and drain in every bank, a
+       full latency queue that still takes a combined lane 1, tag
+       replacement and aliases, count saturation, ``evt_count`` saturated at
+       1,023, hot-table sweeps against events on the same entries, operations
+       and events in every bank of both tables; last, after a core reset, a
+       sweep with spill off against one event a cycle on hot-table SRAM 1,
+       whose length and ``HOT_DROPPED`` follow from the turn-taking rule
    * - ``+test=random +seed=3``
      - random configuration and traffic in twelve rounds, counter reads in
        traffic, sweeps and readouts between rounds; the hot table, its
-       drops and conflicts compared exactly to the end
+       drops and conflicts compared exactly to the end, operations and
+       events in every bank of both tables
 
 The twelve runs took 16.0 s together in the top level's recorded sign-off run of
 2026-12-26 on commit ``e9d2a82`` (the sum of the wall times in their logs), within the 40 s that
-the sign-off allows.
+the sign-off allows. With the BIST runs of ``mbist_fault`` they took 11.9 s
+at four banks and 21.5 s at eight banks in the bench checks of the top, run
+on a loaded machine. ``mbist_fault`` alone ends at edge 52,939 with four
+banks and at edge 76,011 with eight, in 1.6 s and 3.1 s.
+
+
+Memory faults
+-------------
+
+The SRAM models take a stuck bit for the ``mbist_fault`` run.
+``+sram_fault=TEXT`` holds bit 0 of an SRAM's last word at 1 on every read,
+in every instance of a macro when TEXT is the macro's name, else in every
+instance whose path contains TEXT. The tests keep their keys off the last
+word of every table and of the hot table, so the stuck bit changes only what
+BIST reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Level
+     - ``+sram_fault``
+   * - four-bank
+     - partition
+     - ``g_bank[0].u_hist_bank``
+   * - four-bank
+     - top
+     - ``u_partition3.g_bank[3].u_lat_bank``
+   * - eight-bank
+     - partition
+     - ``g_bank[5].u_hist_bank``
+   * - eight-bank
+     - top
+     - ``u_partition3.g_bank[6].u_lat_bank``
+
+At the partition level the text matches that bank in all four partitions,
+and each mutant of the partition's sign-off is made in all four.
+
+The first BIST run of the simulation sees the stuck bit where TEXT puts it.
+Every later run has it in one place alone, so that the fail flag of each SRAM
+is seen to rise with no other flag set. Run ``n`` holds it in place
+``n - 2``. A model counts the runs by its writes of a uniform word to word 0
+that follow a read of word 0 and a write of the opposite uniform word to the
+last word. March C- makes two of these in every run, whatever its data
+background, and the traffic of the tests makes none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - SRAM
+   * - 0
+     - reservoir
+   * - 1, 2
+     - hot-table SRAMs 0 and 1
+   * - 3
+     - staging buffer
+   * - ``4 + 2k``
+     - histogram bank ``k``
+   * - ``5 + 2k``
+     - latency bank ``k``
+
+A model takes ``k`` from the first index in brackets of its instance path.
+When TEXT names a partition (``u_partition3``), only that partition's SRAMs
+and the top's take turns, otherwise a place holds the bit in all four
+partitions at once. After its first run, ``mbist_fault`` makes one BIST run
+for each place (12 with four banks, 20 with eight) and one more with no
+stuck bit, after which ``mbist_fail`` must be low, so every flag must also
+clear at the start of a run. Each run expects ``mbist_fail`` with
+``mbist_done`` and waits for the initialization after it.
+
+At the top only partition 3 and the top's own SRAMs take turns. A BIST run
+and the initialization after it take about 2,850 cycles, and turns for all
+71 SRAMs of the eight-bank cluster would add some 200,000 cycles to one run,
+more than the time budget of the twelve runs allows. The partition's own
+sign-off moves the bit through every place of all four copies.
+
+
+Mutants
+-------
+
+The sign-off's mutants check draws its own mutants at each level and product.
+The table gives those that no run catches, with the reason that no test is
+written for them. Each changes no output of the cluster that the Interface
+specification fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 38 40
+
+   * - Configuration
+     - Mutant
+     - Change
+     - Reason
+   * - four-bank partition
+     - 7
+     - ``rtl/partition/mps_lat_key.sv:11``, ``hash[7]`` inverted in latency
+       bank 3's key
+     - see eight-bank partition, mutant 9
+   * - four-bank partition
+     - 102
+     - ``rtl/partition/mps_partition_registers.sv:235``, ``!rst_n`` stuck at
+       0 in the enable of the response register's clock gate
+     - see eight-bank partition, mutant 106
+   * - four-bank top
+     - 14
+     - ``rtl/common/mps_mbist.sv:44``, ``bist_pattern`` inverted for
+       hot-table SRAM 0
+     - see eight-bank top, mutant 16
+   * - eight-bank partition
+     - 9
+     - ``rtl/partition/mps_lat_key.sv:11``, ``hash[7]`` inverted in latency
+       bank 3's key
+     - Bit 4 of the entry index is inverted for every read, write and
+       forwarding compare of that bank, so entries 16 apart trade SRAM words.
+       The bank map is unchanged, and two keys still share an entry exactly
+       when they did. The tables have no readout and are all zero after
+       initialization, which no operation overtakes.
+   * - eight-bank partition
+     - 23
+     - ``rtl/common/mps_regfile.sv:34``, the SRAM read enable of latency bank
+       6 stuck at 1 outside BIST
+     - The SRAM is read in every cycle. The bank uses the read data only in
+       the cycle after it starts an operation, which read the SRAM anyway, so
+       only the SRAM's pins and its power change.
+   * - eight-bank partition
+     - 106
+     - ``rtl/partition/mps_partition_registers.sv:235``, ``!rst_n`` stuck at
+       0 in the enable of the response register's clock gate
+     - ``cfg_rdata`` keeps its value through a reset instead of clearing. It
+       differs only while ``cfg_resp_valid`` is low, where the specification
+       leaves it free, and the top takes it only with ``cfg_resp_valid``.
+   * - eight-bank top
+     - 16
+     - ``rtl/common/mps_mbist.sv:44``, ``bist_pattern`` inverted for
+       hot-table SRAM 0
+     - March C- runs on that SRAM with the opposite data background, which
+       passes a good memory and still finds the stuck bit. The SRAM models
+       count BIST runs whatever the background, so ``mbist_fault`` accepts
+       it as the specification does.
+   * - eight-bank top
+     - 21
+     - ``rtl/partition/mps_hist_key.sv:12``, hash bit 3 inverted in histogram
+       bank 6 of partition 0
+     - Bit 0 of the entry index is inverted in that bank alone, as for
+       mutant 9 of the partition.
+
+Of the survivors that earlier runs at eight banks reported, the top's mutant
+12 (``rtl/common/mps_regfile.sv:81``, the fail flag of latency bank 3 in
+partition 3 held at 0) now fails ``mbist_fault`` in the run that puts the
+stuck bit in that bank alone. The partition's mutant 109 fails ``hazards``
+and the top's mutant 11 fails ``latency``. The four-bank top's mutant 9
+(``rtl/partition/mps_event_queue.sv:64``, slot 4 of the arbiter read as 0
+where the next pointer is formed) resets the pointer after the first latency
+slot. It passed the pointer checks within each table, since the neighbours of
+latency bank 0 there are slots 7 and 5, and fails the check across the tables'
+boundary.
+
+The sign-off's design, bench, coverage and mutants checks were run for the
+four configurations with these tests. The lock check had no locked copy to
+compare and was not judged. Caught counts are over all modules and in the
+control logic, with the bars at 26 of 30 and 14 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Before
+     - With these tests
+     - Survivors
+   * - four-bank partition
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 7, 102
+   * - four-bank top
+     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 14
+   * - eight-bank partition
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 9, 23, 106
+   * - eight-bank top
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 16, 21
+
+The eight-bank figures before are those of the first runs, and the
+four-bank ones those of a run that had the BIST runs but not yet the arbiter
+check across the tables. Every bench run passed at both levels of both
+products, and coverage stayed above its bars (99.6% of lines and 98.7% of
+branches at the four-bank top).
+The workload and latency figures of the four-bank product are those of its
+recorded sign-off: 8.000 records a cycle for the cluster, 2.000 for each
+partition, a worst event latency of 10 cycles and the window from 1361.505 ns
+to 4891.004 ns. The eight-bank product gives the same figures. Gate-level
+runs of the new ``mbist_fault`` were not made.
 
 
 Partition-alone benches
