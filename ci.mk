@@ -58,13 +58,13 @@ SIGNOFF_STEPS_4BANK := release-3-0 signoff-partition-recovered signoff-cluster-r
 	checks-both leakage-bounds ir-rails mask-layers check-partition check-cluster-recovered spare-chain-faults
 
 # the eight-bank derivative: both levels built and signed off at 850 MHz,
-# its own checks, the floorplan checks of both levels and the spare chain
-# faults
+# its own checks (the spare chain faults among them) and the floorplan
+# checks of both levels
 SIGNOFF_STEPS_8BANK := signoff-partition-8bank signoff-cluster-8bank checks-8bank check-partition-8bank \
-	check-cluster-8bank spare-chain-faults-8bank
+	check-cluster-8bank
 
 .PHONY: signoff signoff-4bank signoff-8bank signoff-partition-8bank signoff-cluster-8bank checks-8bank \
-	check-cluster-8bank spare-chain-faults-8bank
+	check-cluster-8bank
 
 signoff-4bank:
 	@scripts/ci_steps $(BUILD)/signoff_steps $(SIGNOFF_STEPS_4BANK)
@@ -72,8 +72,13 @@ signoff-4bank:
 signoff-8bank:
 	@scripts/ci_steps $(BUILD)/signoff_steps_8bank $(SIGNOFF_STEPS_8BANK)
 
-signoff-partition-8bank signoff-cluster-8bank checks-8bank check-cluster-8bank spare-chain-faults-8bank:
+signoff-partition-8bank signoff-cluster-8bank checks-8bank:
 	$(MAKE) --no-print-directory BANKS=8 $(@:-8bank=)
+
+# the top's floorplan checks on its final layout, spares and revision pairs
+# included
+check-cluster-8bank:
+	$(MAKE) --no-print-directory BANKS=8 CHECK_CLUSTER_LAYOUT=$(BUILD)/mps_cluster_8bank/final.def check-cluster
 
 # both products side by side, the derivative's sign-off runs at a thread
 # count of their own; the layouts keep the flow's, at which they repeat
