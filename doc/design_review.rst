@@ -1054,8 +1054,8 @@ Eight-bank derivative (release 4.0).
        partition, 30,000 at the top), since sign-off's size check reads the
        synthesized netlist.
      - The cell count by stage: 44,734 synthesized at 850 MHz and 56,759 at
-       the first placement, 4,780 of them taps. The final count comes from
-       the derivative's sign-off run.
+       the first placement, 4,780 of them taps; sign-off counts 44,717
+       synthesized and 56,832 placed.
    * - D4
      - The project's synthesis script read the partition's 1.0 GHz functional
        constraints, so the trial's worst slacks (-106.9 ps at eight banks,

@@ -1372,8 +1372,9 @@ The partition's synthesis at 850 MHz gives 11,762.4 um2 of area, 4,822 um2
 of it SRAM. By ideal clocks and fan-out wires, before any repair, its worst
 slack is -64.8 ps and its total negative slack -4,637 ps. A trial synthesis
 of the same RTL with the 1.0 GHz constraints had given 45,594 cells, -106.9
-ps and -20,179 ps, which say nothing of 850 MHz. The final cell counts come
-from the derivative's sign-off run.
+ps and -20,179 ps, which say nothing of 850 MHz. The recorded sign-off run
+counts 44,717 synthesized and 56,832 placed cells a partition, spares in,
+and 12,929 and 22,102 of the top's own (Run record of release 4.0).
 
 Outline
 ~~~~~~~
@@ -1623,7 +1624,7 @@ south edge.
 Two records of one cycle that cross both thresholds still make four events,
 which leave at edges 7 to 10, so the bound of 10 cycles holds with the same
 edges. The testbench's latency run measures it, that four-event case
-included. The figure comes from the derivative's sign-off run.
+included, and reads 10 cycles on RTL and on the final netlists.
 
 Power grid and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1639,9 +1640,21 @@ sends the two records of each core to distinct banks of the eight.
 
 The grids follow the rules of the four-bank product (Power grid and IR
 drop). In the partition, M5 straps keep out of a 6.08 um channel beside the
-pins of each bank stack, where the SRAM buses turn from M4 to M5. The bump array covers the new outline, centred on the cluster. The
-drop of each rail, at the workload's power and at 1.25 times, comes from the
-derivative's sign-off run.
+pins of each bank stack, where the SRAM buses turn from M4 to M5. The bump array covers the new outline, centred on the cluster. Sign-off
+reads 0.433% (VDD) and 0.457% (VSS) in the partition and 1.007% and 0.980%
+at the top at the workload's power; at 1.25 times both levels together
+drop 1.801% and 1.797%.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree is built as in the four-bank partition (Clock trees),
+with the SRAMs hung on the register tree after it. The derivative's SRAMs
+are hung by at least a BUFx8: through a leaf BUFx6f, the buffer that the
+four-bank SRAMs keep, a regfile's read clock reached 61.4 ps at TT against
+the clock-tree check's 60 ps, and with the BUFx8 it reads 51.0 ps. The
+partition's registers see 30.6 ps of skew and 308 ps of insertion at SS, and
+the top's 31.4 ps and 580 ps.
 
 Test of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1745,9 +1758,9 @@ Targets of the derivative
 
 The locked limits hold all targets of the requirements at 850 MHz, with
 the sizes above. Scan, clock gating and BIST are shown on the final
-netlists as for the four-bank product. Where the results column names the
-derivative's sign-off run, the figure comes from that run, which has not been
-made yet.
+netlists as for the four-bank product. The results are those of the
+recorded sign-off runs and the own checks on them (Run record of release
+4.0).
 
 .. list-table::
    :header-rows: 1
@@ -1757,13 +1770,13 @@ made yet.
      - Result
    * - setup slack at SS, both levels
      - at least 0, with 35 ps of uncertainty
-     - from the derivative's sign-off run
+     - partition +50.6 ps, top +97.5 ps (shift +216.2 ps)
    * - hold slack at SS and FF, both levels
      - at least 0, with 10 ps of uncertainty
-     - from the derivative's sign-off run
+     - partition +7.2 ps, top +9.2 ps, at FF
    * - partition's die area
      - 27,524 to 27,526 um2
-     - 27,525 um2 in the floorplan, and from the derivative's sign-off run
+     - 27,525 um2
    * - partition's shape
      - about twice as tall as wide
      - 1.995 (core, floorplan)
@@ -1772,26 +1785,26 @@ made yet.
      - 3.978 um (floorplan)
    * - routed utilization of the partition
      - 53% within 1.5 points
-     - from the derivative's sign-off run
+     - 52.6%
    * - SLVT share of the cluster's cells
      - at most 28%
-     - from the derivative's sign-off run
+     - 1.8%
    * - IR drop at the workload's power
      - 0.6% partition, 1.8% top
-     - from the derivative's sign-off run
+     - 0.457% and 1.007%, the worse rail of each
    * - IR drop at 1.25 times the workload's power
      - at most 3% per rail at the cells, split as 0.75% for the partition
        and 2.25% for the top, which add up
-     - from the derivative's sign-off run
+     - partition 0.571%, top 1.259%, both 1.801%, the worse rail of each
    * - ``bench_partition_records_per_cycle``
      - at least 1.5
-     - from the derivative's sign-off run
+     - 2.0
    * - ``bench_cluster_records_per_cycle``
      - at least 6.0
-     - from the derivative's sign-off run
+     - 8.0
    * - ``bench_event_latency_cycles``
      - at most 10
-     - from the derivative's sign-off run
+     - 10
 
 
 Status
