@@ -520,3 +520,63 @@ reports, the diagnosis and what followed.
      - 0
      - 105,817 (die)
      - release_3_1
+   * - derivative, first placement at 850 MHz
+     - partition
+     - placement, read by path group
+     - +23.3 (reservoir)
+     - 0
+     - +17.3
+     - 0
+     - not run
+     - 27,532 (die)
+     - release_4_0
+   * - derivative, first route, inner stacks 18 um off the outer ones
+     - partition
+     - detailed route failed, 1,554 violations on M4 at three stacks' pins
+     - -59.5 before repair, +46.8 after (global route)
+     - not read
+     - -15.8 before repair, +9.2 after
+     - 84
+     - 1,554
+     - 27,532 (die)
+     - release_4_0
+   * - derivative, 8 and 12 um between the stacks
+     - partition
+     - placement failed: no rows in the channel for spares or hold buffers
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 27,532 (die)
+     - release_4_0
+   * - derivative, placement density 0.50
+     - partition
+     - detailed route failed, 1,472 violations
+     - +23.5 (tree)
+     - not read
+     - +7.9 (tree)
+     - 28
+     - 1,472
+     - 27,532 (die)
+     - release_4_0
+   * - derivative, core 115.83 um wide, inner stacks on the M5 pitch
+     - partition
+     - detailed route failed, 859 violations at the west inner stack alone
+     - +23.5 (tree)
+     - not read
+     - +8.1 (tree)
+     - 86
+     - 859
+     - 27,525 (die)
+     - release_4_0
+   * - derivative, west inner stack shifted 12, 24 and 36 nm
+     - partition
+     - route clean at 12 and 24 nm, 808 violations at 36 nm
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0, 0 and 808
+     - 27,525 (die)
+     - release_4_0
