@@ -580,3 +580,33 @@ reports, the diagnosis and what followed.
      - 0, 0 and 808
      - 27,525 (die)
      - release_4_0
+   * - release 4.0, SRAMs hung by at least a BUFx8
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 27,525 (die)
+     - release_4_0
+   * - release 4.0
+     - top
+     - sign-off, SIGNOFF PASS
+     - +97.5 (shift +216.2)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 164,411 (die)
+     - release_4_0
+   * - own checks of release 4.0
+     - both
+     - ``make BANKS=8 checks``, all passed
+     - +50.6 (flat)
+     - 0
+     - +7.2 (flat, FF)
+     - 0
+     - not run
+     - not measured
+     - release_4_0

@@ -31,9 +31,70 @@ and signs off there depends on the release:
      - rebuilds release 3.0, holds it to its digests
        (``runs/release_3_0.sha256``), applies the recovery to both levels
        and signs off each at both grades
+   * - ``294fd0e``
+     - both products side by side: the four-bank steps as at ``d276a4b``,
+       and the eight-bank derivative built and signed off at 850 MHz at
+       both levels, with its own checks
 
 The metal flow of release 2.1 left the main line when its change was folded
 into the sources, so it runs only at that release's commit.
+
+Release 4.0
+-----------
+
+Release 4.0 is commit ``294fd0e``; the commits after it change documents
+only. It adds the eight-bank derivative as a product of its own beside
+release 3.1. The clean clone was made at that commit and ``make signoff
+SIGNOFF_FLAGS=--release`` ran there from 16:30 UTC on 2026-12-27, with both
+products side by side, beside a CI run on a fresh clone of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - four-bank ``release-3-0``
+     - both final DEFs match ``runs/release_3_0.sha256``
+     - 164 seconds
+   * - four-bank ``signoff-partition-recovered``, both grades
+     - SIGNOFF PASS in both, ``lock``, ``goals`` and ``record`` passing
+     - 23 minutes
+   * - four-bank ``signoff-cluster-recovered``, both grades
+     - SIGNOFF PASS in both, ``lock``, ``levels``, ``goals`` and ``record``
+       passing
+     - 31 minutes
+   * - four-bank ``checks-both``
+     - all passed
+     - 22 minutes
+   * - four-bank ``leakage-bounds``, ``ir-rails``, ``mask-layers``
+     - all passed
+     - 11 minutes
+   * - four-bank ``check-partition``, ``check-cluster-recovered``,
+       ``spare-chain-faults``
+     - all passed
+     - 43 seconds
+   * - derivative ``signoff-partition-8bank``: synthesis to GDS and
+       ``signoff run --release`` at 850 MHz, at 4 threads
+     - SIGNOFF PASS, ``lock``, ``goals`` and ``record`` passing
+     - 46 minutes
+   * - derivative ``signoff-cluster-8bank``
+     - SIGNOFF PASS, ``lock``, ``levels``, ``goals`` and ``record`` passing
+     - 52 minutes
+   * - derivative ``checks-8bank``, ``check-partition-8bank``,
+       ``check-cluster-8bank``
+     - all passed
+     - 40 minutes
+
+The four-bank steps ended at 18:05 and the derivative's at 18:48; the whole
+run took 138 minutes. ``runs/signoff.csv`` was unchanged after the run.
+``make handoff`` in the same clone then built ``build/handoff_recovered/``
+and ``build/handoff_recovered_1ghz/`` in 4 minutes, and each comparison
+passed (0 of 45 items differ); ``make BANKS=8 handoff`` built
+``build/handoff_8bank/`` in 182 seconds, and its comparison passed (0 of 45
+items differ). CI passed 16 of 16 steps on a fresh clone of the release
+commit in 15.3 minutes beside the release run, and on a fresh clone of
+``565b563`` (documents only after the release) in 9.0 minutes.
 
 Release 3.1
 -----------
