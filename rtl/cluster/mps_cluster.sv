@@ -130,7 +130,7 @@ module mps_cluster (
   logic [3:0][35:0] part_evt_page;
   logic [3:0][9:0]  part_evt_count;
   logic [3:0][47:0] part_evt_detail;
-  logic [3:0][3:0]  part_evt_wait;
+  logic [3:0][4:0]  part_evt_wait;
 
   logic             spill_enable;
   logic             sweep_request;
@@ -151,6 +151,8 @@ module mps_cluster (
   logic             credit_overflow;
 
   logic             mbist_start_q;
+  logic             partitions_released;
+  logic             mbist_rst_n;
   logic             bist_active;
   logic             bist_read;
   logic             bist_write;
@@ -506,9 +508,19 @@ module mps_cluster (
     mbist_start_q <= mbist_start;
   end
 
+  // the partitions leave reset two edges after the top's logic, through
+  // partition_rst_n and each partition's own input register; the top's
+  // controller leaves it with them, so that all five controllers see the
+  // same start after the same reset and take or ignore it alike
+  always_ff @(posedge core_clk) begin
+    partitions_released <= &partition_rst_n;
+  end
+
+  assign mbist_rst_n = rst_n && partitions_released;
+
   mps_mbist u_mbist (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (mbist_rst_n),
     .start        (mbist_start_q),
     .bist_active  (bist_active),
     .bist_read    (bist_read),

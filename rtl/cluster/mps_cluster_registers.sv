@@ -43,11 +43,11 @@ module mps_cluster_registers (
   localparam int COUNTERS = 5;
 
   // the part number tells the products apart by their bank count ("MPS"
-  // for four banks, "MP8" for eight); base revision 3 of the four-bank
-  // product, base revision 4 of the eight-bank one, metal revision 0
+  // for four banks, "MP8" for eight); base revision 5 of both products,
+  // metal revision 0
   localparam int NUM_BANKS = mps_config_pkg::NUM_BANKS;
   localparam logic [23:0] PART = (NUM_BANKS == 4) ? 24'h4d5053 : {16'h4d50, 8'h30 + 8'(NUM_BANKS)};
-  localparam logic [7:0] REVISION = (NUM_BANKS == 4) ? 8'h30 : 8'h40;
+  localparam logic [7:0] REVISION = 8'h50;
 
   logic                      accept;
   logic                      cluster_access;

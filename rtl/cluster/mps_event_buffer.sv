@@ -10,7 +10,7 @@ module mps_event_buffer (
   input  logic [35:0] in_page,
   input  logic [9:0]  in_count,
   input  logic [47:0] in_detail,
-  input  logic [3:0]  in_wait,
+  input  logic [4:0]  in_wait,
 
   output logic        head_valid,
   output logic        head_table,
@@ -63,14 +63,14 @@ module mps_event_buffer (
 
   always_ff @(posedge clk) begin
     if (head_from_input) begin
-      head_wait <= {1'b0, in_wait};
+      head_wait <= in_wait;
     end else if (head_from_tail) begin
       head_wait <= tail_wait_more;
     end else begin
       head_wait <= head_wait_more;
     end
     if (tail_from_input) begin
-      tail_wait <= {1'b0, in_wait};
+      tail_wait <= in_wait;
     end else begin
       tail_wait <= tail_wait_more;
     end

@@ -10,7 +10,7 @@ module mps_event_merge (
   input  logic [3:0][35:0] part_evt_page,
   input  logic [3:0][9:0]  part_evt_count,
   input  logic [3:0][47:0] part_evt_detail,
-  input  logic [3:0][3:0]  part_evt_wait,
+  input  logic [3:0][4:0]  part_evt_wait,
 
   output logic             evt_valid,
   output logic [1:0]       evt_partition,

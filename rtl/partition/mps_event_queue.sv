@@ -10,13 +10,13 @@ module mps_event_queue #(
   input  logic [NUM_BANKS-1:0][35:0]   hist_page,
   input  logic [NUM_BANKS-1:0][9:0]    hist_count,
   input  logic [NUM_BANKS-1:0][19:0]   hist_sum,
-  input  logic [NUM_BANKS-1:0][3:0]    hist_waited,
+  input  logic [NUM_BANKS-1:0][4:0]    hist_waited,
   output logic [NUM_BANKS-1:0]         hist_grant,
   input  logic [NUM_BANKS-1:0]         lat_valid,
   input  logic [NUM_BANKS-1:0][47:0]   lat_pc,
   input  logic [NUM_BANKS-1:0][9:0]    lat_count,
   input  logic [NUM_BANKS-1:0][47:0]   lat_buckets,
-  input  logic [NUM_BANKS-1:0][3:0]    lat_waited,
+  input  logic [NUM_BANKS-1:0][4:0]    lat_waited,
   output logic [NUM_BANKS-1:0]         lat_grant,
 
   output logic                         evt_valid,
@@ -26,7 +26,7 @@ module mps_event_queue #(
   output logic [35:0]                  evt_page,
   output logic [9:0]                   evt_count,
   output logic [47:0]                  evt_detail,
-  output logic [3:0]                   evt_wait,
+  output logic [4:0]                   evt_wait,
   output logic                         sent
 );
 
@@ -45,7 +45,7 @@ module mps_event_queue #(
   logic [35:0]      pick_page;
   logic [9:0]       pick_count;
   logic [47:0]      pick_detail;
-  logic [3:0]       pick_waited;
+  logic [4:0]       pick_waited;
 
   // round robin, histogram banks first, then latency banks
   assign request = {lat_valid, hist_valid};
@@ -77,7 +77,7 @@ module mps_event_queue #(
       pick_page = pick_page | (hist_page[bank] & {36{pick[bank]}});
       pick_count = pick_count | (hist_count[bank] & {10{pick[bank]}}) | (lat_count[bank] & {10{pick[NUM_BANKS+bank]}});
       pick_detail = pick_detail | ({28'd0, hist_sum[bank]} & {48{pick[bank]}}) | (lat_buckets[bank] & {48{pick[NUM_BANKS+bank]}});
-      pick_waited = pick_waited | (hist_waited[bank] & {4{pick[bank]}}) | (lat_waited[bank] & {4{pick[NUM_BANKS+bank]}});
+      pick_waited = pick_waited | (hist_waited[bank] & {5{pick[bank]}}) | (lat_waited[bank] & {5{pick[NUM_BANKS+bank]}});
     end
   end
 
@@ -92,8 +92,8 @@ module mps_event_queue #(
       sent <= evt_valid && evt_ready;
       if (load) begin
         evt_wait <= pick_waited;
-      end else if (evt_valid && !evt_ready && evt_wait != 4'd15) begin
-        evt_wait <= evt_wait + 4'd1;
+      end else if (evt_valid && !evt_ready && evt_wait != 5'd31) begin
+        evt_wait <= evt_wait + 5'd1;
       end
     end
   end

@@ -13,7 +13,7 @@ module mps_event_slot #(
   input  logic                 grant,
   output logic                 valid,
   output logic [DATA_BITS-1:0] data,
-  output logic [3:0]           waited,
+  output logic [4:0]           waited,
   output logic                 dropped
 );
 
@@ -35,9 +35,9 @@ module mps_event_slot #(
       valid <= !free || make;
       dropped <= make && !free;
       if (load) begin
-        waited <= {1'b0, make_waited};
-      end else if (valid && !grant && waited != 4'd15) begin
-        waited <= waited + 4'd1;
+        waited <= {2'b00, make_waited};
+      end else if (valid && !grant && waited != 5'd31) begin
+        waited <= waited + 5'd1;
       end
     end
   end

@@ -19,7 +19,7 @@ module mps_hist_bank (
   output logic [35:0]  event_page,
   output logic [9:0]   event_count,
   output logic [19:0]  event_sum,
-  output logic [3:0]   event_waited,
+  output logic [4:0]   event_waited,
   output logic         event_dropped,
 
   input  logic         bist_active,

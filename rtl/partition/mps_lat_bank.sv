@@ -18,7 +18,7 @@ module mps_lat_bank (
   output logic [47:0]  event_pc,
   output logic [9:0]   event_count,
   output logic [47:0]  event_buckets,
-  output logic [3:0]   event_waited,
+  output logic [4:0]   event_waited,
   output logic         event_dropped,
 
   input  logic         bist_active,

@@ -24,7 +24,7 @@ module mps_partition #(
   output logic [35:0] evt_page,
   output logic [9:0]  evt_count,
   output logic [47:0] evt_detail,
-  output logic [3:0]  evt_wait,
+  output logic [4:0]  evt_wait,
 
   input  logic        cfg_valid,
   input  logic        cfg_write,
@@ -108,14 +108,14 @@ module mps_partition #(
   logic [NUM_BANKS-1:0][35:0] hist_event_page;
   logic [NUM_BANKS-1:0][9:0]  hist_event_count;
   logic [NUM_BANKS-1:0][19:0] hist_event_sum;
-  logic [NUM_BANKS-1:0][3:0]  hist_event_waited;
+  logic [NUM_BANKS-1:0][4:0]  hist_event_waited;
   logic [NUM_BANKS-1:0]       hist_event_grant;
   logic [NUM_BANKS-1:0]       hist_event_dropped;
   logic [NUM_BANKS-1:0]       lat_event_valid;
   logic [NUM_BANKS-1:0][47:0] lat_event_pc;
   logic [NUM_BANKS-1:0][9:0]  lat_event_count;
   logic [NUM_BANKS-1:0][47:0] lat_event_buckets;
-  logic [NUM_BANKS-1:0][3:0]  lat_event_waited;
+  logic [NUM_BANKS-1:0][4:0]  lat_event_waited;
   logic [NUM_BANKS-1:0]       lat_event_grant;
   logic [NUM_BANKS-1:0]       lat_event_dropped;
   logic                       event_sent;
