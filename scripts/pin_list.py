@@ -122,6 +122,43 @@ def check_layout(args):
     return 0
 
 
+def add_pin(args):
+    # a port added to a level whose other pins stay: the new pin takes the
+    # nearest free slot beside a listed pin, on its side and layer, at the
+    # side's smallest pin pitch, with the same shape
+    units = 1000
+    lines = args.pin_list.read_text().splitlines()
+    listed = read_list(args.pin_list, units)
+    if args.port in listed:
+        raise ValueError(f"{args.pin_list}: {args.port} is listed already")
+    if args.beside not in listed:
+        raise ValueError(f"{args.pin_list}: {args.beside} is not listed")
+    _, layer, box, status = listed[args.beside]
+    side = next(line.split("\t")[3] for line in lines if line.split("\t")[0] == args.beside)
+    along = 0 if side in ("north", "south") else 1
+    same_side = sorted(entry[2][along] for name, entry in listed.items()
+                       if entry[1] == layer and next(line.split("\t")[3] for line in lines
+                                                     if line.split("\t")[0] == name) == side)
+    pitch = min(b - a for a, b in zip(same_side, same_side[1:]) if b > a)
+    taken = set(same_side)
+    for step in range(1, 100):
+        for sign in (-1, 1) if args.prefer == "lower" else (1, -1):
+            shift = sign * step * pitch
+            if box[along] + shift not in taken:
+                new = list(box)
+                new[along] += shift
+                new[along + 2] += shift
+                row = [args.port, args.direction, layer, side] + [microns(value, units) for value in new] + [status]
+                header = [line for line in lines if line.startswith("#")]
+                body = [line for line in lines if not line.startswith("#")]
+                header.append(f"# {args.port} added by scripts/pin_list.py add beside {args.beside}, "
+                              f"{abs(step)} pitch{'es' if step != 1 else ''} of {microns(pitch, units)} um away; do not edit")
+                args.pin_list.write_text("\n".join(header + body + ["\t".join(row)]) + "\n")
+                print(f"{args.pin_list}: {args.port} at {' '.join(row[4:8])} on {layer} {side}")
+                return 0
+    raise ValueError(f"{args.pin_list}: no free slot within 99 pitches of {args.beside}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -133,7 +170,21 @@ def main():
     check.add_argument("def_file", type=Path)
     check.add_argument("pin_list", type=Path)
     check.add_argument("--limit", type=int, default=10, help="differences to print")
+    add = commands.add_parser("add", help="add a pin beside a listed one, the other pins kept")
+    add.add_argument("pin_list", type=Path)
+    add.add_argument("port")
+    add.add_argument("direction", choices=("input", "output"))
+    add.add_argument("--beside", required=True, help="the listed pin that the new one goes next to")
+    add.add_argument("--prefer", choices=("lower", "higher"), default="lower",
+                     help="the direction tried first at each distance")
     args = parser.parse_args()
+
+    if args.command == "add":
+        try:
+            return add_pin(args)
+        except ValueError as fault:
+            print(f"pin_list: {fault}")
+            return 1
 
     try:
         for path in [args.def_file] + ([args.pin_list] if args.command == "check" else []):
