@@ -45,9 +45,9 @@ test, or one from a generator: the peak workload (two qualifying misses per
 core and cycle in distinct banks of both tables) or random traffic at a given
 rate. Each bundle is also given to the partition models, so that every
 event on ``evt_*`` is matched to the records that made it. No event may leave
-before 7 cycles, and ``evt_wait`` must give the cycles beyond 7 (from 15 on,
-any value from 15 to that number, up to 31). The latency test holds the worst
-case without contention to 10 cycles.
+before 7 cycles, and ``evt_wait`` must give the cycles beyond 7 exactly, or 31
+when they are more. The latency test holds the worst case without contention
+to 10 cycles.
 
 The AXI4-Lite master keeps one write and one read in flight, with optional
 delays on each channel and on ``bready`` and ``rready``. It drops every
@@ -155,7 +155,10 @@ without a new reset unless it makes one.
        lane, round-robin merge order, the partition's arbiter after each of
        its ``2 * NUM_BANKS`` slots within each table and after the last
        histogram and first latency slot, ``evt_wait`` under bank conflicts
-       and merge contention
+       and merge contention; last, after a core reset, records on every lane
+       in every cycle for 200 cycles, so that events wait more than 15 cycles
+       in their partition, with the events of ``evt_wait`` 23 to 30 and of 31
+       counted (both must occur)
    * - ``+test=reset_traffic``
      - each reset alone in random traffic with transfers outstanding, then
        eight resets of minimum length from random states (see Reset tests)
@@ -176,7 +179,9 @@ without a new reset unless it makes one.
        overflow, core resets of minimum length in mid-burst, periodic aging
    * - ``+test=mbist``
      - memory BIST started with operations queued, records ignored during the
-       run, tables and reservoir initialized again after it
+       run, tables and reservoir initialized again after it; last, a start
+       first sampled at each of the edges E1 to E8 after a core reset (see
+       Memory BIST after a reset)
    * - ``+test=mbist_fault +sram_fault=...``
      - one SRAM model with a stuck bit (see Memory faults): ``mbist_fail``
        rises with ``mbist_done``, configuration and counters are kept; then
@@ -204,6 +209,45 @@ the sign-off allows. With the BIST runs of ``mbist_fault`` they took 11.9 s
 at four banks and 21.5 s at eight banks in the bench checks of the top, run
 on a loaded machine. ``mbist_fault`` alone ends at edge 52,939 with four
 banks and at edge 76,011 with eight, in 1.6 s and 3.1 s.
+
+An event waits at most 7 cycles in the merge beyond its minimum, behind the
+other entry of its buffer and three partitions each time, so one of
+``evt_wait`` 23 to 30 waited more than 15 cycles in its partition. A probe of
+the partitions' event ports, used once outside the bench, measured 0 to 6
+cycles in the merge in the ``latency`` runs of both products. In the design
+and bench checks of the top on the RTL of release 5.0, the long waits gave 240
+events at four banks (8 of ``evt_wait`` 23 to 30, 207 of 31) and 269 at eight
+(10 and 233).
+
+
+Memory BIST after a reset
+-------------------------
+
+The last phase of ``mbist`` holds ``core_rst_n`` and ``axi_rst_n`` low for 20
+cycles and releases both in a low phase of ``core_clk``. E1 is the first edge
+that samples ``core_rst_n`` high, and S the first edge that samples
+``mbist_start`` high. ``mbist_start`` stays high for 4 cycles, with
+``test_mode`` at 0 and no records. Each case has a reset of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - Checked
+   * - E1 to E4
+     - no level runs: ``mbist_done`` stays low to S + 3,000, and from E1 + 300
+       to S + 3,000 ``CL_STATUS.init_busy`` and every partition's
+       ``STATUS.init_busy`` read 0 in reads about 60 cycles apart, which the
+       initialization of 256 cycles after any run could not pass unseen
+   * - E5 to E8
+     - ``mbist_done`` rises exactly at S + 2,564 with ``mbist_fail`` low, and
+       the tables are initialized again
+   * - E5, then a new start at T
+     - ``mbist_done`` is still high after edge T + 1 and low after T + 2; the
+       next case's reset ends that run
+
+The bench sees the SRAMs only through the ports, so a run of one level alone
+shows as that level's ``init_busy``.
 
 
 Memory faults
