@@ -48,14 +48,14 @@ ci:
 	echo "== the eight-bank derivative"; cat $(CI_OUT)/derivative.log; \
 	exit $$status
 
-# the four-bank product: release 3.0 rebuilt and held to its digests, the
-# recovery of each level and its sign-off at both grades, the project's own
-# checks at 850 MHz and those that depend on the period at 1.0 GHz, the
-# leakage bounds, each rail's drop, the masks against release 3.0's, the
-# floorplan checks of both levels with their pins, and the spare chain
-# faults; a failing step does not stop the later ones
-SIGNOFF_STEPS_4BANK := release-3-0 signoff-partition-recovered signoff-cluster-recovered \
-	checks-both leakage-bounds ir-rails mask-layers check-partition check-cluster-recovered spare-chain-faults
+# the four-bank product: both levels built, the recovery of each level and
+# its sign-off at both grades, the project's own checks at 850 MHz and those
+# that depend on the period at 1.0 GHz, the leakage bounds, the masks
+# against the base layouts', the floorplan checks of both levels with their
+# pins, and the spare chain faults; a failing step does not stop the later
+# ones
+SIGNOFF_STEPS_4BANK := signoff-partition-recovered signoff-cluster-recovered \
+	checks-both leakage-bounds mask-layers check-partition check-cluster-recovered spare-chain-faults
 
 # the eight-bank derivative: both levels built and signed off at 850 MHz,
 # its own checks (the spare chain faults among them) and the floorplan

@@ -1,11 +1,12 @@
-# power recovery of release 3.0's routed layouts: cells swapped to a
-# higher threshold voltage of the same footprint by slack, with no wire,
-# pin or place changed (Implementation plan, Release 3.1)
+# power recovery of the four-bank product's routed layouts: cells swapped
+# to a higher threshold voltage of the same footprint by slack, with no
+# wire, pin or place changed (Implementation plan, Release 3.1)
 
 .PHONY: release-3-0 recover-partition recover-cluster signoff-partition-recovered signoff-cluster-recovered
 
-# release 3.0 is rebuilt first, and its final layouts must match the digests
-# of the release
+# release 3.0's final layouts against the digests of the release; they hold
+# at the commits of releases 3.0 to 4.0, whose sources built them, and no
+# later step depends on them
 RELEASE_DIGESTS := runs/release_3_0.sha256
 
 $(BUILD)/release_3_0.digests: $(PARTITION)/final.def $(CLUSTER)/final.def $(RELEASE_DIGESTS)
@@ -21,7 +22,9 @@ release-3-0: $(BUILD)/release_3_0.digests
 # timing read over sign-off's at any endpoint near the worst on release 3.0
 # (make recovery-offsets): the partition 25.0 + 14.4 + 4.1, the top 56.1 +
 # 14.4 + 0.2, and the partition's pins in the flat cluster against the top's
-# 56.1 ps, 56.1 + 14.4 + 12.0 (Implementation plan, Release 3.1, Margin)
+# 56.1 ps, 56.1 + 14.4 + 12.0 (Implementation plan, Release 3.1, Margin).
+# On a later base the same margins hold: a path under its margin keeps the
+# slack that it started with, so the base's worst slack is kept
 RECOVERY_STEP_PS := 14.4
 RECOVERY_MARGIN_mps_partition := 43.5
 RECOVERY_MARGIN_mps_cluster := 70.7
@@ -38,14 +41,14 @@ RECOVERY_SRAM_STRESS_DERATE := 1.38
 RECOVERY_PARTITION_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PARTITION_SRAM_LEFS)
 RECOVERY_CLUSTER_LEFS = $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_SRAM_LEFS) $(PARTITION_LEF)
 
-$(PARTITION)/final.spef: $(BUILD)/release_3_0.digests $(PARTITION)/final.def flow/common/extract.tcl
+$(PARTITION)/final.spef: $(PARTITION)/final.def flow/common/extract.tcl
 	@echo "parasitics: mps_partition final"
 	@LEFS="$(RECOVERY_PARTITION_LEFS)" DEF=$(PARTITION)/final.def SPEF=$@.tmp \
 		$(call VIEWER_RUN,flow/common/extract.tcl,$(PARTITION)/final.spef.log) > /dev/null \
 		|| { tail -20 $(PARTITION)/final.spef.log; exit 1; }
 	@mv $@.tmp $@
 
-$(CLUSTER)/final.spef: $(BUILD)/release_3_0.digests $(CLUSTER)/final.def flow/common/extract.tcl
+$(CLUSTER)/final.spef: $(CLUSTER)/final.def flow/common/extract.tcl
 	@echo "parasitics: mps_cluster final"
 	@LEFS="$(RECOVERY_CLUSTER_LEFS)" DEF=$(CLUSTER)/final.def SPEF=$@.tmp \
 		$(call VIEWER_RUN,flow/common/extract.tcl,$(CLUSTER)/final.spef.log) > /dev/null \
@@ -96,7 +99,7 @@ $(PARTITION)/recover.gds: $(PARTITION)/recover.odb flow/common/stream.py
 		|| { tail -20 $(PARTITION)/recover.gds.log; exit 1; }
 
 # the recovered partition's views, each corner in a session of its own; the
-# abstract must be release 3.0's, since no pin or obstruction moved
+# abstract must be the base layout's, since no pin or obstruction moved
 RECOVERED_VIEWS := $(PARTITION)/recover_views
 
 recovered_view_env = $(partition_env) THREADS=$(BACKEND_THREADS) PNR_HOOKS=$(BACKEND_HOOKS) \
@@ -117,7 +120,7 @@ $(RECOVERED_VIEWS)/mps_partition.lef: $(PARTITION)/recover.odb $(PARTITION_VIEWS
 	@$(recovered_view_env) CORNERS=slow LIBS_slow="$(SLOW_LIBS)" ABSTRACT=$@.tmp \
 		$(call BACKEND_RUN,flow/partition/views.tcl,$(RECOVERED_VIEWS)/abstract.log) > /dev/null \
 		|| { tail -20 $(RECOVERED_VIEWS)/abstract.log; exit 1; }
-	@cmp $@.tmp $(PARTITION_LEF) || { echo "recovery: the partition's abstract differs from release 3.0's"; exit 1; }
+	@cmp $@.tmp $(PARTITION_LEF) || { echo "recovery: the partition's abstract differs from the base layout's"; exit 1; }
 	@mv $@.tmp $@
 
 RECOVERED_VIEWS_BUILT := $(RECOVERED_VIEWS)/mps_partition.lef \
@@ -219,7 +222,9 @@ recovery-offsets: $(PARTITION)/final.spef $(CLUSTER)/final.spef $(PARTITION)/bou
 	python3 scripts/margin_offsets.py $(PARTITION)/boundary.pins.tsv $(RELEASE_3_0_RUNS)/mps_cluster_1ghz --pins --window 300
 
 # each rail's static drop no higher than release 3.0's at each level and
-# grade, from the runs' own reports
+# grade, from the runs' own reports; the bounds hold for the recovery of
+# release 3.0 (releases 3.1 to 4.0, commit 294fd0e), and no later step
+# depends on them
 RECOVERY_RAILS_mps_partition_recovered := VDD=0.42557 VSS=0.415
 RECOVERY_RAILS_mps_partition_recovered_1ghz := VDD=0.50071 VSS=0.48814
 RECOVERY_RAILS_mps_cluster_recovered := VDD=0.83257 VSS=0.85786
@@ -233,8 +238,8 @@ ir-rails:
 	$(foreach run,$(RECOVERED_RUNS),python3 scripts/ir_rails.py $(BUILD)/signoff/$(run) $(RECOVERY_RAILS_$(run)) || status=1;) \
 	exit $$status
 
-# release 3.0's layout against the recovery's at each level, cell by cell
-# and layer by layer, where only the flavours of placed cells may change
+# the base layout against the recovery's at each level, cell by cell and
+# layer by layer, where only the flavours of placed cells may change
 .PHONY: mask-layers
 mask-layers: $(PARTITION)/final.gds $(PARTITION)/recover.gds $(PARTITION)/recover.swaps.tsv \
 		$(CLUSTER)/final.gds $(CLUSTER)/recover.gds $(CLUSTER)/recover.swaps.tsv scripts/gds_compare.py

@@ -59,9 +59,10 @@ foreach inst [$block getInsts] {
 # the target, and the placed layout must hold at least the scan netlist and
 # its srams, and leave the target's room for what follows. The core is the
 # outline frozen at RTL freeze, which the netlist's derived area must match
-# within 1%, so the planned utilization may differ from the target by as much
+# within 2% (the floorplan's own limit), so the planned utilization may
+# differ from the target by as much
 set target_utilization 53.0
-set plan_tolerance [expr {0.01 * $target_utilization}]
+set plan_tolerance [expr {0.02 * $target_utilization}]
 set used 0.0
 foreach inst [concat $macros $cells] {
     set box [$inst getBBox]

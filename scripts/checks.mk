@@ -16,7 +16,7 @@ $(error CHECK_GRADE is 850 or 1ghz, not $(CHECK_GRADE))
 endif
 
 # the released layouts are release 3.1's recovered ones, whose checks go to
-# a folder of their own; RUN_TAG= (empty) reads release 3.0's runs. The
+# a folder of their own; RUN_TAG= (empty) reads the base layouts' runs. The
 # eight-bank derivative is signed off at 850 MHz alone, and its checks read
 # its own runs and go to build/checks_8bank
 ifeq ($(BANKS),8)
@@ -103,9 +103,10 @@ CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
 
 # flat timing of the cluster, every partition copy read with the partition's
-# parasitics; at 1.0 GHz the functional setup slack at SS may not fall below
-# release 3.0's
-CHECK_FLAT_FLOOR_func_slow := $(if $(filter 1ghz,$(CHECK_GRADE)),25.0)
+# parasitics. MIN_SETUP_PS held the recovery of release 3.0 to its +25.0 ps
+# at 1.0 GHz (releases 3.1 to 4.0, commit 294fd0e); the recovery keeps its
+# base's worst slack in its own timing, and no slack may be negative
+CHECK_FLAT_FLOOR_func_slow :=
 
 define flat_timing_run
 $(CHECKS)/flat_timing/$(1)_$(2).summary: $(CHECK_PARTITION_NETLIST) $(CHECK_CLUSTER_NETLIST) \

@@ -271,7 +271,10 @@ proc undo_path {delay pin} {
     set undone 0
     set path [lindex [find_timing_paths -path_delay $delay -to [sta::find_pin $pin] -endpoint_path_count 1] 0]
     foreach point [get_property $path points] {
-        set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+        # a port on the path has no cell
+        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$db_pin eq "NULL"} continue
+        set inst [$db_pin getInst]
         if {$inst eq "NULL"} continue
         incr undone [undo $inst]
         foreach iterm [$inst getITerms] {

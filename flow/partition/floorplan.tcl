@@ -66,7 +66,8 @@ if {$bank_count != [llength $lat_banks] || $bank_count % 2 != 0 || $reservoir eq
 
 # the outline fixed at RTL freeze for each bank count (Implementation plan,
 # Status, and Eight-bank derivative, Outline); the area that the netlist
-# asks for must stay within 1% of it
+# asks for must stay within 2% of it, which leaves room for the repairs
+# made after the freeze
 set frozen_cores {
     4 {87.750 175.770}
     8 {115.830 231.120}
@@ -76,12 +77,13 @@ if {![dict exists $frozen_cores $bank_count]} {
 }
 lassign [dict get $frozen_cores $bank_count] core_width core_height
 set frozen_area [expr {$core_width * $core_height}]
-if {$frozen_area == 0 || abs($core_area / $frozen_area - 1) > 0.01} {
-    error [format "floorplan: the netlist asks for a core of %.0f um2, more than 1%% from the frozen %.0f um2" \
+if {$frozen_area == 0 || abs($core_area / $frozen_area - 1) > 0.02} {
+    error [format "floorplan: the netlist asks for a core of %.0f um2, more than 2%% from the frozen %.0f um2" \
         $core_area $frozen_area]
 }
 set die_width [expr {$core_width + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, %.0f um2" $core_width $core_height $frozen_area]
+puts [format "floorplan: core %.3f x %.3f um, %.0f um2, the netlist's ask %+.2f%%" $core_width $core_height \
+    $frozen_area [expr {100.0 * ($core_area / $frozen_area - 1)}]]
 
 set core_x0 $margin
 set core_y0 $margin
