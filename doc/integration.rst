@@ -254,7 +254,8 @@ Trace fabric
 The event stream on ``evt_*`` is valid-only, at most one event a cycle, and
 has no back-pressure. The trace fabric must take an event in every cycle in
 which ``evt_valid`` is high. The event fields are valid only with
-``evt_valid`` and hold their last value otherwise.
+``evt_valid`` and hold their last value otherwise, apart from the edge at
+which ``spill_link_reset`` rises.
 
 An event whose record the cluster sampled at ``core_clk`` edge ``n`` is
 launched at edge ``n + 6 + evt_wait`` and sampled by the fabric's first
@@ -358,9 +359,12 @@ checks of both levels:
 The longest chain takes 1,439 shift cycles, 14.4 us at 100 MHz.
 
 A rising edge on ``mbist_start`` after reset starts a March C- test of all 39
-SRAMs at once, at ``core_clk`` speed. A run takes 2,562 cycles from the edge
-that samples the rising edge. ``mbist_done`` then rises and stays high until
-the next start, and ``mbist_fail`` is high with it if any SRAM failed. BIST
+SRAMs at once, at ``core_clk`` speed. ``mbist_done`` rises at the 2,564th edge
+after the edge that samples the rising edge and stays high until the second
+edge after the edge that samples the next start, and ``mbist_fail`` is high
+with it if any SRAM failed. With E1 the first edge that samples ``core_rst_n``
+high after a reset, a start first sampled at E5 or later starts a run, and
+one first sampled at E1 to E4 is ignored. BIST
 must be started only while the cluster is idle, with no records, no sweep and
 no spill. A core-domain reset during a run ends it.
 
@@ -615,6 +619,14 @@ Identification
      - ``CL_ID``
      - Part number (bits 31:8)
      - Revision (bits 7:0)
+   * - four-bank (release 5.0)
+     - 0x4d505350
+     - 0x4d5053 ("MPS")
+     - 0x50, base revision 5
+   * - eight-bank (release 5.0)
+     - 0x4d503850
+     - 0x4d5038 ("MP8")
+     - 0x50, base revision 5
    * - four-bank (releases 3.0 and 3.1)
      - 0x4d505330
      - 0x4d5053 ("MPS")

@@ -167,7 +167,7 @@ Event stream, north edge
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The event stream is valid-only, at most one event a cycle, driven from
-registers.
+registers. At the top only ``evt_valid`` is reset.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,8 @@ Clocks, resets and test, west edge
    * - ``mbist_done``
      - out
      - 1
-     - High once every BIST controller has finished, until the next start.
+     - High once every BIST controller has finished. Falls at the second
+       edge after the edge that samples the next start.
    * - ``mbist_fail``
      - out
      - 1
@@ -327,8 +328,8 @@ south edge. All other ports lie on the north edge.
      - As at the top.
    * - ``evt_wait``
      - out
-     - 4
-     - Cycles waited beyond the minimum in the partition, saturating at 15.
+     - 5
+     - Cycles waited beyond the minimum in the partition, saturating at 31.
    * - ``cfg_valid``
      - in
      - 1
@@ -365,7 +366,12 @@ south edge. All other ports lie on the north edge.
    * - ``mbist_start``, ``mbist_done``, ``mbist_fail``
      - in, out, out
      - 1
-     - As at the top, for the partition's own SRAMs.
+     - As at the top, for the partition's own SRAMs, but without the top's
+       registers on ``mbist_start`` and ``mbist_done`` and on the reset.
+       ``mbist_done`` rises at the 2,562nd edge after the edge that first
+       samples ``mbist_start`` high and falls at the edge that samples the
+       next start. A start first sampled at the third edge after the edge
+       that first samples ``core_rst_n`` high, or later, starts a run.
 
 
 Record processing in a partition
@@ -375,7 +381,8 @@ Filter
 ~~~~~~
 
 A valid record is counted in ``RECORDS_OFFERED`` when the partition is out of
-reset and initialized. It qualifies when ``CTRL.enable`` is 1, its hart is
+reset and initialized. The first record counted is the one sampled at the
+edge at which ``STATUS.init_busy`` falls. It qualifies when ``CTRL.enable`` is 1, its hart is
 not muted (``CTRL.mute``, bit 3 for hart 0 and bit 4 for hart 1),
 ``LEVEL_MASK[level]`` is 1, ``latency >= MIN_LATENCY`` and its latency is not
 all ones (4,095, the core's saturated count, filtered from release 2.1 on
@@ -620,6 +627,9 @@ frozen (``CTRL.freeze`` bit ``h``), another record was already offered to a
 sampler in the same cycle (lane 0 has priority), or the write queue lacks two
 free words for it and for each record still being decided. A record that is
 not offered is counted in ``RES_SKIPPED_h`` and leaves the sampler unchanged.
+``CTRL.freeze`` is read one cycle after the filter registers, so a write's
+freeze bits already apply to records sampled one edge before it takes
+effect.
 
 An offered record of hart ``h`` is handled as follows, with ``n`` the hart's
 count of offered records before it (``RES_SEEN_h``, 24 bits, saturating):
@@ -675,7 +685,8 @@ listed returns 0. A write to a counter clears it, whatever the data.
      -
      - bit 0 init_busy; bit 1 hart 0 drained; bit 2 hart 1 drained. A hart is
        drained when it is frozen and none of its records is being decided or
-       waits in the write queue.
+       waits in the write queue. ``init_busy`` is set by the initialization,
+       not by the BIST run before it.
    * - 0x008
      - LEVEL_MASK
      - RW
@@ -768,8 +779,9 @@ not frozen. The filter registers are read when a record is filtered and the
 thresholds when its operation modifies the entry.
 
 ``cfg_resp_valid`` follows ``cfg_valid`` by 2 cycles for a register and by 3
-for a reservoir readout. A readout during initialization or BIST is answered
-after they end.
+for a reservoir readout. A readout during an initialization is answered
+after it ends, and one during a BIST run as the run ends, before the
+initialization that follows.
 
 The reservoir's single port serves the initialization sweep first, then a
 readout, then queued writes, so a readout returns the word as it was before
@@ -910,7 +922,8 @@ incremented value equals ``SPILL_LINES``, so a pointer already past
 ``SPILL_LINES`` runs on to 65,535 and then wraps. Writing ``SPILL_BASE`` or
 ``SPILL_LINES`` leaves ``SPILL_WRPTR`` unchanged, and ``spill_addr`` is
 computed modulo 2\ :sup:`42`. ``evt_*`` and ``spill_data`` fields hold their
-last value while their valid is low.
+last value while their valid is low, apart from the edge at which
+``spill_link_reset`` rises.
 
 Details of the sweep:
 
@@ -966,7 +979,8 @@ whose ``axi_wstrb`` is not ``4'b1111`` is ignored and answered SLVERR.
      - RO, bit 2 W1C
      -
      - bit 0 sweep_busy; bit 1 init_busy; bit 2 credit_overflow; bit 3
-       sweep waiting for staging room
+       sweep waiting for staging room. ``init_busy`` is set by the
+       initialization, not by the BIST run before it.
    * - 0x00c
      - AGE_INTERVAL
      - RW
@@ -1061,6 +1075,11 @@ change and the metal revision when a change is made in metal alone.
    * - 4.0
      - 0x4d503840
      - eight-bank product: part number "MP8", base revision 4
+   * - 5.0
+     - 0x4d505350, 0x4d503850
+     - base revision 5 of both products: the top's BIST controller leaves
+       reset with the partitions', and ``evt_wait`` counts to 31 in the
+       partition
 
 Releases 1.0 and 1.1 predate the field and read the same value, so software
 cannot tell them apart by ``CL_ID``; bits 7:4 read 0 in both.
@@ -1122,9 +1141,16 @@ lost or may update the table after its initialization. A sweep that runs when BI
 the staging buffer is emptied, and the credit count and ``SPILL_WRPTR`` are
 kept.
 
-A run takes 2,562 cycles from the edge that samples the rising edge of
-``mbist_start``: 2,560 cycles of reads and writes over 256 addresses (an SRAM
-with fewer words skips the addresses above its size), then two idle cycles.
-A rising edge of ``mbist_start`` during a run is ignored, and so is a
-``mbist_start`` that is already high when reset ends. A core-domain reset
-during a run ends it.
+A run makes 2,560 cycles of reads and writes over 256 addresses (an SRAM
+with fewer words skips the addresses above its size). ``mbist_done`` rises at
+the 2,564th edge after the edge that samples the rising edge of
+``mbist_start``: one edge sees the start, 2,560 make the reads and writes,
+two finish the last compare and one loads the output register. A rising edge
+of ``mbist_start`` during a run is ignored. A core-domain reset during a run
+ends it.
+
+The BIST controllers of the top and of the partitions leave a core-domain
+reset together. With ``test_mode`` low, and counting as E1 the first edge
+that samples ``core_rst_n`` high, a start first sampled at E5 or later starts
+a run, and one first sampled at E1 to E4, or already high when reset ends, is
+ignored by every controller.
