@@ -16,19 +16,18 @@ $(BUILD)/release_3_0.digests: $(PARTITION)/final.def $(CLUSTER)/final.def $(RELE
 
 release-3-0: $(BUILD)/release_3_0.digests
 
-# margins in the recovery's own timing: release 3.0's worst setup slack by
-# sign-off, one swap's delay step at SS (14.4 ps, the tenth percentile from
-# the top of the kit's LVT to RVT steps) and the most that the recovery's
-# timing read over sign-off's at any endpoint near the worst on release 3.0
-# (make recovery-offsets): the partition 25.0 + 14.4 + 4.1, the top 56.1 +
-# 14.4 + 0.2, and the partition's pins in the flat cluster against the top's
-# 56.1 ps, 56.1 + 14.4 + 12.0 (Implementation plan, Release 3.1, Margin).
-# On a later base the same margins hold: a path under its margin keeps the
-# slack that it started with, so the base's worst slack is kept
+# margins in the recovery's own timing: the base layout's worst setup slack
+# by sign-off at 1.0 GHz, one swap's delay step at SS (14.4 ps, the tenth
+# percentile from the top of the kit's LVT to RVT steps) and the most that
+# the recovery's timing read over sign-off's at any endpoint near the worst
+# on the base (make recovery-offsets): the partition 21.4 + 14.4 + 0.1, the
+# top 101.9 + 14.4 + 4.8, and the partition's pins in the flat cluster
+# against the top's 101.9 ps, 101.9 + 14.4 + 9.3 (Implementation plan,
+# Release 5.0, Recovery)
 RECOVERY_STEP_PS := 14.4
-RECOVERY_MARGIN_mps_partition := 43.5
-RECOVERY_MARGIN_mps_cluster := 70.7
-RECOVERY_BOUNDARY_MARGIN_PS := 82.5
+RECOVERY_MARGIN_mps_partition := 35.9
+RECOVERY_MARGIN_mps_cluster := 121.1
+RECOVERY_BOUNDARY_MARGIN_PS := 125.6
 RECOVERY_HOLD_MARGIN_PS := 20
 
 # the srams' views are typical only: the constraints derate their late arcs
@@ -129,10 +128,13 @@ RECOVERED_VIEWS_BUILT := $(RECOVERED_VIEWS)/mps_partition.lef \
 recover-partition: THREADS := $(BACKEND_THREADS)
 recover-partition: $(PARTITION)/recover.gds $(PARTITION)/recover.png $(RECOVERED_VIEWS_BUILT)
 
-# the top, timed against the recovered partition's views
+# the top, timed against the recovered partition's views; the reset trees
+# that shift mode times from the ports keep their cells
+RECOVERY_RESET_PORTS := core_rst_n axi_rst_n
+RECOVERY_RESET_BYPASSES := u_core_reset_sync.u_bypass u_axi_reset_sync.u_bypass
 
 $(CLUSTER)/recover.key: $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(RECOVERED_VIEWS_BUILT) FORCE
-	@STAMP_TEXT='$(value CLUSTER_BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_MARGIN_$(notdir $(CLUSTER))) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE) $(RECOVERY_SRAM_STRESS_DERATE)' \
+	@STAMP_TEXT='$(value CLUSTER_BACKEND_RUN) $(PNR_DONT_USE_CELLS) $(SLOW_LIBS) $(CELL_LEFS) $(RECOVERY_MARGIN_$(notdir $(CLUSTER))) $(RECOVERY_RESET_PORTS) $(RECOVERY_RESET_BYPASSES) $(RECOVERY_STEP_PS) $(RECOVERY_HOLD_MARGIN_PS) $(RECOVERY_SRAM_DERATE) $(RECOVERY_SRAM_STRESS_DERATE)' \
 		$(STAMP) $@ $(CLUSTER)/final.odb $(CLUSTER)/final.spef $(RECOVERED_VIEWS_BUILT) $(RECOVERY_FLOW) \
 		$(CLUSTER_BACKEND_FLOW) $(CLUSTER_BACKEND_SDC) $(CLUSTER_SRAM_LIBS)
 
@@ -141,7 +143,7 @@ $(CLUSTER)/recover.odb $(CLUSTER)/recover.def $(CLUSTER)/recover.v $(CLUSTER)/re
 	@$(cluster_backend_env) $(call recovery_env,$(CLUSTER)) INPUT=$(CLUSTER)/final.odb \
 	LIBS_slow="$(SLOW_LIBS) $(RECOVERED_VIEWS)/mps_partition_slow.lib" \
 	LIBS_fast="$(subst _SS_,_FF_,$(SLOW_LIBS)) $(RECOVERED_VIEWS)/mps_partition_fast.lib" \
-	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' \
+	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' RESET_PORTS='$(RECOVERY_RESET_PORTS)' RESET_BYPASSES='$(RECOVERY_RESET_BYPASSES)' \
 		$(call CLUSTER_BACKEND_RUN,flow/common/recover.tcl,$(CLUSTER)/recover.log) > /dev/null \
 		|| { tail -20 $(CLUSTER)/recover.log; exit 1; }
 	@grep -h '^recovery:' $(CLUSTER)/recover.log
@@ -200,10 +202,10 @@ $(CLUSTER)/recover_swaps.png: $(CLUSTER)/recover.gds $(CLUSTER)/recover.def $(CL
 
 swap-pictures: $(PARTITION)/recover_swaps.png $(CLUSTER)/recover_swaps.png
 
-# the recovery's timing against release 3.0's sign-off runs at 1.0 GHz,
+# the recovery's timing against the base layout's sign-off runs at 1.0 GHz,
 # endpoint by endpoint, which the margins above take their last term from;
-# RELEASE_3_0_RUNS names the folder of those runs
-RELEASE_3_0_RUNS ?= $(BUILD)/signoff
+# BASE_RUNS names the folder of those runs
+BASE_RUNS ?= $(BUILD)/signoff
 OFFSETS := $(BUILD)/recovery_offsets
 
 .PHONY: recovery-offsets
@@ -217,9 +219,9 @@ recovery-offsets: $(PARTITION)/final.spef $(CLUSTER)/final.spef $(PARTITION)/bou
 	SRAM_CELLS='$(CLUSTER_SRAMS:%=*/%)' ENDPOINTS=$(OFFSETS)/mps_cluster.tsv \
 		$(call CLUSTER_BACKEND_RUN,flow/common/recover.tcl,$(OFFSETS)/mps_cluster.log) > /dev/null \
 		|| { tail -20 $(OFFSETS)/mps_cluster.log; exit 1; }
-	python3 scripts/margin_offsets.py $(OFFSETS)/mps_partition.tsv $(RELEASE_3_0_RUNS)/mps_partition_1ghz
-	python3 scripts/margin_offsets.py $(OFFSETS)/mps_cluster.tsv $(RELEASE_3_0_RUNS)/mps_cluster_1ghz
-	python3 scripts/margin_offsets.py $(PARTITION)/boundary.pins.tsv $(RELEASE_3_0_RUNS)/mps_cluster_1ghz --pins --window 300
+	python3 scripts/margin_offsets.py $(OFFSETS)/mps_partition.tsv $(BASE_RUNS)/mps_partition_1ghz
+	python3 scripts/margin_offsets.py $(OFFSETS)/mps_cluster.tsv $(BASE_RUNS)/mps_cluster_1ghz
+	python3 scripts/margin_offsets.py $(PARTITION)/boundary.pins.tsv $(BASE_RUNS)/mps_cluster_1ghz --pins --window 300
 
 # each rail's static drop no higher than release 3.0's at each level and
 # grade, from the runs' own reports; the bounds hold for the recovery of

@@ -1,4 +1,4 @@
-# release 3.1 at the 1.0 GHz grade: release 3.0's layout with cells swapped to a
+# the four-bank product at the 1.0 GHz grade: its base layout with cells swapped to a
 # higher threshold voltage of the same footprint
 include = ["signoff/mps_cluster_1ghz.limits.toml", "signoff/mps_cluster.bumps.toml"]
 design = "designs/mps_cluster_1ghz.json"
@@ -122,12 +122,12 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "the registers are 32-bit words, and the specification ignores the byte offset"
 
 # only threshold-voltage flavours of one footprint change, so every place,
-# pin, wire and via stands as in release 3.0
+# pin, wire and via stands as in the base layout
 [frozen]
 start = "build/mps_cluster/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "power recovery on release 3.0's routed layout"
+reason = "power recovery on the base's routed layout"
 
 [[goal]]
 figure = "cells_added"
@@ -151,19 +151,20 @@ max = 0
 figure = "leakage_power_mw"
 max = 0.0149
 
-# release 3.0's figures at this grade, which the recovery may not give away
+# the base layout's figures at this grade by its own sign-off (Run record of
+# release 5.0), which the recovery may not give away. The power is the
+# top's own figure of a base run beside its partition's runs plus four
+# times the partition's power, as sign-off adds the levels; the base's drop
+# at the top is not known, since the top counts its partitions' currents
+# only from their whole runs, so the drop is held to the locked limit alone
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.056098
+min = 0.101864
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.009531
+min = 0.002168
 
 [[goal]]
 figure = "power_mw"
-max = 100.935
-
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.01015
+max = 100.9134

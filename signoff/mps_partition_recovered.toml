@@ -1,4 +1,4 @@
-# release 3.1 at the 850 MHz grade: release 3.0's layout with cells swapped to a
+# the four-bank product at the 850 MHz grade: its base layout with cells swapped to a
 # higher threshold voltage of the same footprint
 include = "signoff/mps_partition.limits.toml"
 design = "designs/mps_partition.json"
@@ -92,12 +92,12 @@ min = 15997
 max = 15999
 
 # only threshold-voltage flavours of one footprint change, so every place,
-# pin, wire and via stands as in release 3.0
+# pin, wire and via stands as in the base layout
 [frozen]
 start = "build/mps_partition/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "power recovery on release 3.0's routed layout"
+reason = "power recovery on the base's routed layout"
 
 [[goal]]
 figure = "cells_added"
@@ -121,15 +121,16 @@ max = 0
 figure = "leakage_power_mw"
 max = 0.0221
 
-# release 3.0's figures at this grade, which the recovery may not give away
+# the base layout's figures at this grade by its own sign-off (Run record of
+# release 5.0), which the recovery may not give away
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.006871
+min = 0.006971
 
 [[goal]]
 figure = "power_mw"
-max = 19.1332
+max = 19.1143
 
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.42558
+max = 0.5496

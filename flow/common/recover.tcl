@@ -180,6 +180,9 @@ proc candidate {inst} {
     if {[next_master $name] eq ""} {
         return 0
     }
+    if {[dict exists $::reset_trees [$inst getName]]} {
+        return 0
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
             return 0
@@ -188,6 +191,61 @@ proc candidate {inst} {
     return 1
 }
 set spare_prefix spare_
+
+# in shift mode test_mode bypasses the reset synchronizers, so the reset
+# ports drive the reset trees under the shift bound, while this session
+# times functional mode, where the trees start at the synchronizers' flops
+# with slack to spare. The buffers and inverters from the ports to the
+# bypass cells and from those to the first gate of logic keep their flavour
+# (Design review, L16)
+proc buffer_tree {nets} {
+    set tree {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || [$inst getName] in $tree} continue
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                lappend tree [$inst getName]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $tree
+}
+
+set reset_trees [dict create]
+if {[info exists ::env(RESET_PORTS)]} {
+    set roots {}
+    foreach port $::env(RESET_PORTS) {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "recovery: no net on the reset port $port"
+        }
+        lappend roots [$bterm getNet]
+    }
+    foreach name $::env(RESET_BYPASSES) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "recovery: no reset bypass cell $name"
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend roots [$output getNet]
+            }
+        }
+    }
+    foreach name [buffer_tree $roots] {
+        dict set reset_trees $name 1
+    }
+    puts "recovery: [dict size $reset_trees] buffers and inverters of the reset trees kept"
+}
 
 # endpoints under a slack threshold, with their slack
 proc endpoints_below {delay threshold} {
