@@ -1146,3 +1146,75 @@ as measured.
        1.8% at the workload's power) do.
      - Sign-off's ``ir`` at each level and the own IR check at 1.25 times
        per rail, with the levels' sum.
+
+
+Review of release 5.0, the BIST start and the event wait
+--------------------------------------------------------
+
+The change (Implementation plan, Release 5.0: BIST start and event wait)
+repairs two faults of the RTL that both products share. A BIST start first
+sampled at E3 or E4 after a core reset ran the top's SRAMs alone, and
+``mbist_done`` never rose, because the partitions leave reset two edges
+after the top's logic. An event that waited more than 15 cycles in its
+partition left the top with an ``evt_wait`` below its wait, because the
+partition's count saturated at 15 on a 4-bit port. A reader given only the
+requirements, the RTL change and the changed documents worked starts at E1
+to E6 after a reset in both products, a minimum-length reset, test mode,
+configuration requests and ``evt_ready`` after reset, the hot table's and
+the spill engine's use of the controller's outputs while it is held in
+reset, and the widths, saturation and sum of the wait counts under random
+load (4,669 events at four banks, 4,701 at eight, none off). No fault of the
+RTL was shown. Five faults around it were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The partition's BIST row said "as at the top", but a partition alone
+       takes a start first sampled at its third edge after reset, raises
+       ``mbist_done`` 2,562 edges after the start's sampling edge and drops
+       it at the next start's sampling edge, since the top's registers on
+       the start, the reset and ``mbist_done`` are not in it.
+     - low
+     - The partition port table gives the partition's own figures.
+     - A partition-alone bench of the simulator, once, outside the project.
+   * - E2
+     - ``CL_ID`` reads 0x4d505350 and 0x4d503850 with the change, but the
+       specification's release table and the integration notes'
+       identification table ended at 4.0.
+     - low
+     - Both tables list release 5.0.
+     - ``+test=registers`` reads ``CL_ID`` on the RTL and the final
+       netlists.
+   * - E3
+     - The integration notes' chain lengths (900 and 901 a partition
+       chain, 1,439 at the top) no longer hold: the change adds 9 flops a
+       four-bank partition, 17 an eight-bank one and 1 at the top.
+     - low
+     - The integration notes give the lengths of the new layouts.
+     - The floorplan checks' ``chains`` on both levels of both products.
+   * - E4
+     - With ``test_mode`` high the reset synchronizers are bypassed, so a
+       start first sampled at E3 or E4 runs, against the specification's
+       rule that E1 to E4 are ignored.
+     - low
+     - The rule is stated for ``test_mode`` low, as the integration notes
+       ask BIST to be run.
+     - The rule as stated.
+   * - E5
+     - With both repairs undone in a copy, the bench still passed: its
+       ``evt_wait`` rule took any value from 15 up to the wait, and no test
+       started BIST in the edges after a reset.
+     - high (verification)
+     - ``evt_wait`` is held to min(31, cycles beyond 7), ``latency`` ends
+       with events that wait more than 15 cycles in their partition, and
+       ``mbist`` ends with a start at each edge from E1 to E8 after a reset
+       (Testbench, Memory BIST after a reset).
+     - ``+test=latency`` and ``+test=mbist``, which fail on the RTL before
+       the repair in both products.
