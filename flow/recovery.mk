@@ -23,7 +23,7 @@ release-3-0: $(BUILD)/release_3_0.digests
 # on the base (make recovery-offsets): the partition 21.4 + 14.4 + 0.1, the
 # top 101.9 + 14.4 + 4.8, and the partition's pins in the flat cluster
 # against the top's 101.9 ps, 101.9 + 14.4 + 9.3 (Implementation plan,
-# Release 5.0, Recovery)
+# Recovery of the four-bank base)
 RECOVERY_STEP_PS := 14.4
 RECOVERY_MARGIN_mps_partition := 35.9
 RECOVERY_MARGIN_mps_cluster := 121.1
