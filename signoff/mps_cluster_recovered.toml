@@ -152,11 +152,8 @@ figure = "leakage_power_mw"
 max = 0.0149
 
 # the base layout's figures at this grade by its own sign-off (Run record of
-# release 5.0), which the recovery may not give away. The power is the
-# top's own figure of a base run beside its partition's runs plus four
-# times the partition's power, as sign-off adds the levels; the base's drop
-# at the top is not known, since the top counts its partitions' currents
-# only from their whole runs, so the drop is held to the locked limit alone
+# release 5.0), which the recovery may not give away; the top counts each
+# partition with its own whole run's power
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.002168
@@ -164,3 +161,7 @@ min = 0.002168
 [[goal]]
 figure = "power_mw"
 max = 85.7161
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.8560
