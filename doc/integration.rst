@@ -338,25 +338,29 @@ checks of both levels:
      - Owner
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - ``8p``, ``8p + 2``, ``8p + 3``, ``8p + 5`` to ``8p + 7``
+   * - ``8p``, ``8p + 1``, ``8p + 6``
      - partition ``p``
-     - 900
+     - 902
      - same polarity
-   * - ``8p + 1``, ``8p + 4``
+   * - ``8p + 2`` to ``8p + 5``, ``8p + 7``
      - partition ``p``
-     - 901 (base revision 3; chains ``8p`` and ``8p + 4`` in release 2.0,
-       ``8p + 5`` and ``8p + 7`` in release 1.1, none in release 1.0)
+     - 901
      - inverted
    * - 32
      - the top's AXI domain
      - 89
      - inverted
-   * - 33, 34, 35
+   * - 33
+     - the top's core domain
+     - 1,440
+     - same polarity
+   * - 34, 35
      - the top's core domain
      - 1,439
      - inverted
 
-The longest chain takes 1,439 shift cycles, 14.4 us at 100 MHz.
+The longest chain takes 1,440 shift cycles, 14.4 us at 100 MHz. These are
+release 5.0's chains; earlier releases' are given in their parts below.
 
 A rising edge on ``mbist_start`` after reset starts a March C- test of all 39
 SRAMs at once, at ``core_clk`` speed. ``mbist_done`` rises at the 2,564th edge
@@ -684,8 +688,8 @@ The mean register arrival of each clock at both levels, and the setup and
 hold slacks, are given in the run record of the derivative's sign-off.
 
 The 36 scan ports and the owners of the chains are those of the four-bank
-product. The partition's chains are longer, with 12,358 scan flip-flops on
-its 8 chains, so test patterns must be generated for the derivative. Memory
+product. The partition's chains are longer, with 12,375 scan flip-flops on
+its 8 chains (release 5.0), so test patterns must be generated for the derivative. Memory
 BIST tests the 71 SRAMs of the cluster at once.
 
 Views of the derivative
@@ -723,6 +727,45 @@ library that holds both must keep them apart by folder or rename one. The
 manifest, the SDC read-back and the comparison with the signed-off runs are
 those of the four-bank hand-off, and only views that match the derivative's
 signed-off runs are handed over.
+
+Release 5.0
+-----------
+
+Release 5.0 is a new base of both products, laid out again from sources that
+repair two faults (Interface specification, Memory BIST and Event stream;
+``CL_ID`` reads 0x4d505350 in the four-bank product and 0x4d503850 in the
+derivative). A BIST start first sampled at E5 or later after a core reset
+runs every SRAM and one at E1 to E4 is ignored by every level, and the
+top's ``evt_wait`` is the event's whole wait up to 31, so software's ``n =
+stamp - 7 - evt_wait`` holds for every event below 31 (Trace fabric).
+Outline, pin sides, the cluster's port list and pin map, register map and
+SRAMs are those of releases 3.1 and 4.0, and so is the cycle timing at
+every cluster port. Every view is new, and test patterns must be generated
+again.
+
+The partition gains the pin ``evt_wait[4]`` on its north edge, beside
+``evt_wait[3]``: x = 57.696 to 57.720 um in the four-bank partition and
+45.888 to 45.912 um in the derivative's, on M5 as the others, and every other
+partition pin keeps its place. The four-bank product is again its base
+layout of each level with cells swapped to a higher threshold voltage, and
+both of its grades are signed off on that one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan chains (flip-flops)
+   * - four-bank partition
+     - ``8p``, ``8p + 1`` and ``8p + 6`` of 902, the others of 901
+   * - four-bank top
+     - 32 of 89, 33 of 1,440, 34 and 35 of 1,439
+   * - derivative's partition
+     - ``8p + 7`` of 1,546, the others of 1,547
+   * - derivative's top
+     - 32 of 89, 33 and 34 of 1,439, 35 of 1,440
+
+The longest four-bank chain takes 1,440 shift cycles, 14.4 us at 100 MHz.
+
 
 Release 3.0
 -----------

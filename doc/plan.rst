@@ -1961,15 +1961,15 @@ at each grade, by partial sign-off runs of the base (``slack``, ``power``,
    * - IR drop at most
      - 0.5496%
      - 0.6466%
-     - the locked limit
-     - the locked limit
+     - 0.8560%
+     - 1.0080%
 
-The top counts its partitions' power only from their whole sign-off runs, so
-the top's power goal is its own figure from a base run (9.259 and 10.885 mW)
-plus four times the partition's, and the base's drop at the top was not
-measured. The comparison of each rail with release 3.0's (``make
-ir-rails``) and the flat-timing floor of +25.0 ps held release 3.1 to release
-3.0 and are not used for this base.
+The top counts each partition with the power of the partition's own whole
+sign-off run, so the base partition was signed off whole at both grades
+before the top's base figures were read. The goals hold the worse rail; the
+comparison of each rail with release 3.0's (``make ir-rails``) and the
+flat-timing floor of +25.0 ps held release 3.1 to release 3.0 and are not
+used for this base.
 
 
 Status

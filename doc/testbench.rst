@@ -203,12 +203,11 @@ without a new reset unless it makes one.
        drops and conflicts compared exactly to the end, operations and
        events in every bank of both tables
 
-The twelve runs took 16.0 s together in the top level's recorded sign-off run of
-2026-12-26 on commit ``e9d2a82`` (the sum of the wall times in their logs), within the 40 s that
-the sign-off allows. With the BIST runs of ``mbist_fault`` they took 11.9 s
-at four banks and 21.5 s at eight banks in the bench checks of the top, run
-on a loaded machine. ``mbist_fault`` alone ends at edge 52,939 with four
-banks and at edge 76,011 with eight, in 1.6 s and 3.1 s.
+The twelve runs took 26.7 s together at four banks and 25.3 s at eight in
+the tops' recorded sign-off runs of 2026-12-28 on commit ``59bcaaa`` (the sum
+of the wall times in their logs, on a loaded machine), within the 40 s that
+the sign-off allows. ``mbist`` ends at edge 42,233 in both products, and
+``mbist_fault`` at edge 52,939 with four banks and 76,011 with eight.
 
 An event waits at most 7 cycles in the merge beyond its minimum, behind the
 other entry of its buffer and three partitions each time, so one of
@@ -363,7 +362,7 @@ specification fixes.
        when they did. The tables have no readout and are all zero after
        initialization, which no operation overtakes.
    * - eight-bank partition
-     - 23
+     - 24
      - ``rtl/common/mps_regfile.sv:34``, the SRAM read enable of latency bank
        6 stuck at 1 outside BIST
      - The SRAM is read in every cycle. The bank uses the read data only in

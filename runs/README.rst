@@ -610,3 +610,73 @@ reports, the diagnosis and what followed.
      - not run
      - not measured
      - release_4_0
+   * - release 5.0, four-bank partition, floorplan
+     - partition
+     - floorplan stopped, the netlist 1.18% over the frozen core
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - 15,998 (die)
+     - release_5_0
+   * - release 5.0, four-bank recovery with release 3.1's margins
+     - top
+     - partial sign-off at 1.0 GHz
+     - +75.2 (shift +68.2)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - not run
+     - 105,817 (die)
+     - release_5_0
+   * - release 5.0, four-bank base, partial sign-off
+     - both
+     - ``slack``, ``power``, ``ir`` at both grades
+     - +21.4 partition, +101.9 top, at 1.0 GHz
+     - 0
+     - +7.0, +2.2 (FF)
+     - 0
+     - not run
+     - 15,998 and 105,817 (die)
+     - release_5_0
+   * - release 5.0, four-bank partition, recovered
+     - partition
+     - sign-off, SIGNOFF PASS at both grades
+     - +21.4 (1.0 GHz), +130.1 (850 MHz)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 15,998 (die)
+     - release_5_0
+   * - release 5.0, four-bank top, recovered
+     - top
+     - sign-off, SIGNOFF PASS at both grades
+     - +101.9 (1.0 GHz), +146.8 (850 MHz, shift)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 105,817 (die)
+     - release_5_0
+   * - release 5.0, derivative
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +54.4
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 27,525 (die)
+     - release_5_0
+   * - release 5.0, derivative
+     - top
+     - sign-off, SIGNOFF PASS
+     - +67.3 (shift +139.4)
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 164,411 (die)
+     - release_5_0
