@@ -1166,6 +1166,13 @@ reset, and the widths, saturation and sum of the wait counts under random
 load (4,669 events at four banks, 4,701 at eight, none off). No fault of the
 RTL was shown. Five faults around it were.
 
+Case L16 of release 3.1's review returned with the new base: with release
+3.1's margins the recovery took the top's shift setup from +171.8 to +68.2
+ps, under the base's worst. The recovery now keeps the cells of the reset
+trees that shift mode times from the ports (Implementation plan, Recovery of
+the four-bank base), and shift setup stays at +146.8 ps; the recovery still
+times functional mode alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22

@@ -766,6 +766,11 @@ both of its grades are signed off on that one layout.
 
 The longest four-bank chain takes 1,440 shift cycles, 14.4 us at 100 MHz.
 
+``make handoff`` builds ``build/handoff_recovered/`` (850 MHz) and
+``build/handoff_recovered_1ghz/`` (1.0 GHz) from the four-bank product's
+sign-off runs, and ``make BANKS=8 handoff`` builds ``build/handoff_8bank/``,
+each with the contents and the comparison of the earlier releases' folders.
+
 
 Release 3.0
 -----------

@@ -242,7 +242,24 @@ swapped instances changed flavour. The floorplan checks of both levels, with
 their pins against the committed lists, and the spare chain faults passed.
 The SRAMs' clock-pin slew at TT is 59.4 ps (latency bank 1's read clock).
 
-The clean clone of ``d92e778`` rebuilt every layout of both products
+``make BANKS=8 checks`` on the derivative's runs passed: flat timing (func
++54.4 ps setup at SS and +5.6 ps hold at FF; shift +139.4 and +8.5 ps), the
+drop at 1.25 times (both levels 1.89% VDD and 1.82% VSS), the bench figures
+on the final netlists, scan shift through all chains, unknown outputs, clock
+gating (449 gates), the SLVT share (2.4% of the cluster's 252,340 cells),
+the SRAMs' clock-pin slew at TT (51.4 ps) and the spare chain faults. The
+floorplan checks of both levels passed. ``make BANKS=8 leakage`` read 30.8 uW
+for the partition at TT and 285.7 uW at SS (release 4.0 26.1 and 254.9 uW),
+and 140.3 and 1,276.6 uW for the cluster (121.3 and 1,151.7 uW); the
+derivative has no leakage bound.
+
+``make handoff`` then built ``build/handoff_recovered/`` and
+``build/handoff_recovered_1ghz/`` from the four-bank runs, in 243 and 218
+seconds, and ``make BANKS=8 handoff`` built ``build/handoff_8bank/`` in 313;
+each comparison passed (0 of 45 items differ).
+
+A clean clone of ``ccbc3fd`` (the sources of ``59bcaaa`` with a comment and
+the plan changed), with ``build/`` empty, rebuilt every layout of both products
 (``make recover-partition recover-cluster``, ``make BANKS=8 final-partition
 final-cluster``) to the same synthesized netlists, final and recovered DEFs
 and final netlists, byte for byte; ``runs/release_5_0.sha256`` holds the
