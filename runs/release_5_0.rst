@@ -264,7 +264,9 @@ the plan changed), with ``build/`` empty, rebuilt every layout of both products
 final-cluster``) to the same synthesized netlists, final and recovered DEFs
 and final netlists, byte for byte; ``runs/release_5_0.sha256`` holds the
 DEFs' digests. CI (``.ci/run`` with an empty ``HOME``) passed 16 of 16 steps
-on a fresh clone of ``d92e778`` in 13.9 minutes, beside the recorded runs.
+on a fresh clone of ``d92e778`` in 13.9 minutes, beside the recorded runs,
+and again on a fresh clone of ``0931b6e`` (the recorded figures, the top's
+drop goals and documents added) in 14.3 minutes.
 
 Not checked
 -----------
