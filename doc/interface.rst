@@ -370,8 +370,9 @@ south edge. All other ports lie on the north edge.
        registers on ``mbist_start`` and ``mbist_done`` and on the reset.
        ``mbist_done`` rises at the 2,562nd edge after the edge that first
        samples ``mbist_start`` high and falls at the edge that samples the
-       next start. A start first sampled at the third edge after the edge
-       that first samples ``core_rst_n`` high, or later, starts a run.
+       next start. A start first sampled at the second edge after the edge
+       that first samples ``core_rst_n`` high, or later, starts a run, and an
+       earlier one is ignored.
 
 
 Record processing in a partition
