@@ -271,6 +271,6 @@ drop goals and documents added) in 14.3 minutes.
 Not checked
 -----------
 
-The release run from a clean clone (``--release``) was not made for release
-5.0. The top's drop goals were added after the recorded runs and have not
-been judged by a sign-off run. DRC ran on sampled windows.
+The release run from a clean clone (``--release``) of release 5.0 is in
+Release runs (Release 5.0); it judged the top's drop goals, which were added
+after the recorded runs, and they were met. DRC ran on sampled windows.

@@ -35,9 +35,84 @@ and signs off there depends on the release:
      - both products side by side: the four-bank steps as at ``d276a4b``,
        and the eight-bank derivative built and signed off at 850 MHz at
        both levels, with its own checks
+   * - ``1c66931``
+     - both products side by side from release 5.0's sources: the
+       four-bank base built, recovered and signed off at both grades with
+       its own checks, and the derivative built and signed off at 850 MHz
+       at both levels, with its own checks
 
 The metal flow of release 2.1 left the main line when its change was folded
 into the sources, so it runs only at that release's commit.
+
+Release 5.0
+-----------
+
+Release 5.0 is commit ``1c66931``, whose sources are those of ``59bcaaa``;
+it and the commits after ``59bcaaa`` change documents alone, the last of
+them the partition's BIST start rule in the Interface specification (Partition
+ports), which now names the second edge after reset, as the RTL does. The
+clean clone was made at that commit and ``make signoff
+SIGNOFF_FLAGS=--release`` ran there from 08:33 to 12:00 UTC on 2026-12-28,
+with both products side by side; a CI run on a fresh clone of the same
+commit ran beside it for its first 21 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - four-bank ``signoff-partition-recovered``, both grades
+     - SIGNOFF PASS in both, 30 checks each, ``lock``, ``goals`` and
+       ``record`` passing
+     - 37 minutes
+   * - four-bank ``signoff-cluster-recovered``, both grades
+     - SIGNOFF PASS in both, 32 checks each, ``lock``, ``levels``,
+       ``goals`` (the drop goals among them: 0.853% against 0.856% and
+       1.005% against 1.008%) and ``record`` passing
+     - 47 minutes
+   * - four-bank ``checks-both``
+     - all passed
+     - 38 minutes
+   * - four-bank ``leakage-bounds``, ``mask-layers``
+     - all passed
+     - 20 minutes
+   * - four-bank ``check-partition``, ``check-cluster-recovered``,
+       ``spare-chain-faults``
+     - all passed
+     - 60 seconds
+   * - derivative ``signoff-partition-8bank``: synthesis to GDS and
+       ``signoff run --release`` at 850 MHz
+     - SIGNOFF PASS, 29 checks, ``lock``, ``goals`` and ``record`` passing
+     - 67 minutes
+   * - derivative ``signoff-cluster-8bank``
+     - SIGNOFF PASS, 31 checks, ``lock``, ``levels``, ``goals`` and
+       ``record`` passing
+     - 82 minutes
+   * - derivative ``checks-8bank``, ``check-partition-8bank``,
+       ``check-cluster-8bank``
+     - all passed
+     - 58 minutes
+
+The four-bank steps ended at 10:35 and the derivative's at 12:00; the whole
+run took 207 minutes. The figures of all six runs equal those of the
+recorded runs (``runs/signoff.csv``), which was unchanged after the run.
+The recovered DEFs of the four-bank levels and the final DEFs of the
+derivative's match ``runs/release_5_0.sha256``, and the base's final DEFs,
+the synthesized netlists and the recovered and final netlists are byte for
+byte those of the recorded runs. ``make handoff`` was not run in the
+release clone; the hand-off folders of release 5.0 are those built from the
+recorded runs (Run record of release 5.0). CI (``.ci/run`` with an empty
+``HOME``) passed 16 of 16 steps on a fresh clone of ``1c66931`` in 21
+minutes beside the release run.
+
+A recorded run of the base top (``make signoff-cluster
+SIGNOFF_FLAGS=--record``) in the project's checkout, meant to renew the
+base top's rows of ``runs/signoff.csv``, said SIGNOFF FAIL at both grades
+on ``levels`` alone ("no run of its own has judged this GDS"): the checkout
+was new, and make streamed the partition's GDS again from its unchanged
+database, after the partition's own runs. Its figures were not kept, and
+the rows stay release 3.0's.
 
 Release 4.0
 -----------
